@@ -419,14 +419,23 @@ module lane #(
 
   // Latency bound: the tap write of n comes at most 12 cycles after the read of the word
   // (S-1, min(n+2, N-1)), which is the last word that n uses. The checks wait until the
-  // synchronized reset is known, because it is unknown for the first cycles after power-up.
+  // synchronized reset has been seen high, because the start state before the first reset is
+  // arbitrary and can hold any mix of requests.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   logic       final_read;
   logic [5:0] write_target;
 
   assign final_read   = res_rd & ~cancel_mode & (res_sym == two_symbols);
   assign write_target = tap_index + 6'd2 > nest - 6'd1 ? nest - 6'd1 : tap_index + 6'd2;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     tap_write |->
       ($past(final_read, 1) && $past(res_n, 1) == write_target) ||
       ($past(final_read, 2) && $past(res_n, 2) == write_target) ||
@@ -443,10 +452,11 @@ module lane #(
     else $error("lane %0d: tap write of n = %0d more than 12 cycles after its last read", LANE_INDEX, tap_index);
 
   // single-port buffers: the schedule never lets two requests meet
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(res_rd && residual_write))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(res_rd && residual_write))
     else $error("lane %0d: residual read and write in one cycle", LANE_INDEX);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tap_write && (drain_rd || fetch_read)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(tap_write && (drain_rd || fetch_read)))
     else $error("lane %0d: tap write meets a tap read", LANE_INDEX);
+`endif
 
 endmodule
