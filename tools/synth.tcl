@@ -28,7 +28,8 @@ foreach threshold {R L SL} {
 read_lef -library $platform/lef/fakeram_256x128.lef
 
 # Read the design
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Name the bits of unpacked arrays over the whole array, as the sign-off RTL reader does
+read_rtl -top $top -arrays bits {*}$::env(SYNTH_RTL)
 
 # Keep registers as written, stored in their own polarity
 set_register_policy keep
