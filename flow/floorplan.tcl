@@ -26,10 +26,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2" $cell_area $sram_area]
 
-# Size the core for the starting utilization at 3:2
-set core_target [expr {($cell_area + $sram_area) / $start_utilization}]
-set core_height [expr {ceil(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+# Lay out the outline of the RTL freeze, and report the utilization that this netlist gives in it
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

@@ -59,16 +59,25 @@ foreach centre $centres {
     -offset [expr {$centre - $core_x0 - $pair_width / 2}] -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 
-# Cross each SRAM with east-west straps and join its supply stripes to them
-# The straps stay off the rows, whose rails would be cut off under them. Only
-# the stripes under a strap get a stack, so the M6 tracks between the straps
-# stay free for the pass-through bus.
+# Keep each stack narrow, since its M7 pad takes the width of the via arrays and
+# M7 may be at most 640 nm wide across its direction
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_max_cuts
+
+# Take each SRAM's M4 stripes up on north-south M5 straps, and cross those with
+# east-west M8 straps
+# The SRAM's stripes run parallel to M8, so a stack straight from M4 to M8 would
+# leave M7 pads as wide as the SRAM. The M5 straps keep every pad of the stacks
+# as narrow as a strap, and only the crossings under an M8 strap get a stack, so
+# the M6 tracks between the M8 straps stay free for the pass-through bus. The M8
+# straps stay off the rows, whose rails would be cut off under them.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_master \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing \
+  -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_cuts
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen

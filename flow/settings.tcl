@@ -33,6 +33,8 @@ set shift_sdc constraints/shift.sdc
 # Floorplan
 set start_utilization 0.54
 set aspect_ratio 1.5
+set core_width 256.068
+set core_height 170.910
 set core_margin 2.16
 set sram_halo_x 1.08
 set sram_halo_y 0.54
@@ -66,6 +68,11 @@ set split_gap_width 24.0
 set m8_pitch 7.2
 set m8_offset 4.32
 set stack_cut_pitch 0.114
+set stack_max_cuts 5
+set sram_m5_width 0.408
+set sram_m5_spacing 0.408
+set sram_m5_pitch 3.6
+set sram_m5_offset 2.7
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -74,4 +81,5 @@ set place_density 0.55
 
 # Scan
 set scan_enable_port scan_en
+set scan_enable_leaf_pins 24
 set scan_flop_pattern {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
