@@ -52,33 +52,54 @@ build_clock_trees $clock_buffers BUFx16f_ASAP7_75t_L 20 50
 
 # Hang each clock gate's test enable on the nearest leaf of the scan enable tree
 # The tree builder moves clock gates next to the registers that they clock,
-# far from the leaf that stitching gave them.
+# far from the leaf that stitching gave them. A leaf takes a further gate only
+# while it drives fewer pins than stitching allows, so its slew stays as built.
 set enable_leaves {}
+set leaf_pins [dict create]
 foreach inst [$block getInsts] {
   if {[string match scan_enable_buffer_0_* [$inst getName]]} {
-    lappend enable_leaves [concat [list [[output_iterm $inst] getNet]] [centre $inst]]
+    set net [[output_iterm $inst] getNet]
+    lappend enable_leaves [concat [list $net] [centre $inst]]
+    dict set leaf_pins [$net getName] [llength [$net getITerms]]
   }
 }
 set moved_enables 0
+set full_leaves 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set enable [$inst findITerm SE]
+  set current [$enable getNet]
   lassign [centre $inst] x y
   set best ""
   set best_distance 1e9
   foreach leaf $enable_leaves {
     lassign $leaf net leaf_x leaf_y
+    if {$net ne $current && [dict get $leaf_pins [$net getName]] > $scan_enable_leaf_pins} {
+      continue
+    }
     set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$gap < $best_distance} {
       set best_distance $gap
       set best $net
     }
   }
-  if {$best ne "" && $best ne [$enable getNet]} {
+  if {$best ne "" && $best ne $current} {
     $enable disconnect
     $enable connect $best
+    if {$current ne "NULL" && [dict exists $leaf_pins [$current getName]]} {
+      dict incr leaf_pins [$current getName] -1
+    }
+    dict incr leaf_pins [$best getName]
     incr moved_enables
   }
+}
+dict for {name pins} $leaf_pins {
+  if {$pins > $scan_enable_leaf_pins + 1} {
+    incr full_leaves
+  }
+}
+if {$full_leaves} {
+  flow_error "$full_leaves scan enable leaves drive more than $scan_enable_leaf_pins pins"
 }
 puts "cts: $moved_enables clock gates moved to a nearer scan enable leaf"
 

@@ -51,11 +51,12 @@ tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -max_
 set repair_limits [expr {[string length [string trim $limits]] > 0}]
 set repair_setup 0
 set repair_hold 0
+# Decide on the timer's own slack, not on the figures rounded to 0.1 ps
 foreach scene {slow fast shift_slow shift_fast} {
-  if {[dict get $before ${scene}_setup_wns_ps] < 0} {
+  if {[worst_slack -max -corner $scene] < 0} {
     set repair_setup 1
   }
-  if {[dict get $before ${scene}_hold_wns_ps] < 0} {
+  if {[worst_slack -min -corner $scene] < 0} {
     set repair_hold 1
   }
 }

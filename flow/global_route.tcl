@@ -226,8 +226,14 @@ global_route -end_incremental
 global_route -congestion_report_file $build/reports/5_1_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
 
-# Pad hold again where the new routes took it below zero
-if {[worst_slack -min] < 0} {
+# Pad hold again where the new routes took it below zero in any scene
+set hold_missed 0
+foreach scene {slow fast shift_slow shift_fast} {
+  if {[worst_slack -min -corner $scene] < 0} {
+    set hold_missed 1
+  }
+}
+if {$hold_missed} {
   global_route -start_incremental
   repair_timing -hold -hold_margin 5
   detailed_placement

@@ -363,7 +363,7 @@ proc split_groups {sinks size} {
 # would shrink its buffers: they are held.
 set sinks [lmap iterm $enable_pins { concat [list $iterm] [centre [$iterm getInst]] }]
 set level 0
-set group_size 24
+set group_size $scan_enable_leaf_pins
 set tree_cells 0
 set enable_tree {}
 while {[llength $sinks] > 1} {
