@@ -102,18 +102,39 @@ puts "scan: $flop_count scan flops, [llength [lsearch -all [dict values $domain_
 # Pair each synchronizer's first stage with its second
 # The second stage follows the first in its chain, so the first stage feeds
 # nothing but the next flop, and no chain ends on it.
+# Synthesis may name the second stage after the port that it drives, so the
+# partner is found by connection: the one flop that the first stage feeds,
+# through the inverter that a flop with only an inverted output needs.
+set flop_names [dict create]
+foreach inst $flops {
+  dict set flop_names [$inst getName] 1
+}
 set second_of [dict create]
 set paired [dict create]
 foreach inst $flops {
   set name [$inst getName]
   if {![string match {*.stage1$*} $name]} continue
-  set partner_name [string map {.stage1$ .stage2$} $name]
-  set partner [$block findInst $partner_name]
-  if {$partner eq "NULL"} {
-    flow_error "synchronizer stage $name has no second stage $partner_name"
+  set partners {}
+  set nets [list [[output_iterm $inst] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach sink [$net getITerms] {
+      set reader [$sink getInst]
+      if {$reader eq $inst || ![$sink isInputSignal]} continue
+      if {[dict exists $flop_names [$reader getName]]} {
+        lappend partners $reader
+      } elseif {[is_buffer $reader] || [is_inverter $reader]} {
+        lappend nets [[output_iterm $reader] getNet]
+      }
+    }
   }
+  if {[llength $partners] != 1} {
+    flow_error "synchronizer stage $name feeds [llength $partners] flops, not one second stage"
+  }
+  set partner [lindex $partners 0]
   dict set second_of $name $partner
-  dict set paired $partner_name 1
+  dict set paired [$partner getName] 1
 }
 puts "scan: [dict size $second_of] synchronizers keep their two stages together"
 
