@@ -1,12 +1,13 @@
 Eldfell-CE layout flow
 ======================
 
-Eldfell-CE is laid out as one flat ASAP7 macro. The flow is a set of Tcl
-scripts in ``flow/``, one for each stage, driven by make. Each stage reads the
-checkpoint of the stage before it and writes its own checkpoint (``.odb``) and
-a DEF for sign-off in ``build/flow/``. The settings of every stage are in
-``flow/settings.tcl``, and the tools that run each step are listed in
-``tools/README.rst``.
+Eldfell-CE is laid out as one flat ASAP7 macro with three lanes
+(``LANES = 3``) and six SRAMs. The flow is a set of Tcl scripts in
+``flow/``, one for each stage, driven by make. Each stage reads the checkpoint
+of the stage before it and writes its own checkpoint (``.odb``) and a DEF for
+sign-off in ``build/flow/``. The settings of every stage are in
+``flow/settings.tcl``, and the tools that run each step are listed in the
+Tools document in ``tools/``.
 
 Running the flow
 ----------------
@@ -63,39 +64,67 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle with its long side east-west. Its core is sized
-from the synthesized netlist, so that the cells and the eight SRAMs fill 54%
-of it:
+The outline is a 3:2 rectangle with its long side east-west. It was derived
+once, from the synthesized netlist of the RTL freeze (commit 65ca684), so that
+the standard cells and the six SRAMs fill 54% of the core:
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{SRAM}}{0.54}, \qquad
-   W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
+   H = \sqrt{A_{core} / 1.5}, \qquad W = A_{core} / H
 
-The height is rounded up to whole rows (0.27 um) and the width to whole sites
-(0.054 um). A margin of 2.16 um lies between the die and the core on every
-side. It is a whole number of rows and of M4 tracks (0.048 um), so the SRAM
-pins, which lie 0.060 um above the macro's lower edge, fall on M4 tracks.
+The height is rounded up to whole rows (0.27 um) and then the width to whole
+sites (0.054 um). A margin of 2.16 um lies between the die and the core on
+every side. It is a whole number of rows and of M4 tracks (0.048 um), so the
+SRAM pins, which lie 0.060 um above the macro's lower edge, fall on M4 tracks.
 
-==========================  ===================  ==================================
-Figure                      Estimate             First synthesis of the full RTL
-==========================  ===================  ==================================
-cell area                   9,000 um2            19,517 um2
-SRAM area (8 x 16.72 x 84)  11,236 um2           11,236 um2
-core                        about 240 x 160 um   292.14 x 194.94 um
-die                                              296.46 x 199.26 um
-==========================  ===================  ==================================
+=====================================  =========================================
+Figure                                 Value
+=====================================  =========================================
+standard-cell area                     15,205.5 um2 by cell footprint
+                                       (15,034.3 um2 by Liberty area)
+SRAM area (6 x 16.72 x 84 um)          8,426.9 um2
+sum                                    23,632.4 um2
+core area at 54%                       43,763.7 um2
+core height                            170.81 um, rounded up to 633 rows,
+                                       170.910 um
+core width                             43,763.7 / 170.910 = 256.06 um, rounded
+                                       up to 4,742 sites, 256.068 um
+core                                   256.068 x 170.910 um (43,764.6 um2)
+die                                    260.388 x 175.230 um (45,627.8 um2)
+=====================================  =========================================
+
+The die stays under the sign-off goal on die area (at most 45,630 um2).
+``flow/settings.tcl`` holds the core as numbers (``core_width`` and
+``core_height``), and the floorplan stage does not size it. It lays out this
+outline for any netlist and reports the utilization that the netlist gives in
+it. The present synthesis, which names the bits of unpacked arrays
+differently, gives 103,812 cells and 54.0%.
+
+The outline is the corrected planned size. The plan estimated about 50,000
+placed cells (9,000 um2) and eight SRAMs for four lanes. The first synthesis
+at four lanes gave 133,306 cells, and three lanes came nearest the planned
+size (run record Lane count from the first synthesis). The three-lane block
+measures:
+
+=====================================  =========================================
+Stage                                  Standard cells
+=====================================  =========================================
+synthesis at the RTL freeze            103,431 (103,812 with the present naming)
+placement                              112,997
+routing and repair                     122,881 (layout of commit 47666c2)
+=====================================  =========================================
 
 SRAM row
 ~~~~~~~~
 
-The eight SRAMs stand in one row flush with the south edge of the core. Each
+The six SRAMs stand in one row flush with the south edge of the core. Each
 lane is one column. Its residual SRAM is mirrored (MY), so that its pins face
 east, and its tap SRAM is unrotated (R0), so that its pins face west. The lane
 datapath sits in the gap between the two. Neighbouring lanes' SRAMs stand back
 to back, pinless edge to pinless edge. From west to east::
 
-   PTA | R0 | L0 | T0 R1 | L1 | T1 R2 | L2 | T2 R3 | L3 | T3 | PTB
+   PTA | R0 | L0 | T0 R1 | L1 | T1 R2 | L2 | T2 | PTB
 
 The script finds the SRAMs by their master (``fakeram_256x128``) and takes the
 lane and the role from each instance's name, so the row follows ``LANES``.
@@ -103,18 +132,19 @@ Rows keep 1.08 um from the SRAMs' sides and 0.54 um from their tops.
 
 The strips PTA and PTB hold the two pass-through stages, each of 513 flops and
 513 port buffers. A strip is as wide as these cells need at a density of 0.55
-over the rows beside the SRAMs, plus the halo and a tap at each end of its
-rows:
+over the 311 rows beside the SRAMs, plus the halo and a tap at each end of its
+rows, rounded up to whole sites:
 
 .. math::
 
-   w_{strip} = \frac{513 \times (1.35 + 0.27)}{311 \times 0.55} + 1.08 + 2 \times 0.108 = 6.16\ \mathrm{um}
+   w_{strip} = \frac{513 \times (1.35 + 0.27)}{311 \times 0.55} + 1.08 + 2 \times 0.108 = 6.156\ \mathrm{um}
 
-The lane gaps share the rest of the width equally:
+The lane gaps share the rest of the width equally, rounded down to whole
+sites, and the east strip takes what is left (6.222 um):
 
 .. math::
 
-   w_{gap} = \frac{W - 2\,w_{strip} - 8 \times 16.72}{LANES} = 36.50\ \mathrm{um}
+   w_{gap} = \frac{W - 2\,w_{strip} - 2 \times LANES \times 16.72}{LANES} = 47.79\ \mathrm{um}
 
 The flow stops if a gap falls under 12 um. Each stage of the pass-through,
 with its port buffers, is held by an exclusive fence in its strip, so no other
@@ -150,25 +180,52 @@ Power grid
 Structure
 ~~~~~~~~~
 
-The rows have rails on M1 and M2. Straps run north-south on M9 in pairs
-(VDD and VSS, 0.8 um wide and 0.8 um apart). A pair stands over the middle of
-each strip and each SRAM, and two pairs stand in each lane gap, a quarter of
-its width in from each end. The rails of a strip or a gap end at the SRAMs on
-both sides, so each of these row segments needs pairs of its own. Stacked vias
-join the rails to the M9 straps where they cross.
+``flow/pdn.tcl`` builds the grid from these shapes:
 
-East-west straps on M8 (the same width and spacing, at a pitch of 7.2 um)
-cross each SRAM only, and stacked vias join them to the SRAM's M4 supply
-stripes below and to the M9 pair above. The M8 straps stay off the rows,
-because the rails under a strap of the other supply could not be joined to M9
-there. Only the stripes under an M8 strap get a stack, so the 23 straps of an
-SRAM (twelve of VSS and eleven of VDD, since a twelfth VDD strap would lie
-beyond the SRAM's north edge) leave stacks in 23 bands, which block fewer than
-60 of the 1,312 M6
-tracks over it, and the pass-through bus keeps the rest. In the strips and
-gaps the bus also crosses the rail stacks under each M9 pair, which stand on
-every second row of each supply. Every stack uses a cut pitch of 0.114 um, which keeps the V6
-and V8 cuts at the spacing that the kit's rules ask for.
+=====  =================  ==================================  ====================================
+Layer  Direction          Shapes                              Where
+=====  =================  ==================================  ====================================
+M1     east-west          rails, 0.018 um                     every row
+M2     east-west          rails, 0.018 um                     every row, over the M1 rails
+M5     north-south        VDD and VSS pairs, 0.408 um wide,   over each SRAM, four pairs
+                          0.408 um apart, pairs at 3.6 um
+M8     east-west          VDD and VSS pairs, 0.8 um wide,     across each SRAM only, twelve of
+                          0.8 um apart, pairs at 7.2 um       VSS and eleven of VDD
+M9     north-south        VDD and VSS pairs, 0.8 um wide,     over the middle of each strip and
+                          0.8 um apart                        each SRAM, one or two in each gap
+=====  =================  ==================================  ====================================
+
+The rails of a strip or a gap end at the SRAMs on both sides, so each of these
+row segments needs M9 pairs of its own. A gap up to 24 um wide gets one pair in
+its middle, and a wider gap gets two, a quarter of its width in from each end.
+The three-lane layout has 14 pairs: two in the strips, six over the SRAMs and
+two in each lane gap.
+
+In the strips and gaps, stacked vias join the rails to the M9 pair where they
+cross, on every second row of each supply. Each stack has at most five cuts
+across, so its M7 pads are 0.488 um wide. M7 may be at most 0.64 um wide
+across its direction (rule M7.W.2), a rule that the kit's stock blocks never
+break because they end at M6, and stacks as wide as the M9 strap left M7 pads
+of 0.716 um.
+
+The SRAM's M4 supply stripes run east-west, parallel to M8. A stack straight
+from M4 to M8 therefore passes M7 along the whole overlap of the two, and the
+layout of commit 47666c2 had M7 pieces 15.0 to 16.6 um wide over the SRAMs.
+These and the rail stacks' pads gave the 1,907 markers of rule M7.W.2 in that
+layout's sign-off DRC. The M5 straps now take the stripes up through V4. The
+M8 straps cross them, and where an M5 and an M8 strap of the same supply cross,
+a stack of at most five rows joins them. Its M6 pads are 0.510 um and its M7
+pads 0.374 um wide, and it has 20 V5 cuts where the old stack had one. The M8
+straps join the M9 pair over the SRAM. They stay off the rows, because the
+rails under a strap of the other supply could not be joined to M9 there.
+
+Only the crossings under an M8 strap get a stack, so the M6 tracks between the
+M8 straps stay free for the pass-through bus. The 23 bands of stacks over an
+SRAM cross 172 of its 1,312 M6 tracks, and about 220 with the spacing that a
+wire needs (measured on the grid stage's DEF). In the strips and gaps the bus
+also crosses the rail stacks under each M9 pair. Every stack uses a cut pitch
+of 0.114 um, which keeps the V6 and V8 cuts at the spacing that the kit's rules
+ask for.
 
 Strap pitch
 ~~~~~~~~~~~
@@ -184,27 +241,32 @@ of length *L* between two pairs drops
    \Delta V = \frac{J \times 0.54\,\mathrm{um} \times 28\,\Omega/\mathrm{um} \times L^2}{8}
 
 At the default activity of the timer (0.1 toggles a cycle on every net), the
-placed cells draw 246 mW, or 7.5 uA/um2 over the 46,000 um2 outside the SRAM
-row. With 15 mV allowed in the rails, and the rest left to the vias and
-straps, *L* must stay under 32 um. A rail that ends at an SRAM and is fed from
-one side only drops four times as much, :math:`J \times 0.54\,\mathrm{um}
-\times 28\,\Omega/\mathrm{um} \times L^2 / 2` over its free length *L*, so
-such an end must stay under 16 um. With one pair in the middle of each 47.8 um
-lane gap, the free ends were 23.9 um long, and sign-off read 4.9% on VDD and
-4.4% on VSS at clock buffers beside the SRAMs (``signoff_whole.rst``). With two
-pairs a quarter of the gap in from each end, the free ends are 12 um and the
-rail between the pairs 24 um. The pairs then stand at most 24 um apart, and
-``flow/pdn.tcl`` stops if any two stand more than 40 um apart.
+cells of the first placement (four lanes) drew 246 mW, or 7.5 uA/um2 over the
+46,000 um2 outside its SRAM row. The estimate was not repeated at three lanes.
+With 15 mV allowed in the rails, and the rest left to the vias and straps, *L*
+must stay under 32 um. A rail that ends at an SRAM and is fed from one side
+only drops four times as much, :math:`J \times 0.54\,\mathrm{um} \times
+28\,\Omega/\mathrm{um} \times L^2 / 2` over its free length *L*, so such an
+end must stay under 16 um. With one pair in the middle of each 47.8 um lane
+gap, the free ends were 23.9 um long, and sign-off read 4.9% on VDD and 4.4%
+on VSS at clock buffers beside the SRAMs. With two pairs a quarter of the gap
+in from each end, the free ends are 12 um and the rail between the pairs
+24 um. The pairs then stand at most 24 um apart, and ``flow/pdn.tcl`` stops if
+any two stand more than 40 um apart.
 
-Each SRAM draws its current through the stacks under its M9 pair, one stack
-for each M8 strap. The M4 and M8 stripes both run east-west, so the stack
-passes M5 and M6 as short east-west pieces, and the via generator puts a
-single V5 cut (11.8 ohm) in each, against full rows of cuts at the other
-levels. The V5 cuts set the drop. With four pairs at a pitch of 21.6 um, the
-six SRAMs alone at 4 mW each dropped 20 mV on VDD and 26 mV on VSS, and
-sign-off, which charges each SRAM about 7 mW at the workload's activity, read
-5.0% and 6.6% (``signoff_whole.rst``). Straps at 7.2 um give about three
-times the cuts, and the same SRAM-only estimate dropped 7.8 and 8.8 mV.
+An SRAM's current rises from its M4 stripes to the M8 straps and on to its
+M9 pair. In the first grid the M8 straps stood at 21.6 um, and each M4-to-M8
+stack passed V5 with a single cut (11.8 ohm), which set the drop. The six
+SRAMs alone at 4 mW each dropped 20 mV on VDD and 26 mV on VSS, and sign-off,
+which charges each SRAM about 7 mW at the workload's activity, read 5.0% and
+6.6%. M8 straps at 7.2 um gave about three times the stacks, and the same
+SRAM-only estimate fell to 7.8 and 8.8 mV.
+
+The sign-off figures above come from the whole sign-off runs (run record Whole
+sign-off runs). On the layout of commit 47666c2, which has the strap pairs and
+M8 pitch described here but still the single-cut stacks, sign-off read 1.94%
+on VDD and 2.19% on VSS. The grid with the M5 straps and the narrow stacks has
+not yet been through a drop check.
 
 Scan
 ----
@@ -243,7 +305,8 @@ synthesized netlist and ``flow/settings.tcl``, and checks:
 - no plain flop left that has a scan twin.
 
 The check exits with 1 on any failure. It was seen to fail on a copy of the
-placed DEF in which one residual SRAM was turned to R0 (``runs/floorplan_check.rst``).
+placed DEF in which one residual SRAM was turned to R0 (run record Floorplan
+check on a flipped SRAM).
 
 Back end
 --------
@@ -252,8 +315,8 @@ The back end starts from the global placement (``3_1_global``), not from
 ``3_2_detail``, and stitching runs a detailed placement of its own.
 ``STITCH_INPUT`` and ``CTS_INPUT`` name other inputs for the first two stages.
 The timing stages keep their figures in ``build/flow/reports/NAME.metrics``
-and their worst paths in ``NAME.txt``, and a whole run is recorded in
-``runs/backend_three_lanes.rst``.
+and their worst paths in ``NAME.txt``, and a whole run is recorded in the
+run record Back end on the three-lane placement.
 
 ================  =========================  ===============  ========================================
 Checkpoint        Script                     Target           Work
@@ -317,14 +380,15 @@ of its own gated clock (never behind a further gate), so that it is clocked
 20 ps ahead of the registers that write it at the fast corner. The SRAM's
 inputs need more hold than a scan flop's clock-to-output there. The builder
 moves the clock gates next to their registers, so each gate's test enable is
-hung again on the nearest leaf of the enable tree.
+hung again on the nearest leaf of the enable tree that has room for it
+(section Repair guards).
 
 Buffers are added at the ``apb_clk`` pin until the APB registers' mean arrival
 meets the core registers' at the slow corner. In shift both clocks come from
 one edge, and level trees keep small the hold that the paths between the
-domains need (``runs/backend_trial.rst`` shows a run without them). The
-budgets are then read again from the mean arrival on the built tree, and setup
-and hold are repaired in both modes at both corners.
+domains need (the run record First back end on the four-lane placement shows
+a run without them). The budgets are then read again from the mean arrival on
+the built tree, and setup and hold are repaired in both modes at both corners.
 
 Routing
 ~~~~~~~
@@ -349,8 +413,9 @@ Repair and finish
 and the router left no marker, it saves the layout unchanged. Otherwise it
 repairs only what misses, and pads hold only at the ends that miss, because
 padding the ends that met cost 866 buffers for one end 0.1 ps short
-(``runs/backend_three_lanes.rst``). Changed and marked nets are routed again,
-with a new router seed for each of up to four tries while markers stay.
+(run record Back end on the three-lane placement). Changed and marked nets
+are routed again, with a new router seed for each of up to four tries while
+markers stay.
 
 ``flow/finish.tcl`` fills the rows with decap and filler cells, which carry
 only the M1 rails and so go in after routing. It checks the SRAMs, stops if a
@@ -366,6 +431,26 @@ output. Its register models get a 0.1 ns output delay, without which a
 register behind a deeper clock branch would take its neighbour's new value in
 the same step. ``make final-picture`` draws the layout and the bus layer into
 ``build/flow``.
+
+Repair guards
+~~~~~~~~~~~~~
+
+Three steps guard a repair against a miss that a coarser test would let
+through:
+
+- After the incremental route, ``flow/global_route.tcl`` pads hold a second
+  time if hold misses in any of the four scenes (``slow``, ``fast``,
+  ``shift_slow`` and ``shift_fast``), each tested by name. A test without a
+  scene reads the default scene only.
+- ``flow/eco.tcl`` decides whether to repair setup and hold on the timer's own
+  worst slack in each scene, not on the figures of its report, which are
+  rounded to 0.1 ps and could hide a miss under 0.05 ps.
+- ``flow/cts.tcl`` moves a clock gate's test enable only to a scan enable leaf
+  that drives fewer than 24 pins, the leaf size of stitching
+  (``scan_enable_leaf_pins``), so that the leaf's slew stays as built. The
+  stage stops if any leaf ends with more than 24.
+
+The layout of commit 47666c2 was built before these guards.
 
 Hand-off and sign-off
 ~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ in lockstep under one sequencer and share one pilot sequence and one layer ranki
 
 The ports, registers and every behaviour seen at them are specified in the interface specification
 (Eldfell-CE interface). This document gives the arithmetic, the processing schedule, the
-microarchitecture, clocking, test and floorplan.
+microarchitecture, clocking and test. The floorplan of the six SRAMs (two a lane) and the outline
+are derived in the Eldfell-CE layout flow (section Floorplan).
 
 Notation
 --------

@@ -3,10 +3,10 @@ Back end on the three-lane placement
 
 This run takes the three-lane placement (112,681 placed cells, 21,176 scan
 flops, six SRAMs, placed WNS +5.8 ps) from the scan chains to the GDS with
-``make backend``, into ``build/flow``. It
-carries the fixes that the sign-off timing of the four-lane trial called for
-(``backend_trial.rst``). Timing is estimated until the row "extracted", in
-both modes at the slow and fast corners.
+``make backend``, into ``build/flow``. It carries the fixes that the sign-off
+timing of the four-lane trial called for (run record First back end on the
+four-lane placement). Timing is estimated until the row "extracted", in both
+modes at the slow and fast corners.
 
 Scan chains
 -----------
@@ -98,8 +98,8 @@ The final layout has 17,997 buffers, and 10.7% of its cells are SLVT. The GDS
 merge and the shift simulation of the routed netlist, which passed all eight
 chains, took under a minute together, and the whole back end about 14 minutes.
 
-The drop check of sign-off then called for two changes of the power grid
-(``signoff_whole.rst``): M8 straps at 7.2 um over the SRAMs, and two strap
+The drop check of sign-off then called for two changes of the power grid (run
+record Whole sign-off runs): M8 straps at 7.2 um over the SRAMs, and two strap
 pairs in each lane gap. Both change the placement a little, and ``make
 backend`` at commit 47666c2 gave:
 
@@ -123,4 +123,5 @@ short of hold, the repair added 866 buffers, nearly all as padding on ends
 that met. The repair stage now pads only the ends that miss.
 
 The figures rest on the typical-only SRAM view with its 10% derate. Sign-off's
-whole run on this layout is recorded in ``signoff_whole.rst``.
+whole run on this layout is recorded in the run record Whole sign-off runs,
+section Third run.

@@ -63,17 +63,17 @@ layer over the SRAMs) the route closed clean.
 Figures
 -------
 
-====================  ======  =======  ======  =======  ======  ======  ========  =======
-Stage                 Setup   Setup    Hold    Hold     Hold    Hold    Cells     Runtime
+====================  ======  =======  ======  =======  ======  =======  ========  =======
+Stage                 Setup   Setup    Hold    Hold     Hold    Hold     Cells     Runtime
                       SS WNS  SS TNS   SS WNS  SS TNS   FF WNS  FF TNS
-====================  ======  =======  ======  =======  ======  ======  ========  =======
-stitched, ideal       -28.4   -297     -79.3   -26,397  -118.7  -69,949 150,419   7 s
-tree, before repair   -80.2   -2,429   -92.2   -42,135  -128.5  -82,568 152,132
-tree, repaired        +18.2   0        +13.9   0        +7.9    0       162,369   7.5 min
-global route          +14.1   0        -0.2    -0.2     -3.8    -3.8    164,287   2 min
-extracted, routed     +17.0   0        +15.8   0        +4.4    0       164,287   1.8 min
-final, with fill      +16.8   0        +15.9   0        +4.4    0       164,287   1 min
-====================  ======  =======  ======  =======  ======  ======  ========  =======
+====================  ======  =======  ======  =======  ======  =======  ========  =======
+stitched, ideal       -28.4   -297     -79.3   -26,397  -118.7  -69,949  150,419   7 s
+tree, before repair   -80.2   -2,429   -92.2   -42,135  -128.5  -82,568  152,132
+tree, repaired        +18.2   0        +13.9   0        +7.9    0        162,369   7.5 min
+global route          +14.1   0        -0.2    -0.2     -3.8    -3.8     164,287   2 min
+extracted, routed     +17.0   0        +15.8   0        +4.4    0        164,287   1.8 min
+final, with fill      +16.8   0        +15.9   0        +4.4    0        164,287   1 min
+====================  ======  =======  ======  =======  ======  =======  ========  =======
 
 Times are in ps. Setup at the fast corner kept over 200 ps. The final global
 route had no overflow (first routes 73,169 tracks over, 0 after the

@@ -22,12 +22,11 @@ Flow guards
 The guards that stop ``make place`` were each seen to fail once, in scratch
 sessions on the grid checkpoint (``2_4_pdn``) of the same run:
 
-==================================  ============================================================
-Fault planted                       Message, exit 1
-==================================  ============================================================
-SDC with a port that does not exist ``FLOW ERROR: ... names objects that the design lacks``
-SDC without the ``est_*`` outputs   ``FLOW ERROR: the constraints leave endpoints, clocks or ports open``
-tap SRAM of lane 0 moved onto the   ``FLOW ERROR: SRAM g_lane\[0\].u_lane.u_tap_ram.u_ram overlaps
-residual SRAM                       g_lane\[0\].u_lane.u_residual_ram.u_ram``
-one cell's VDD pin disconnected     ``FLOW ERROR: 1 supply pins are not connected``
-==================================  ============================================================
+====================================  ============================================================
+Fault planted                         Message, exit 1
+====================================  ============================================================
+SDC with a port that does not exist   ``FLOW ERROR: ... names objects that the design lacks``
+SDC without the ``est_*`` outputs     ``FLOW ERROR: the constraints leave endpoints, clocks or ports open``
+lane 0's tap SRAM on its residual     ``FLOW ERROR: SRAM g_lane\[0\].u_lane.u_tap_ram.u_ram overlaps g_lane\[0\].u_lane.u_residual_ram.u_ram``
+one cell's VDD pin disconnected       ``FLOW ERROR: 1 supply pins are not connected``
+====================================  ============================================================

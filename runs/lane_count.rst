@@ -27,5 +27,5 @@ chunk_cycles (one job)      2,446            2,253
 
 Placed figures are at the slow corner in the functional mode with ideal clocks and estimated wires,
 before the clock tree and with the typical-only SRAM view, so they are estimates. The four-lane
-column is the run of ``first_placement.rst``. The three-lane column is ``make place`` at commit
+column is the run of the record First placement of the full RTL. The three-lane column is ``make place`` at commit
 65ca684.

@@ -16,7 +16,7 @@ Script                       Result on the routed netlist
 ``scripts/xprop_check``      PASS, 1,908 samples of six control outputs known
 ``scripts/scan_shift``       PASS, 8 chains of 2,647 flops, 128 bits checked at each
 ``make equivalence-final``   equivalent to the RTL with ``scan_en`` held at 0
-``scripts/power_ratio.py``   PASS, partial 0.515 and idle 0.095 (``power_routed.rst``)
+``scripts/power_ratio.py``   PASS, partial 0.515 and idle 0.095 (run record Power of the routed design)
 ===========================  ==========================================================
 
 The 167 ungated flops are the sequencer's job state (123), the pilot input's
@@ -27,17 +27,17 @@ requirement counts the block's own flops.
 Planted faults
 --------------
 
-====================================================  ======================================================================  ====
-Fault                                                 Message                                                                 Exit
-====================================================  ======================================================================  ====
-every cell renamed to its SLVT twin                   ``slvt_share: FAIL, 122881 of 122881 standard cells are SLVT, 100.00%``  1
-netlist missing                                       ``slvt_share: FAIL, cannot read ...``                                   2
-every clock pin tied to the ``clk`` port              ``clock_gating: FAIL, 0 gated of 20150 flops, 20150 ungated, 0.00%``    1
-``est_valid`` left without its reset (RTL copy)       ``xprop: est_valid unknown in 2 of 438 samples, first x at 38.270 ns``  1
-one scan input in chain 3 tied to 0                   ``scan shift: chain 3, ... 128 bits checked, 60 wrong, 0 unknown``      1
-====================================================  ======================================================================  ====
+====================================================  ========================================================================  ====
+Fault                                                 Message                                                                   Exit
+====================================================  ========================================================================  ====
+every cell renamed to its SLVT twin                   ``slvt_share: FAIL, 122881 of 122881 standard cells are SLVT, 100.00%``    1
+netlist missing                                       ``slvt_share: FAIL, cannot read ...``                                     2
+every clock pin tied to the ``clk`` port              ``clock_gating: FAIL, 0 gated of 20150 flops, 20150 ungated, 0.00%``      1
+``est_valid`` left without its reset (RTL copy)       ``xprop: est_valid unknown in 2 of 438 samples, first x at 38.270 ns``    1
+one scan input in chain 3 tied to 0                   ``scan shift: chain 3, ... 128 bits checked, 60 wrong, 0 unknown``        1
+====================================================  ========================================================================  ====
 
 The faults were made in copies under a scratch folder, never in the
-repository. The power ratio script's planted faults are in
-``power_synthesized.rst``, and those of the floorplan check in
-``floorplan_check.rst``.
+repository. The power ratio script's planted faults are in the run record
+Power of the synthesized netlist, section Checks on bad input, and those of
+the floorplan check in the run record Floorplan check on a flipped SRAM.

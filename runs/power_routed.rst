@@ -3,10 +3,10 @@ Power of the routed design
 
 The power runs were repeated on the routed netlist (``build/flow/6_final.v``,
 123,683 cells) with the parasitics extracted by the final stage. The
-simulations are those of ``power_synthesized.rst`` (the testbench's
-``workload``, ``partial`` and ``idle`` runs on the kit's cell models, four-state,
-zero delay), and OpenROAD reported power at the typical corner with the SPEF
-read. You run it with::
+simulations are those of the run record Power of the synthesized netlist (the
+testbench's ``workload``, ``partial`` and ``idle`` runs on the kit's cell
+models, four-state, zero delay), and OpenROAD reported power at the typical
+corner with the SPEF read. You run it with::
 
    make -j 2 power POWER_BUILD=build/power_routed POWER_NETLIST=build/flow/6_final.v \
      POWER_SPEF=build/flow/6_final.spef
@@ -39,10 +39,10 @@ Result
 ------
 
 The figures below are those of the layout at the time (four M8 strap pairs
-over each SRAM). The two grid changes that the drop check called for
-(``signoff_whole.rst``) moved them a little. The layout with the denser M8
-straps gave 0.513 and 0.098, and the final layout, with two strap pairs in each
-lane gap as well (``build/power_final``), gives::
+over each SRAM). The two grid changes that the drop check called for (run
+record Whole sign-off runs) moved them a little. The layout with the denser M8
+straps gave 0.513 and 0.098, and the final layout, with two strap pairs in
+each lane gap as well (``build/power_final``), gives::
 
    power: run       cycles  total mW  cells mW  macro mW  clock  sequential  annotated
    power: workload    6766    52.186    33.215    18.971  16.4%       31.1%    100.00%

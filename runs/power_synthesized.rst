@@ -115,7 +115,8 @@ limits apply:
   pin, which adds to every run.
 - The partial window ended with the last job's estimate, so the idle time
   after the last job was left out, which raised the partial figure. The window
-  now holds three whole job intervals (``power_routed.rst``), and the
+  now holds three whole job intervals (run record Power of the routed design,
+  section First run), and the
   synthesized partial ratio is then 0.408.
 - The SRAM view is a placeholder with typical values only, and its power is
   left out of both ratios.

@@ -71,11 +71,11 @@ and the same error for clocks, exceptions and constrained, which share that
 timing audit. The registers without a partner are the unpacked arrays of the
 estimator, smoother and canceller. Synthesis names them by array index and
 bit, and the RTL check reads each array as one vector, so no name matches, and
-every difference that it reports comes through them. eqcheck proves the routed
-netlist equal to the RTL (``make equivalence-final``: equivalent, 1.6
-minutes). The audit ran while two whole runs, a CI run and the power runs
-shared the machine, and the configuration now gives every tool six times its
-time-out.
+every difference that it reports comes through them. The equivalence checker
+proves the routed netlist equal to the RTL (``make equivalence-final``:
+equivalent, 1.6 minutes). The audit ran while two whole runs, a CI run and the
+power runs shared the machine, and the configuration now gives every tool six
+times its time-out.
 
 Everything else that reported passed: lock, size, design, placement,
 structure (7 of 7), grid, lvs, equiv, crossings (7 of 7), macros, bench,
