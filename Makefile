@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
-THREADS := 4
+THREADS := 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/eldfell_ce.toml
 FLOW ?= build/flow
