@@ -70,7 +70,13 @@ $(FLOW)/6_route.png: $(FLOW)/6_final.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/route_picture.tcl > $(FLOW)/logs/6_route_picture.log 2>&1
 
-.PHONY: stitch cts groute droute eco final gds scan-shift final-picture backend signoff-between
+# Floorplan view of the final layout, cells coloured by block
+$(FLOW)/6_floorplan_view.png: $(FLOW)/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ | tee $(FLOW)/logs/6_floorplan_view.log
+
+layout-picture: $(FLOW)/6_floorplan_view.png
+
+.PHONY: stitch cts groute droute eco final gds scan-shift final-picture layout-picture backend signoff-between
 
 stitch: $(FLOW)/3_1_stitch.odb
 cts: $(FLOW)/4_1_cts.odb
