@@ -139,6 +139,7 @@ ROUTED_POWER := build/power_routed
 signoff: backend handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v || status=1; \
 	python3 scripts/clock_gating.py $(FLOW)/6_final.v || status=1; \

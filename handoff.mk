@@ -54,13 +54,27 @@ $(HANDOFF)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_FINAL)/6_final.def $(HANDOFF)/c
 	    openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff_check.tcl \
 	    > $(HANDOFF)/logs/readback_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/logs/readback_$$mode.log; exit 1; }; \
 	done
-	@$(PYTHON_EXE) scripts/check_handoff.py --def $(HANDOFF_FINAL)/6_final.def --views $(HANDOFF) --top $(TOP) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-	  --readback $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/logs/readback_$(mode).log) \
-	  --setup-only rst_n apb_rst_n --unused 'apb_addr[0]' 'apb_addr[1]' > $@.new || { cat $@.new; exit 1; }
+	@$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_CHECK_ARGUMENTS) > $@.new || { cat $@.new; exit 1; }
 	@grep -E '^(FAIL|figure|check)' $@.new
 	@mv $@.new $@
 
-.PHONY: handoff
+# Views against the whole sign-off run of the same layout
+# The sign-off run comes after the views, so this check has a target of its own
+# for the end of the sign-off recipe. A missing run or figure fails it.
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_CHECK_ARGUMENTS = --def $(HANDOFF_FINAL)/6_final.def --views $(HANDOFF) --top $(TOP) \
+  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+  --readback $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/logs/readback_$(mode).log) \
+  --setup-only rst_n apb_rst_n --unused 'apb_addr[0]' 'apb_addr[1]'
+
+$(HANDOFF)/check_signoff.txt: $(HANDOFF)/check.txt FORCE
+	@echo "handoff: views against the sign-off run in $(HANDOFF_SIGNOFF)"
+	@$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_CHECK_ARGUMENTS) --signoff $(HANDOFF_SIGNOFF) > $@.new \
+	  || { grep -E '^(FAIL|check)' $@.new; exit 1; }
+	@grep -E '^(FAIL|check)|^PASS signoff' $@.new
+	@mv $@.new $@
+
+.PHONY: handoff handoff-check-signoff
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/check.txt
+handoff-check-signoff: $(HANDOFF)/check_signoff.txt

@@ -8,13 +8,33 @@ set corners $::env(HANDOFF_CORNERS)
 set mode $::env(HANDOFF_MODE)
 
 # Read the kit at the typical corner
+# The kit's clock gate passes its clock only under "(ENA) + (!ENA * SE)", which
+# the timer cannot prove with the enable unknown and SE held at 1, so in shift
+# the gated registers would lose their clock. The gates' libraries are read
+# from copies without that condition, as sign-off reads them.
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $sram_lef
+file mkdir $out/liberty
 foreach lib $slow_libs {
-  read_liberty [string map {_SS_ _TT_} $lib]
+  set lib [string map {_SS_ _TT_} $lib]
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set removed [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+    if {!$removed} {
+      error "[file tail $lib] has no clock gate condition to remove"
+    }
+    set lib $out/liberty/[file tail $lib]
+    set channel [open $lib w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "readback: [file tail $lib] read without $removed clock gate conditions"
+  }
+  read_liberty $lib
 }
 
 # Time the hand-off netlist with its own parasitics and one mode's constraints
@@ -47,6 +67,30 @@ foreach {line name} [regexp -all -inline -line {^ +(\S+)$} $annotation] {
 }
 puts "readback: $mode unannotated drivers $unannotated, with a load $loaded"
 puts [format "readback: %s setup %.1f hold %.1f" $mode [worst_slack -max] [worst_slack -min]]
+
+# Measure each clock at its registers the way sign-off does
+# A register's latency is halfway between the early and late rising arrival at
+# its clock pin. The SRAMs and the clock gates count as no registers.
+foreach clock [all_clocks] {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set master [[$pin instance] liberty_cell]
+    if {$master eq "NULL" || [regexp {^(fakeram|ICG)} [$master name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
+    lappend latencies [expr {($early + $late) / 2.0}]
+  }
+  if {![llength $latencies]} {
+    puts "readback: $mode clock [get_name $clock] reaches no register"
+    continue
+  }
+  puts [format "readback: %s clock %s registers %d latency %.1f %.1f %.1f" $mode [get_name $clock] [llength $latencies] \
+    [tcl::mathfunc::min {*}$latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+    [tcl::mathfunc::max {*}$latencies]]
+}
+report_clock_latency
 
 # Read the abstract and each timing model as the top would
 read_lef $out/$top.lef

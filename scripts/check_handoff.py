@@ -2,6 +2,7 @@
 """Hand-off views of Eldfell-CE against the final layout."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -14,6 +15,10 @@ DATA_TRANSITION_PS = 20.0
 LOAD_FF = 5.0
 CLOCKED = ("setup_rising", "setup_falling", "hold_rising", "hold_falling", "rising_edge", "falling_edge")
 THROUGH = ("combinational", "combinational_rise", "combinational_fall")
+AREA_TOLERANCE_UM2 = 0.001
+SLACK_TOLERANCE_PS = 5.0
+LATENCY_TOLERANCE_PS = 10.0
+INSERTION_SHARE = 0.08
 
 
 class Checker:
@@ -51,13 +56,26 @@ def read_def(path):
             elif words[:2] == ["END", "PINS"]:
                 break
             elif in_pins and words[0] == "-":
-                port = {"direction": "", "use": "SIGNAL", "layers": set()}
+                port = {"direction": "", "use": "SIGNAL", "layers": set(), "shapes": set(), "pending": []}
                 design["ports"][words[1]] = port
                 for key in ("DIRECTION", "USE"):
                     if key in words:
                         port[key.lower()] = words[words.index(key) + 1]
             elif in_pins and port is not None and "LAYER" in words:
-                port["layers"].add(words[words.index("LAYER") + 1])
+                layer = words[words.index("LAYER") + 1]
+                port["layers"].add(layer)
+                corners = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                port["pending"].append((layer, corners[:4]))
+            if in_pins and port is not None and ("PLACED" in words or "FIXED" in words):
+                at = words.index("PLACED" if "PLACED" in words else "FIXED")
+                x, y, orientation = int(words[at + 2]), int(words[at + 3]), words[at + 5]
+                for layer, (left, bottom, right, top) in port.pop("pending"):
+                    if orientation != "N":
+                        port["shapes"].add((layer, orientation))
+                        continue
+                    port["shapes"].add((layer, round((x + left) / design["dbu"], 3), round((y + bottom) / design["dbu"], 3),
+                                        round((x + right) / design["dbu"], 3), round((y + top) / design["dbu"], 3)))
+                port["pending"] = []
     return design
 
 
@@ -77,7 +95,7 @@ def read_lef(path):
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"direction": "", "use": "", "layers": set()}
+                pin = {"direction": "", "use": "", "layers": set(), "shapes": set()}
                 macro["pins"][words[1]] = pin
             elif words[0] == "OBS":
                 in_obstructions = True
@@ -91,6 +109,8 @@ def read_lef(path):
                     pin["layers"].add(layer)
             elif words[0] == "RECT" and in_obstructions:
                 macro["obstructions"][layer].append(tuple(float(word) for word in words[1:5]))
+            elif words[0] == "RECT" and pin is not None:
+                pin["shapes"].add((layer, *(round(float(word), 3) for word in words[1:5])))
             elif words[0] == "END" and len(words) == 2 and pin is not None and words[1] in macro["pins"]:
                 pin = None
             elif words == ["END"] and in_obstructions:
@@ -289,6 +309,126 @@ def arc_figure(arcs, types, early=None):
     return values
 
 
+def read_signoff_timing(path):
+    """Ports, register latencies and worst slacks of one of sign-off's timing runs, in ps."""
+    ports = {}
+    sinks = {}
+    worst = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "port":
+                ports[words[1]] = words[2].upper()
+            elif words[0] == "sink":
+                sinks.setdefault(words[1], []).append(float(words[3]) * 1000.0)
+            elif words[0] == "worst":
+                worst[words[1]] = float(words[2]) * 1000.0
+    if not ports or not sinks or set(worst) != {"max", "min"}:
+        raise ValueError(f"{path} has no ports, register latencies or worst slacks")
+    return ports, sinks, worst
+
+
+def spread(values):
+    return min(values), sum(values) / len(values), max(values)
+
+
+def compare_signoff(check, arguments, die_size, macro, signals, areas, insertion, readback):
+    folder = arguments.signoff
+    typical = next((corner for corner in arguments.corners if corner.lower() in ("tt", "typical")), None)
+    try:
+        with open(os.path.join(folder, "report.json")) as handle:
+            report = json.load(handle)
+        figures = report["figures"]
+        width, height, area = (float(figures[key]) for key in ("die_width_um", "die_height_um", "die_area_um2"))
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        check.expect(False, f"signoff: {folder}/report.json cannot be read ({error})")
+        return
+    check.expect(report.get("top") == arguments.top, f"signoff: {folder} is a run of {report.get('top')}, "
+                 f"verdict {report.get('verdict')}")
+
+    # Outline
+    size = macro["size"] or (float("nan"), float("nan"))
+    check.expect(abs(width - die_size[0]) < 0.0005 and abs(height - die_size[1]) < 0.0005
+                 and abs(width - size[0]) < 0.0005 and abs(height - size[1]) < 0.0005,
+                 f"signoff: die {width:.3f} x {height:.3f} um, lef {size[0]:.3f} x {size[1]:.3f} um")
+    wrong = {corner: value for corner, value in areas.items() if abs(value - area) > AREA_TOLERANCE_UM2}
+    check.expect(len(areas) == len(arguments.corners) and not wrong,
+                 f"signoff: die area {area:.3f} um2, lib areas "
+                 + ", ".join(f"{corner} {value:.3f}" for corner, value in sorted(areas.items())))
+
+    # Timing runs of each mode and corner
+    runs = {}
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            path = os.path.join(folder, "timing", mode, corner.upper(), "sta.tsv")
+            try:
+                runs[(mode, corner)] = read_signoff_timing(path)
+            except (OSError, ValueError, IndexError) as error:
+                check.expect(False, f"signoff: {mode} {corner} timing cannot be read ({error})")
+    if typical is None:
+        check.expect(False, "signoff: no typical corner among " + " ".join(arguments.corners))
+        return
+
+    # Pins as sign-off's timing of the main mode saw them
+    main = (arguments.modes[0], typical)
+    if main in runs:
+        ports = runs[main][0]
+        differ = sorted(name for name in set(ports) | set(signals)
+                        if ports.get(name) != signals.get(name, {}).get("direction"))
+        check.expect(not differ and len(macro["pins"]) - len(SUPPLIES) == len(ports),
+                     f"signoff: {len(ports)} signal ports against {len(macro['pins']) - len(SUPPLIES)} signal pins "
+                     f"in the lef, {len(differ)} differ {differ[:5]}")
+
+    # Flat timing of the hand-off views at the typical corner
+    for mode in arguments.modes:
+        line = next((line for line in readback if line.startswith(f"readback: {mode} setup ")), "")
+        match = re.search(r"setup (\S+) hold (\S+)", line)
+        try:
+            setup = float(figures[f"setup_slack_{mode}_{typical.upper()}_ns"]) * 1000.0
+            hold = float(figures[f"hold_slack_{mode}_{typical.upper()}_ns"]) * 1000.0
+        except (KeyError, TypeError, ValueError):
+            check.expect(False, f"signoff: no {mode} {typical} slack in report.json")
+            continue
+        if not match:
+            check.expect(False, f"signoff: no {mode} slack in the read-back")
+            continue
+        views = (float(match.group(1)), float(match.group(2)))
+        check.expect(abs(views[0] - setup) <= SLACK_TOLERANCE_PS and abs(views[1] - hold) <= SLACK_TOLERANCE_PS,
+                     f"signoff: {mode} {typical} worst setup {views[0]:.1f} ps against {setup:.1f}, "
+                     f"hold {views[1]:.1f} ps against {hold:.1f}, within {SLACK_TOLERANCE_PS:.0f} ps")
+
+        # Register latency of each clock, measured alike
+        if (mode, typical) not in runs:
+            continue
+        sinks = runs[(mode, typical)][1]
+        for clock in sorted(sinks):
+            line = next((line for line in readback if line.startswith(f"readback: {mode} clock {clock} ")), "")
+            match = re.search(r"registers (\d+) latency (\S+) (\S+) (\S+)", line)
+            low, mean, high = spread(sinks[clock])
+            if not match:
+                check.expect(False, f"signoff: no {mode} latency of {clock} in the read-back")
+                continue
+            count, *views = int(match.group(1)), *(float(value) for value in match.groups()[1:])
+            check.expect(count == len(sinks[clock]) and all(abs(view - value) <= LATENCY_TOLERANCE_PS
+                                                             for view, value in zip(views, (low, mean, high))),
+                         f"signoff: {mode} {typical} {clock} latency at {count} registers {views[0]:.1f} "
+                         f"{views[1]:.1f} {views[2]:.1f} ps, sign-off {len(sinks[clock])} at {low:.1f} {mean:.1f} "
+                         f"{high:.1f}, within {LATENCY_TOLERANCE_PS:.0f} ps")
+
+    # Insertion of each model against the registers' latency at its corner
+    for corner in arguments.corners:
+        if (arguments.modes[0], corner) not in runs:
+            continue
+        sinks = runs[(arguments.modes[0], corner)][1]
+        for clock in sorted(sinks):
+            low, mean, high = spread(sinks[clock])
+            early, late = insertion.get((corner, clock), (float("nan"), float("nan")))
+            check.expect(early <= low + LATENCY_TOLERANCE_PS and early <= mean <= late
+                         and abs(late - high) <= INSERTION_SHARE * high,
+                         f"signoff: lib {corner} {clock} insertion {early:.1f} to {late:.1f} ps, sign-off registers "
+                         f"{low:.1f} to {high:.1f} ps, mean {mean:.1f}")
+
+
 def read_readback(paths):
     lines = []
     for path in paths:
@@ -308,6 +448,7 @@ def main():
     parser.add_argument("--readback", nargs="+", required=True, help="logs of the OpenROAD read-back, one a mode")
     parser.add_argument("--setup-only", nargs="*", default=[], help="inputs whose hold checks the constraints cut")
     parser.add_argument("--unused", nargs="*", default=[], help="inputs that reach no register")
+    parser.add_argument("--signoff", help="folder of a whole sign-off run of the same layout")
     arguments = parser.parse_args()
     check = Checker()
     top = arguments.top
@@ -338,6 +479,11 @@ def main():
     wrong = [name for name, port in signals.items() if name in macro["pins"] and (
         macro["pins"][name]["layers"] != port["layers"] or macro["pins"][name]["direction"] != port["direction"])]
     check.expect(not wrong, f"lef: signal pins on the DEF's layers and directions, {len(wrong)} differ {wrong[:5]}")
+    moved = sorted(name for name, port in signals.items() if name in macro["pins"] and
+                   macro["pins"][name]["shapes"] != port["shapes"])
+    check.expect(not moved, f"lef: signal pin shapes where the DEF places them, {len(moved)} differ "
+                 + " ".join(f"{name} {sorted(macro['pins'][name]['shapes'])} against {sorted(signals[name]['shapes'])}"
+                            for name in moved[:3]))
     for name, use in SUPPLIES.items():
         pin = macro["pins"].get(name, {"use": "", "layers": set()})
         check.expect(pin["use"] == use and pin["layers"] == SUPPLY_LAYERS,
@@ -365,6 +511,8 @@ def main():
     clocks = set()
     figures = {}
     latest = {}
+    areas = {}
+    insertion = {}
     for corner in arguments.corners:
         path = os.path.join(views, f"{top}_{corner}.lib")
         try:
@@ -403,11 +551,14 @@ def main():
                      f"missing {no_hold[:5]}")
         check.expect(not no_output, f"lib {corner}: clock-to-output arcs on {len(outputs) - len(no_output)} of "
                      f"{len(outputs)} outputs, missing {no_output[:5]}")
+        areas[corner] = cell["area"]
         for name in sorted(corner_clocks):
             arcs = pins[name]["arcs"]
             latency = arc_figure(arcs, ("max_clock_tree_path",))
             period = arc_figure(arcs, ("minimum_period",))
             early = arc_figure(arcs, ("min_clock_tree_path",))
+            if early and latency:
+                insertion[(corner, name)] = (min(early), max(latency))
             print(f"figure: lib {corner} clock {name} insertion {min(early or [0]):.1f} to {max(latency or [0]):.1f} ps, "
                   f"minimum period {max(period or [0]):.1f} ps", flush=True)
 
@@ -500,6 +651,10 @@ def main():
                      f"gds: extent {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f} um")
         empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
         print(f"figure: gds empty cells {' '.join(empty) or 'none'}")
+
+    # Sign-off's figures of the same layout
+    if arguments.signoff is not None:
+        compare_signoff(check, arguments, die_size, macro, signals, areas, insertion, readback)
 
     print(f"check: {check.failures} failed", flush=True)
     return 1 if check.failures else 0
