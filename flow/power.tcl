@@ -28,6 +28,50 @@ link_design $::env(POWER_TOP)
 read_sdc $::env(POWER_SDC)
 puts "power: [llength [get_cells *]] instances of $::env(POWER_TOP)"
 
+# List the pass-through bus by kind of cell
+# Only its flops keep the module's name. The buffers are found as the fan-in of
+# the flops' data pins and of the pt_out ports, and are told apart by the names
+# that the repairs gave them.
+set bus_flops [get_cells -quiet u_pass_through.*]
+if {![llength $bus_flops]} {
+  error "power: no pass-through flops in $::env(POWER_NETLIST)"
+}
+set data_pins [lmap pin [get_pins -of_objects $bus_flops] {
+  if {[get_property $pin lib_pin_name] ne "D"} continue
+  set pin
+}]
+set bus_cells [concat $bus_flops \
+  [get_fanin -to $data_pins -flat -only_cells] \
+  [get_fanin -to [get_ports {pt_out_valid pt_out_data[*]}] -flat -only_cells]]
+set flops {}
+foreach cell $bus_flops {
+  dict set flops [get_full_name $cell] 1
+}
+set listed {}
+set counts {}
+set channel [open $report.pass_through w]
+foreach cell $bus_cells {
+  set view [$cell liberty_cell]
+  set name [string map {\\ {}} [get_full_name $cell]]
+  if {$view eq "NULL" || [dict exists $listed $name]} continue
+  dict set listed $name 1
+  if {[dict exists $flops [get_full_name $cell]]} {
+    set kind flop
+  } elseif {[regexp {^hold\d+$} $name]} {
+    set kind hold
+  } elseif {[regexp {^(input|output|port_buffer)\d*$} $name]} {
+    set kind port
+  } elseif {[$view is_buffer] || [$view is_inverter]} {
+    set kind repeater
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+  puts $channel "$kind\t$name\t[$view name]"
+}
+close $channel
+puts "power: pass-through cells [join [lmap {kind count} $counts { string cat "$kind $count" }] {, }]"
+
 # Read the signed-off parasitics where a routed design gives them
 # Without them, wires carry no capacitance and only pin loads switch.
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {

@@ -19,6 +19,7 @@ INSTANCE_LINE = re.compile(r"^\s*(%s)\s+(%s)\s+(%s)\s+(%s)\s+(\S+)$" % ((NUMBER,
 ANNOTATION_LINE = re.compile(r"^(\w+)\s+(\d+)$")
 WINDOW_LINE = re.compile(r"^power window (\w+): end at (%s) ns, (\d+) cycles(.*)$" % NUMBER)
 REGISTER_SUFFIX = re.compile(r"(\[\d+\])*(\$_\w+)?$")
+BUS_KINDS = ("flop", "port", "hold", "repeater", "logic")
 
 
 class Unmeasured(Exception):
@@ -83,6 +84,19 @@ def read_instances(path):
     return instances
 
 
+def read_bus(path):
+    """Kind of every cell of the pass-through bus, by its name without escapes."""
+    kinds = {}
+    for line in read_lines(path):
+        words = line.split("\t")
+        if len(words) != 3 or words[0] not in BUS_KINDS:
+            raise Unmeasured("%s: unparsed line '%s'" % (path, line))
+        kinds[words[1].replace("\\", "")] = words[0]
+    if not any(kind == "flop" for kind in kinds.values()):
+        raise Unmeasured("%s lists no pass-through flop" % path)
+    return kinds
+
+
 def module_of(name):
     if re.fullmatch(r"_\d+_", name):
         return "(unnamed logic)"
@@ -105,7 +119,7 @@ def print_ranking(title, totals, whole, count):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/power/reports",
-                        help="folder with RUN.groups, RUN.annotation and RUN.instances")
+                        help="folder with RUN.groups, RUN.annotation, RUN.instances and RUN.pass_through")
     parser.add_argument("--logs", default="build/power/sim", help="folder with the simulation logs RUN.log")
     parser.add_argument("--top", type=int, default=10, help="entries in each ranking of the idle run")
     arguments = parser.parse_args()
@@ -125,17 +139,29 @@ def main():
                                  (run, 100.0 * share, 100.0 * ANNOTATED_LIMIT))
             total = groups["Total"][3]
             macro = groups["Macro"][3]
+            instances = read_instances(prefix + ".instances")
+            bus = read_bus(prefix + ".pass_through")
+            found = {name for name, _ in instances if name in bus}
+            if len(found) != len(bus):
+                raise Unmeasured("%s.instances lacks %d cells of the pass-through bus" % (prefix, len(bus) - len(found)))
+            bus_power = collections.Counter()
+            for name, power in instances:
+                if name in bus:
+                    bus_power[bus[name]] += power
             runs[run] = {
                 "total": total,
                 "macro": macro,
                 "cells": total - macro,
                 "clock": groups["Clock"][3],
                 "sequential": groups["Sequential"][3],
+                "bus": bus_power,
+                "bus_cells": collections.Counter(bus.values()),
                 "share": share,
                 "cycles": cycles,
                 "note": note,
             }
-        idle_instances = read_instances(os.path.join(arguments.reports, "idle.instances"))
+            if run == "idle":
+                idle_instances = instances
     except Unmeasured as error:
         print("power_ratio: FAIL, %s" % error)
         return 2
@@ -151,6 +177,21 @@ def main():
             run, figures["cycles"], figures["total"] * 1e3, figures["cells"] * 1e3, figures["macro"] * 1e3,
             100.0 * figures["clock"] / figures["cells"], 100.0 * figures["sequential"] / figures["cells"],
             100.0 * figures["share"], "  (" + figures["note"] + ")" if figures["note"] else ""))
+
+    # breakdown of each run, the bus as a share of standard-cell power
+    print("power: run       cycles  total mW  SRAM mW  cells mW  clock mW  bus mW  bus share")
+    for run in RUNS:
+        figures = runs[run]
+        bus = sum(figures["bus"].values())
+        print("power: %-9s %6d  %8.3f  %7.3f  %8.3f  %8.3f  %6.3f  %8.1f%%" % (
+            run, figures["cycles"], figures["total"] * 1e3, figures["macro"] * 1e3, figures["cells"] * 1e3,
+            figures["clock"] * 1e3, bus * 1e3, 100.0 * bus / figures["cells"]))
+    print("power: bus cells  " + "  ".join("%s %d" % (kind, runs["workload"]["bus_cells"][kind])
+                                         for kind in BUS_KINDS if runs["workload"]["bus_cells"][kind]))
+    for run in RUNS:
+        figures = runs[run]
+        print("power: bus of %-9s " % run + "  ".join("%s %.3f mW" % (kind, figures["bus"][kind] * 1e3)
+                                                     for kind in BUS_KINDS if figures["bus_cells"][kind]))
 
     # where the idle power goes, macros aside
     cells = [(name, power) for name, power in idle_instances if not name.endswith(".u_ram")]
