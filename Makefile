@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
-THREADS := 8
+THREADS := 4
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/eldfell_ce.toml
 FLOW ?= build/flow
