@@ -31,7 +31,7 @@ define equivalence
 @rm -rf $(1) && mkdir -p $(1)/in
 @cp $(2) $(1)/in/netlist.v
 @cp -r $(5) $(1)/in/stages
-@$(GATESYN) ref --top $(3) $(foreach lib,$(6),--lib $(lib)) -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+@$(GATESYN) ref --top $(3) --names slang $(foreach lib,$(6),--lib $(lib)) -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 @{ echo "input_paths:"; \
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
