@@ -174,8 +174,10 @@ rank          sum and compare               4
 drain         48 x 12 beats                 576
 ============  ============================  =========
 
-That is about 2,270 cycles for one chunk job (the workload run measures 2,253). Four streams of a
-chunk take two jobs at three lanes, about 4,510 cycles against the 7,500 that the requirements allow.
+That is about 2,270 cycles for one chunk job (the workload run measures 2,253 for each). Four streams
+of a chunk take two jobs at three lanes, and the workload run measures 4,509 cycles from the first
+pilot RE of the first job to the last estimate beat of the second, against the 7,500 that the
+requirements allow.
 The margin covers sequencing gaps and output back-pressure. A job is finished, drain included, before the next
 job's first RE is accepted.
 

@@ -16,8 +16,7 @@ watchdog.
 run           what it shows
 ============  ====================================================================================
 workload      full configuration, jobs back to back, ``est_ready`` high, pass-through traffic on
-              every cycle. Prints ``FIGURE chunk_cycles N``, the longest time in cycles from a job's
-              first accepted pilot RE to its last accepted estimate beat.
+              every cycle. Prints ``FIGURE chunk_cycles N`` (section Throughput figure).
 partial       two lanes, eight layers, one symbol, one round, jobs offered at the workload's interval,
               the same pass-through traffic. The run lasts until the last interval has run out, so
               that a power window over it holds whole intervals.
@@ -25,6 +24,8 @@ idle          clocks running, no job, pass-through quiet
 stalls        random ``est_ready`` with single-cycle drops, gaps in ``pilot_valid``
 core_reset    a core reset alone in mid-traffic, then an access on every port in the first cycle
               after it ends. The pass-through is checked at exactly two cycles through the reset.
+              Twelve short resets follow in the passes of a replayed job (section Core resets
+              in the passes).
 apb_reset     an APB reset alone in mid-traffic, then an access on every port in the first cycle
               after it ends
 banks         bank alternation with different slots and masks, a write to a committed bank, a
@@ -38,6 +39,94 @@ ranking       equal-power identities, a layer just under the threshold, the thre
 low_papr      the low-PAPR option with different scrambling IDs per n_SCID
 extremes      16-bit samples and 10-bit coefficients at their extremes
 ============  ====================================================================================
+
+All twelve runs together take under 2 s in Verilator, against the 40 s that sign-off allows.
+
+Throughput figure
+-----------------
+
+``FIGURE chunk_cycles N`` is the time in cycles from the first accepted pilot beat of the workload
+run's first job to the last accepted estimate beat of its second job. The two jobs run back to back,
+16 PRBs, 16 layers, two symbols, two identities and two rounds each, so the figure is the time that
+four receive streams of one chunk take at three lanes. The run measures 4,509 cycles, two jobs of
+2,253 cycles with 3 cycles between them, against the 7,500 that the requirements allow. The run
+fails when it has fewer than two complete jobs to measure.
+
+The run also prints the longest single job, which is no longer the figure.
+
+Core resets in the passes
+-------------------------
+
+The ``core_reset`` run replays its complete job with the most passes (4 PRBs, two identities, two
+rounds, six passes) twelve times, each time with a core reset of 10 cycles in its passes, and each
+time follows it with the same job whole. The resets sit at twelve points spread evenly over the time
+from the job's ``pilot_last`` to its drain, measured on the job's first, undisturbed run. Most of them
+start and end within one pass, in its reads or its pipeline tail. The whole job is offered in the
+cycle in which ``rst_n`` rises, it must be accepted once ``pilot_ready`` rises within 8 cycles, and
+every estimate beat is compared with the model's, as for any other job. The job's bank stays
+committed through the reset, so no APB access delays the replay.
+
+The replay before them, with a reset of 200 cycles and the register checks during it, stops the job
+in its ranking.
+
+Lane start-up
+-------------
+
+The lane unit test (``tests/unit/lane/run.sh``, also run by ``make unit-test``) runs a second bench,
+``lane_start_tb``, from four arbitrary start states. Each starts with the lane's control flops
+forced to random values from a seed and released, every command input idle and ``rst`` low for 24
+cycles, then resets the lane and idles for 64 cycles. The run passes when no assertion of the lane
+fires and no tap write, residual write or tap fetch happens after the reset. It fails when the random
+start raised no such request before the reset, because it would then show nothing. The bench forces
+the start state because the simulator starts every register unknown rather than random, and an
+unknown request fires no assertion.
+
+The lane's three schedule assertions wait until the synchronized reset has been seen high. With the
+lane as it was before that change, every one of the four starts fails on a collision or latency
+assertion (run record Mutants answered, section Lane start-up).
+
+Mutants
+-------
+
+The sign-off mutant check leaves four survivors. Each changes no output of the block in any cycle under
+the interface's rules, so no test can catch it. The argument for each is below, and the run record
+Mutants answered gives the twin simulations that back it.
+
+==========================================  ===============================================================
+mutant                                      why no output changes
+==========================================  ===============================================================
+whole set 1, lane 0 estimator, bit 294 of   The multiplier input register shifts the next channel into
+``channels`` stuck at 0 in the shift        position 0. Only the fourth shift after a load moves the
+                                            damaged copy to position 0, and by then ``mul_valid`` is low,
+                                            so the product register does not take it. The next load
+                                            replaces all four channels. The copy reaches a product only
+                                            when ``scan_en`` opens the gates in the middle of a pass, where
+                                            the block has no function to check.
+whole set 2, lane 2 canceller gate without  The sequencer sets ``canc_gate_en`` at the first clock edge of
+its reset term                              a core reset, so the reset term opens the gate for that one
+                                            edge alone. The gated registers (``spread``, ``held``) have no
+                                            reset and are written in every cycle of a cancellation pass
+                                            before they are used.
+control set 95, lane 2 ``pass_active``      ``pass_active`` only holds the lane's phase gates open and
+without its reset                           qualifies the tap fetch with ``res_rd``. After a reset in a pass
+                                            it stays high until the next pass ends, with ``res_rd`` low until
+                                            that pass reads, so it opens gates of registers that are
+                                            written before they are used. ``cancel_mode`` is cleared within
+                                            the reset.
+control set 102, ``next_active`` high for   The shared, generator and lane gates open one cycle early, in
+``SETUP``                                   the ``SETUP`` cycle. The lanes of the last job, the generator
+                                            and the pilot store are at rest then, and every register of
+                                            theirs that the extra edge clocks keeps its value.
+==========================================  ===============================================================
+
+Coverage
+--------
+
+The runs reach every line and branch of the RTL that coverage counts except the default arm of the
+sequencer's state decode. The state register resets to ``IDLE`` and takes only ``next_state``, which is
+always one of the eleven named states, so codes 11 to 15 never occur from reset. The arm can be
+reached only from a register that starts with such a code before the first reset, and the testbench
+judges no output before reset. It needs an exclusion, not a test.
 
 Case files
 ----------

@@ -42,6 +42,11 @@ module = "apb_regs"
 text = ["else if (params_hit)"]
 reason = "a read without apb_slverr hits a bank, STATUS, CORE_STATUS or PARAMS, so the chain never falls through"
 
+[[coverage.exclude]]
+module = "seq_ctrl"
+text = ["default: begin"]
+reason = "the state register resets to IDLE and takes only next_state, which is always one of the eleven named states, so codes 11 to 15 never occur"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
