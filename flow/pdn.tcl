@@ -61,7 +61,9 @@ foreach centre $centres {
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Keep each stack narrow, since its M7 pad takes the width of the via arrays and
-# M7 may be at most 640 nm wide across its direction
+# M7 may be at most 640 nm wide across its direction. Six cuts give pads that are
+# no even multiple of a layer's minimum width, which five (an M5 pad of 480 nm)
+# are.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_max_cuts
 
 # Take each SRAM's M4 stripes up on north-south M5 straps, and cross those with
@@ -77,7 +79,7 @@ add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $sram_m5_spac
   -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_cuts
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $sram_stack_max_rows
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen

@@ -68,7 +68,8 @@ set split_gap_width 24.0
 set m8_pitch 7.2
 set m8_offset 4.32
 set stack_cut_pitch 0.114
-set stack_max_cuts 5
+set stack_max_cuts 6
+set sram_stack_max_rows 5
 set sram_m5_width 0.408
 set sram_m5_spacing 0.408
 set sram_m5_pitch 3.6
