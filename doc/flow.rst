@@ -202,11 +202,14 @@ The three-lane layout has 14 pairs: two in the strips, six over the SRAMs and
 two in each lane gap.
 
 In the strips and gaps, stacked vias join the rails to the M9 pair where they
-cross, on every second row of each supply. Each stack has at most five cuts
-across, so its M7 pads are 0.488 um wide. M7 may be at most 0.64 um wide
+cross, on every second row of each supply. Each stack has at most six cuts
+across, so its M7 pads are 0.602 um wide. M7 may be at most 0.64 um wide
 across its direction (rule M7.W.2), a rule that the kit's stock blocks never
 break because they end at M6, and stacks as wide as the M9 strap left M7 pads
-of 0.716 um.
+of 0.716 um. Five cuts would give M5 pads of 0.480 um, an even multiple of
+M5's minimum width (rule M5.W.3, also beyond a stock block's), which the
+sign-off DRC of a five-cut layout found. With six, the M3, M5 and M7 pads are
+0.588, 0.594 and 0.602 um, none an even multiple of its layer's minimum width.
 
 The SRAM's M4 supply stripes run east-west, parallel to M8. A stack straight
 from M4 to M8 therefore passes M7 along the whole overlap of the two, and the
