@@ -11,10 +11,19 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff`` from the final layout, and then checks them.
-``HANDOFF_FINAL`` names the folder of the final layout (default ``build/flow``, the folder of ``make backend``). A view is
-written again only when the layout or the scripts and constraints behind it change. The figures of
-the views and checks in this guide come from one ``make handoff`` run on the three-lane layout with
-14 M9 strap pairs and the M8 straps at 7.2 um pitch over the SRAMs.
+``HANDOFF_FINAL`` names the folder of the final layout (default ``build/flow``, the folder of ``make
+backend``). A view is written again only when the layout or the scripts and constraints behind it
+change. ``make signoff`` runs the back end and ``make handoff``, then the whole sign-off run, and
+then compares the views with that run (``make handoff-check-signoff``).
+
+The typical session extracts the routed layout and writes the parasitics, the abstract, the netlist,
+the two SDC files and the TT model. The SS and FF models are written in sessions of their own, on
+the typical session's parasitics. The GDS is the one that the back end merged.
+
+The views and every figure of them in this guide come from one ``make signoff`` run on a clean
+checkout of commit fc4277e. Its layout is in ``build/flow``, its views in ``build/handoff``, and the
+figures are those of ``build/handoff/check.txt`` and of the read-back logs in ``build/handoff/logs``,
+unless a section names another source.
 
 ========================  ==========================================================================
 File                      Content
@@ -24,7 +33,7 @@ File                      Content
 ``eldfell_ce_ss.lib``     timing model at SS, 0.63 V, 100 C
 ``eldfell_ce_tt.lib``     timing model at TT, 0.70 V, 25 C
 ``eldfell_ce_ff.lib``     timing model at FF, 0.77 V, 0 C
-``eldfell_ce.v``          the routed netlist, without taps, decaps and fillers
+``eldfell_ce.v``          the routed netlist, without taps, decaps and fillers (124,581 instances)
 ``eldfell_ce.spef``       parasitics of the routed netlist (the kit has one set of extraction rules)
 ``eldfell_ce_func.sdc``   constraints of the functional mode
 ``eldfell_ce_shift.sdc``  constraints of scan shift
@@ -38,6 +47,11 @@ For static timing at your top you use the abstract and the model of each corner.
 read ``eldfell_ce.v`` beside your netlist and ``eldfell_ce.spef`` with ``read_spef -path`` and the
 instance name. The two SDC files are the block's own constraints, for the block alone. They name registers
 inside the netlist, so they serve only with it.
+
+The netlist keeps the register names of synthesis, in which the bits of an unpacked array are
+numbered over the whole array. ``g_lane[2].u_lane.u_smoother.low_part[223]$_DFF_P_`` is therefore one
+of the 300 bits of ``low_part``, an array of 3 x 4 words of 25 bits, and not an index of its
+elements. Any script of yours that names registers inside the block must use these names.
 
 Abstract
 --------
@@ -72,11 +86,12 @@ north  M5     ``clk``, ``rst_n``                                               2
 north  M5     ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                 17    157.308 to 205.500
 =====  =====  ===============================================================  ====  =================
 
-Pins are 0.5 um deep into the die and as wide as one track (0.024 um on M4 and M5, 0.032 um on M6).
-Bit ``i`` of ``pt_out_data`` leaves the east edge at the height at which bit ``i`` of ``pt_in_data``
-enters the west edge, so you can run the bus straight through. The meaning of each port is in the
-Eldfell-CE interface (section Ports). ``apb_addr[1:0]`` are not connected inside the block, so the
-models give them no timing.
+By layer, the abstract has 109 inputs and 152 outputs on M4, 60 inputs and 42 outputs on M5, and 513
+of each on M6, which the hand-off check counts. Pins are 0.5 um deep into the die and as wide as one
+track (0.024 um on M4 and M5, 0.032 um on M6). Bit ``i`` of ``pt_out_data`` leaves the east edge at
+the height at which bit ``i`` of ``pt_in_data`` enters the west edge, so you can run the bus straight
+through. The meaning of each port is in the Eldfell-CE interface (section Ports). ``apb_addr[1:0]``
+are not connected inside the block, so the models give them no timing.
 
 Power pins and grid
 ~~~~~~~~~~~~~~~~~~~
@@ -87,20 +102,31 @@ Pin      Layer   Shapes
 ``VDD``  M9      14 straps, 0.8 um wide, north to south from y = 2.151 to 173.110 um, centred at
                  x = 5.638, 17.076, 37.383, 61.278, 81.586, 98.306, 118.614, 142.509, 162.816,
                  179.536, 199.844, 223.739, 244.046 and 255.517 um
-``VSS``  M9      14 straps beside the ``VDD`` straps, 0.8 um apart from them, centred at x = 4.038,
-                 15.476, 35.783, 59.678, 79.986, 96.706, 117.014, 140.909, 161.216, 177.936,
-                 198.244, 222.139, 242.446 and 253.917 um
-both     M8      straps 0.8 um wide across each SRAM (twelve of ``VSS`` and eleven of ``VDD``, each
-                 at a pitch of 7.2 um), and pads 0.738 x 0.040 um under each M9 strap on every
-                 second row
+``VSS``  M9      14 straps beside the ``VDD`` straps, 0.8 um apart from them, from y = 2.120 or
+                 2.151 to 173.079 um, centred at x = 4.038, 15.476, 35.783, 59.678, 79.986,
+                 96.706, 117.014, 140.909, 161.216, 177.936, 198.244, 222.139, 242.446 and
+                 253.917 um
+both     M8      straps 0.8 um wide and 11.208 um long, east to west over the middle of each
+                 SRAM, eleven of ``VDD`` (centred at y = 8.08 to 80.08 um) and twelve of ``VSS``
+                 (y = 6.48 to 85.68 um), each at a pitch of 7.2 um
+both     M8      3,496 pads of 0.624 x 0.040 um for each supply, under the M9 straps of that
+                 supply on every second row
 =======  ======  ===============================================================================
 
-Inside the block the rows have rails on M1 and M2, and stacked vias join them to the M9 straps. The M8
-straps over the SRAMs join the SRAMs' own M4 supply stripes to the M9 straps. You connect both supplies
-on M9, by extending your M9 straps onto the block's (they end 2.1 um inside the north and south edges)
-or by placing your supply bumps over them. The grid inside is sized for a static drop of 3% of 0.7 V
-within the block (Eldfell-CE layout flow, section Power grid), and the drop of your own grid comes on
-top of it.
+Inside the block the rows have rails on M1 and M2. Stacked vias of at most six cuts across join the
+rails to the M9 straps where they cross, on every second row of each supply, and the M8 pads above
+are part of these stacks. Over each SRAM, four pairs of north-south M5 straps (0.408 um wide, pairs at
+a pitch of 3.6 um) take up the SRAM's own M4 supply stripes. The M8 straps cross them in pairs of
+``VSS`` and ``VDD`` every 7.2 um, and where an M5 and an M8 strap of the same supply cross, a stack of
+at most five rows joins them. The M8 straps then join the M9 pair over the SRAM. The M5 straps and the
+stacks below M8 lie under the obstructions, so the abstract does not show them.
+
+You connect both supplies on M9, by extending your M9 straps onto the block's (they end about 2.1 um
+inside the north and south edges) or by placing your supply bumps over them. The grid inside is sized
+for a static drop of 3% of 0.7 V within the block (Eldfell-CE layout flow, section Power grid), and
+the drop of your own grid comes on top of it. No drop figure of this grid is given here. The whole
+sign-off run of this layout measures it, and it had not reported when the figures of this guide were
+taken.
 
 Clocks and budgets
 ------------------
@@ -130,14 +156,12 @@ Ports                                     Clock        Input (max)     Output (m
 ``apb_rst_n``                             ``apb_clk``  400 ps
 ========================================  ===========  ==============  ===============
 
-The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. Both
-resets assert asynchronously and are released through synchronizers, so their paths are bounded by
-889 ps and have no hold check. Every crossing between the two clocks is bounded by 889 ps and has no
-hold check either. ``apb_rdata`` and ``apb_slverr`` are combinational from ``apb_addr``,
-``apb_sel`` and ``apb_write`` (``apb_slverr`` also from ``apb_enable`` and ``apb_wdata``), because an
-access completes without wait states. A read therefore passes through the block within one
-``apb_clk`` cycle. The two budgets of 2,000 ps leave it 1,000 ps inside the block, of which the models
-need up to 731 ps at SS.
+The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. Every
+crossing between the two clocks is bounded by 889 ps and has no hold check. ``apb_rdata`` and
+``apb_slverr`` are combinational from ``apb_addr``, ``apb_sel`` and ``apb_write`` (``apb_slverr``
+also from ``apb_enable`` and ``apb_wdata``), because an access completes without wait states. A read
+therefore passes through the block within one ``apb_clk`` cycle. The two budgets of 2,000 ps leave it
+1,000 ps inside the block, of which the models need up to 741 ps at SS.
 
 In scan shift both clocks have a period of 10 ns, ``scan_en`` is held high and both resets are held
 inactive. Every port then has 4,000 ps in and out, the core ports against ``clk`` and the APB ports
@@ -145,7 +169,9 @@ against ``apb_clk``.
 
 The hand-off SDC files are the committed constraints with one change. Where the committed files find
 the register nearest the mean arrival while they are read, the hand-off files name that register of
-the final layout at TT, and set the clocks propagated.
+the final layout at TT, and set the clocks propagated. In both modes the ``clk`` budgets count from
+``g_lane[2].u_lane.u_smoother.low_part[223]$_DFF_P_/CLK`` and the ``apb_clk`` budgets from
+``u_apb_regs.g_bank[1].prbs[4]$_DFFE_PP_/CLK``.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -156,15 +182,37 @@ carry this delay as the minimum and maximum clock tree path of each clock pin:
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-``clk``      223 to 304 ps     168 to 223 ps     136 to 180 ps
-``apb_clk``  293 to 357 ps     217 to 252 ps     172 to 196 ps
+``clk``      250.0 to 338.4    188.0 to 247.7    152.6 to 201.0
+``apb_clk``  318.0 to 390.2    236.2 to 272.7    187.4 to 211.2
 ===========  ================  ================  ================
 
+All figures are in ps. The early end includes the SRAMs' clock branches, which are clocked about
+20 ps ahead of the registers. At TT the flat read-back of the hand-off netlist puts the 20,827
+``clk`` registers at 220.9 to 247.2 ps (mean 232.3 ps) and the 355 ``apb_clk`` registers at 237.2 to
+251.5 ps (mean 248.9 ps), each taken halfway between its early and late arrival.
+
 You must balance your clock tree to this insertion, so that the registers at your end of each
-interface are clocked together with the block's registers. The hold times at the input pins, up to
-212 ps at SS, lie below the earliest insertion at each corner (by as little as 1 ps at FF), so they
-are then covered by the insertion and the clock to output of your launching registers. A tree that
-is balanced to the clock pins instead leaves those hold times to your data paths.
+interface are clocked together with the block's registers. At SS and TT the largest hold time at an
+input pin (242.6 and 184.5 ps, both on ``pt_in_data``) lies 7.4 and 3.5 ps below the earliest
+insertion of ``clk``. At FF the hold time of ``pt_in_data`` (152.7 ps) lies 0.1 ps above it
+(152.6 ps). With a balanced tree the hold times are then covered by the insertion and the clock to
+output of your launching registers, which at FF must also cover those 0.1 ps. A tree that is balanced
+to the clock pins instead leaves the hold times to your data paths.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_rst_n`` the register file. Both are active low and assert
+asynchronously. Each is released through a two-stage synchronizer into its own domain and into the
+other, so you need not align its release with either clock, and the constraints bound the reset paths
+by 889 ps with no hold check. You must hold a reset low for at least 8 cycles of its own clock, with
+that clock running.
+
+The Eldfell-CE interface (section Resets) gives what each reset does at the ports and how soon. It
+also gives how each domain behaves while the other is in reset, so the block asks for no order
+between the two resets. A core reset drops a job in progress, and an APB reset frees both banks, so
+that the core starts no new job until a bank is committed again. The pass-through runs through both.
+In scan shift both resets must be held high.
 
 Timing models
 -------------
@@ -179,31 +227,32 @@ selects the scan input of each flop, opens the clock gates and holds ``scan_out`
 
 The models carry no input drivers and no output loads. You apply your own at the top.
 
-At 20 ps of clock and data transition and a 5 fF load, the models give (in ps):
+At 20 ps of clock and data transition and a 5 fF load, the models give the following (in ps). A setup
+or hold figure is the largest of the group, and a clock-to-output figure spans the group.
 
-=========================================  ============  ============  ============
-Ports                                      SS            TT            FF
-=========================================  ============  ============  ============
-``pilot_*`` inputs, setup                  112           70            50
-``pilot_*`` inputs, hold                   212           163           134
-``est_ready``, setup / hold                141 / 134     83 / 108      54 / 92
-``pt_in_*``, setup / hold                  13 / 193      -7 / 150      -15 / 130
-``apb_*`` inputs, setup                    1,283         831           584
-``apb_*`` inputs, hold                     -44           -14           4
-``scan_en``, setup / hold                  627 / -42     421 / -20     312 / -7
-``scan_in``, setup / hold                  -11 / 179     -32 / 141     -44 / 121
-``rst_n``, ``apb_rst_n``, setup            -165          -130          -107
-``pilot_ready``, clock to output           479 to 506    342 to 359    264 to 276
-``est_*`` outputs, clock to output         381 to 536    273 to 387    212 to 304
-``pt_out_*``, clock to output              384 to 615    278 to 424    217 to 316
-``scan_out``, clock to output              407 to 628    296 to 444    233 to 339
-``apb_*`` outputs, clock to output         685 to 1,215  483 to 833    366 to 619
-``apb_rdata``, ``apb_slverr`` from inputs  378 to 731    264 to 494    194 to 373
-``scan_out`` from ``scan_en``              125 to 140    87 to 96      64 to 72
-=========================================  ============  ============  ============
+=========================================  ================  ================  ================
+Ports                                      SS                TT                FF
+=========================================  ================  ================  ================
+``pilot_*`` inputs, setup                  97.5              60.1              44.8
+``pilot_*`` inputs, hold                   236.9             180.3             147.2
+``est_ready``, setup / hold                123.9 / 160.2     78.8 / 129.6      57.1 / 114.3
+``pt_in_*``, setup / hold                  -16.8 / 242.6     -27.2 / 184.5     -30.0 / 152.7
+``apb_*`` inputs, setup                    1,105.8           716.7             505.0
+``apb_*`` inputs, hold                     -31.4             -4.1              11.9
+``scan_en``, setup / hold                  490.6 / 35.3      323.7 / 42.7      232.4 / 48.2
+``scan_in``, setup / hold                  -56.1 / 235.6     -63.3 / 180.1     -65.3 / 150.8
+``rst_n``, ``apb_rst_n``, setup            -188.6            -145.5            -119.6
+``pilot_ready``, clock to output           437.7 to 472.9    317.7 to 337.2    246.9 to 260.3
+``est_*`` outputs, clock to output         427.5 to 617.4    311.7 to 455.6    245.0 to 361.5
+``pt_out_*``, clock to output              410.9 to 586.9    302.0 to 409.4    238.8 to 309.0
+``scan_out``, clock to output              430.1 to 502.6    312.8 to 361.9    246.0 to 283.4
+``apb_*`` outputs, clock to output         695.9 to 1,040.8  493.4 to 727.1    376.1 to 551.8
+``apb_rdata``, ``apb_slverr`` from inputs  378.2 to 740.9    266.4 to 505.6    202.4 to 384.1
+``scan_out`` from ``scan_en``              138.2 to 172.2    95.4 to 114.6     69.4 to 82.1
+=========================================  ================  ================  ================
 
-The minimum period in the models is 854 ps (SS), 619 ps (TT) and 494 ps (FF) for ``clk``, and
-2,052, 1,409 and 1,049 ps for ``apb_clk``.
+The minimum period in the models is 868.9 ps (SS), 623.7 ps (TT) and 496.7 ps (FF) for ``clk``, and
+2,136.4, 1,460.8 and 1,088.7 ps for ``apb_clk``.
 
 The SRAM view
 ~~~~~~~~~~~~~
@@ -214,47 +263,114 @@ path passes through an SRAM, so the arcs of the models do not rest on it. The pa
 and from the SRAMs do, and the minimum periods above, the block's own slack at SS and FF and its hold
 margin into the SRAMs are therefore estimates until a characterized SRAM view replaces the typical one.
 
+Scan
+----
+
+The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, each of 2,647 flops
+(21,176 in all). Chains 0, 1, 5, 6 and 7 hold ``clk`` flops only. Chains 2, 3 and 4 also pass through
+280, 70 and 2 ``apb_clk`` flops, with a lockup latch on the way into and out of each such run (six
+latches in all). The kit's scan flop has an inverting output only, so every chain inverts, and
+``scan_out[i]`` gives the complement of the bit that entered ``scan_in[i]`` 2,647 shift cycles
+earlier. ``scan_out`` is held low while ``scan_en`` is low. The chain lengths and order are those of
+``build/flow/scan_chains.tsv``.
+
+To shift, you hold ``scan_en`` and both resets high and clock ``clk`` and ``apb_clk`` from the same
+tester edge at 100 MHz. The shift constraints time this mode at 10 ns. The scan shift
+simulation of the routed netlist shifted 128 random bits through every chain at 100 MHz, with both
+clocks on one edge, and read each back inverted after 2,647 cycles, with no wrong or unknown bit in
+any of the eight chains. That simulation has no layout delays, so it checks the stitching, and the
+timing of shift rests on the flat run under Checks.
+
+Of the 21,176 scan flops, 19,983 are clocked through the 92 clock gates (``ICG``), as are four of the
+lockup latches and both registers that the budgets count from. In the kit's sequential Liberty the
+gate's ``CLK`` to ``GCLK`` arc carries ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en`` held high
+and the enable unknown the timer does not pass the clock through the gate. A top that times scan shift
+with the kit's Liberty therefore sees the gated registers unclocked, and loses the port budgets that
+count from them. You must read the clock gates from a copy of the kit's sequential Liberty in which
+that timing arc has no ``when`` condition. Sign-off's copies empty the line on the timing arcs of the
+kit's ten gate cells alone and keep it on their power and pulse-width groups. The hand-off read-back
+removes all 40 such lines from each of the RVT, LVT and SLVT files at TT. The functional mode holds
+``scan_en`` low and does not need the change.
+
+Power
+-----
+
+The power figures of the routed layout are in the run record Power breakdown and hold buffers of the
+final layout (section Power by part). They are taken at TT on the routed netlist and its parasitics,
+with the activity of the testbench's workload, partial and idle runs. The clock network and the
+pass-through bus are parts of the standard cells' power.
+
+The figures below are still those of the earlier layout of commit 47666c2, not of the layout that
+this guide describes. The routed power runs of this layout follow the sign-off run, and had not
+reported when the figures of this guide were taken.
+
+==========  ========  ========  ===============  =============  ================
+Run         Total     SRAMs     Standard cells   Clock network  Pass-through bus
+==========  ========  ========  ===============  =============  ================
+workload    52.186    18.971    33.215           5.436          9.101
+partial     23.579    6.477     17.102           2.526          9.101
+idle        3.922     0.773     3.149            1.195          1.467
+==========  ========  ========  ===============  =============  ================
+
+All figures are in mW, from the layout of commit 47666c2.
+
 Checks
 ------
 
 ``make handoff`` ends with these checks, which fail the target on any miss:
 
 =====================================================  =============================================
-Check                                                  Result on the three-lane layout
+Check                                                  Result on this layout
 =====================================================  =============================================
 LEF size equals the DEF's die                          260.388 x 175.230 um
 LEF pins equal the DEF's by name, layer and direction  1,391 pins, 1,389 of them signals
+LEF signal pin shapes where the DEF places them        0 differ
 LEF supply pins on M8 and M9 only                      ``VDD`` and ``VSS``
 LEF obstructions over the whole die, M1 to M7 only     M1 to M7
 Netlist ports equal the DEF's                          1,389
 Model names, pins and directions match the DEF         SS, TT and FF
 Model setup and hold checks on every connected input   678 inputs, the 2 resets with setup only
+Model arcs on the unconnected inputs                   none on ``apb_addr[1:0]``
 Model clock-to-output arcs on every output             707 outputs
-Latest clock to output falls from SS to TT to FF       1,214.9, 833.4 and 619.2 ps
+Latest clock to output falls from SS to TT to FF       1,040.8, 727.1 and 551.8 ps
 LEF and models read back in OpenROAD                   the sizes and pin counts above
-Netlist, parasitics and SDC read in OpenROAD at TT     no object missing, every loaded net annotated
-GDS top cell and extent                                ``eldfell_ce``, the die
+Netlist, parasitics and SDC read in OpenROAD at TT     each mode links 124,581 instances, no object
+                                                       missing, every loaded net annotated
+GDS top cell and extent                                ``eldfell_ce``, the die, SRAM cells empty
 =====================================================  =============================================
+
+The read-back reads the kit's clock gates without their ``when`` condition, as described under Scan,
+and stops if a sequential library has no such condition to remove.
 
 Each check was seen to fail on a planted fault: an abstract without ``est_ready`` and with
 ``pilot_valid`` on M3, a TT model without the hold check of ``pilot_valid``, the SS model given as the
-FF one, and a functional SDC that names a port the netlist lacks.
+FF one, a functional SDC that names a port the netlist lacks, and for the later items a pin moved by
+1 um in the abstract, a missing FF model and a missing sign-off folder (run record Hand-off views
+against sign-off, section Planted faults).
 
 The flat run at TT on the hand-off netlist, parasitics and constraints gave a worst setup slack of
-165.9 ps and a worst hold slack of 8.4 ps in the functional mode, and 4,564.1 ps and 14.8 ps in scan
-shift.
+159.3 ps and a worst hold slack of 11.8 ps in the functional mode, and 1,318.3 ps and 11.8 ps in scan
+shift. Both clocks reach every register in both modes.
 
-The shift-mode hold is now met at +14.8 ps. An earlier hand-off run missed it at -65.4 ps, on the
-data inputs of the two bank-commit synchronizers in the core, whose paths start at ``apb_clk``
-registers. The shift constraints time the paths between the two clocks like paths within one clock,
-but while ``scan_en`` is high every scan flop takes its scan input, so those data inputs capture
-nothing. The shift constraints therefore drop the hold check, and keep the setup check, on the data
-inputs of the first synchronizer stages that read the other clock.
+The shift constraints drop the hold check, and keep the setup check, on the data inputs of the first
+synchronizer stages that read the other clock. They time the paths between the two clocks like paths
+within one clock, but while ``scan_en`` is high every scan flop takes its scan input, so those data
+inputs capture nothing, and the two trees' different insertion would otherwise fail their hold.
+
+``make handoff-check-signoff`` compares the views with the whole sign-off run of the same layout. It
+checks the die size and area, the signal ports, the worst slack of each mode at TT within 5 ps, the
+register latency of each clock within 10 ps and each model's insertion against sign-off's registers
+(run record Hand-off views against sign-off, section What is compared). Its result on this layout is
+not given here, because the sign-off run had not finished when the figures were taken.
 
 The following has not been checked:
 
-- DRC and LVS of ``eldfell_ce.gds``.
+- DRC and LVS of ``eldfell_ce.gds``, and the static drop of the grid with the M5 straps. Both come
+  from the whole sign-off run of this layout.
+- The views against that sign-off run (``make handoff-check-signoff``).
 - The models against flat timing of the block inside a top.
-- The block's own slack at SS and FF on the hand-off files. Only TT was timed here.
-- The power figures, which were measured on the synthesized netlist before the clock tree and wires
-  (run record Power of the synthesized netlist, section Results), not on this layout.
+- The block's own slack at SS and FF on the hand-off files. Only TT was timed flat.
+- Whether the models, which were written with the kit's clock gate Liberty as given, lost an arc
+  through a gate. The check finds an arc on every port, not on every path.
+- Scan capture, which has no constraints of its own.
+- The power of this layout, which the table under Power does not yet give.

@@ -228,5 +228,8 @@ Requests that meet
 - A job on bank 0 and writes to bank 1: independent. Software programs the next slot's bank while jobs
   of the current slot run.
 - ``est_ready`` low with beats in flight: every beat is held in order.
+- A CORE_STATUS read while a job starts or ends: BUSY and READY change in the same core cycle but
+  are synchronized one by one, so for up to one ``apb_clk`` cycle a read can return both set or both
+  clear. Read it again when you need the pair to agree.
 - The SRAMs of a lane are single-port. The load, the passes and the drain of one job use them in
   separate phases, and jobs never overlap, so no two requests meet on an SRAM port.

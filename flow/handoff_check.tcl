@@ -11,7 +11,9 @@ set mode $::env(HANDOFF_MODE)
 # The kit's clock gate passes its clock only under "(ENA) + (!ENA * SE)", which
 # the timer cannot prove with the enable unknown and SE held at 1, so in shift
 # the gated registers would lose their clock. The gates' libraries are read
-# from copies without that condition, as sign-off reads them.
+# from copies without that condition. Sign-off drops it from the clock arc
+# alone, and these copies also from the gates' power and pulse-width groups,
+# which the read-back does not report.
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
