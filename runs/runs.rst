@@ -6,20 +6,22 @@ reached. Setup figures are for the functional mode at the slow corner. Before
 the clock tree they rest on ideal clocks and estimated wires, and every figure
 rests on the typical-only SRAM view, so they are estimates.
 
-=====================  ==========  =======  =======  =======  ========  =====  =======  =======  ===========================
+=====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 Run                    Stage       WNS      TNS      Hold     Overflow  DRC    Cells    Area     Record
                                    (ps)     (ps)     (ps)                      (k)      (um2)
-=====================  ==========  =======  =======  =======  ========  =====  =======  =======  ===========================
-first placement        placement   -24.7    -394.8   n/a      n/a       n/a    144.8    22,348   ``first_placement.rst``
-three lanes            placement   +5.8     0.0      n/a      n/a       n/a    112.7    17,477   ``lane_count.rst``
-four-lane back end     GDS         +16.8    0        +4.4     0         0      164.3    n/a      ``backend_trial.rst``
-three-lane back end    GDS         +20.1    0        +2.9     0         0      123.7    18,746   ``backend_three_lanes.rst``
-M8 straps at 7.2 um    GDS         +19.1    0        +2.0     0         0      123.2    n/a      ``signoff_whole.rst``
-final power grid       GDS         +33.4    0        +4.9     0         0      122.9    18,800   ``backend_three_lanes.rst``
-=====================  ==========  =======  =======  =======  ========  =====  =======  =======  ===========================
+=====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
+first placement        placement   -24.7    -394.8   n/a      n/a       n/a    144.8    22,348   First placement of the full RTL
+three lanes            placement   +5.8     0.0      n/a      n/a       n/a    112.7    17,477   Lane count from the first synthesis
+four-lane back end     GDS         +16.8    0        +4.4     0         0      164.3    n/a      First back end on the four-lane placement
+three-lane back end    GDS         +20.1    0        +2.9     0         0      123.7    18,746   Back end on the three-lane placement
+M8 straps at 7.2 um    GDS         +19.1    0        +2.0     0         0      123.2    n/a      Whole sign-off runs
+final power grid       GDS         +33.4    0        +4.9     0         0      122.9    18,800   Back end on the three-lane placement
+array names, 5 cuts    GDS         +22.4    0        +6.5     0         0      124.1    18,826   Whole sign-off runs
+closing, 6 cuts        GDS         +20.1    0        +5.8     0         0      124.6    18,775   Whole sign-off runs
+=====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 
 Hold is the worst of both modes at the fast corner. Overflow is the global
 route's, and DRC counts the router's markers after the detailed route. Cells
 and area are standard cells without taps and fill. The four-lane back end's
 cell area was not recorded. Sign-off's own figures for the three-lane layout
-are in ``signoff_whole.rst`` and ``signoff.csv``.
+are in the record Whole sign-off runs and in ``signoff.csv``.

@@ -157,3 +157,51 @@ whole set (bit 294 of the estimator's channel shift stuck at 0, and the reset
 term of the canceller's gate enable) and 95 and 102 of the control set (the
 reset of a lane's pass flag, and one bit of the sequencer's SETUP constant).
 They have no better test yet and are listed as open in the README.
+
+Fourth run: layout of commit 01b5ea2
+------------------------------------
+
+The fourth run judged the layout with the three fixes that the third run
+called for, built by ``make backend`` into its own folder
+(``-D flow=build/flow2``, ``-j 8``):
+
+- synthesis names the bits of unpacked arrays by bit over the whole array,
+  as the RTL check reads them;
+- the grid's stacks are narrow: the core's rail stacks have at most five cuts
+  across, and the SRAMs' M4 stripes go up on north-south M5 straps that the
+  M8 straps cross with stacks of at most five rows;
+- ``patience = 12``.
+
+The configuration still held the six rows of ``signoff/pending`` of the third
+run, so each check that now passed failed on its row instead::
+
+   FAIL  rtl          7 of 8 items passed, 3883 s
+           fail pending/*: nothing fails under the pending row eldfell_ce:rtl: remove the row
+           note: not a full proof: 639 of 65067 compare points rest on 20000 random cycles (g_lane[0].u_lane.u_estimator.channels[103], ...
+   FAIL  drc          3 of 5 items passed, 3608 s
+           fail rule/M5.W.3: 3444 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (61.28, 171.96) in eldfell_ce, ...
+           fail pending/rule/M7.W.2: nothing fails under the pending row eldfell_ce:drc:rule/M7.W.2: remove the row
+
+Every register now finds its partner, and the RTL check passes but for the
+stale row. Rule M7.W.2 has no marker left. The five-cut stacks gave a new
+class: their M5 pads are 0.480 um wide, an even multiple of M5's minimum
+width (0.024 um), which the deck forbids and stock blocks never show. Six cuts
+give pads of 0.588 (M3), 0.594 (M5) and 0.602 um (M7), none an even multiple
+and the M7 pad under 0.64 um, and the SRAM stacks keep five rows. That change
+went into the closing layout, with the list of open items emptied.
+
+The drop fell with the new SRAM stacks, which carry 20 V5 cuts each where the
+old ones had one:
+
+=========================================  ==============  ==============  ====================
+Layout                                     Drop VDD        Drop VSS        DRC beyond stock
+=========================================  ==============  ==============  ====================
+47666c2 (third run, full-width stacks)     1.94%           2.19%           M7.W.2: 1,907
+01b5ea2 (fourth run, five cuts)            1.60% (11.2 mV) 1.49% (10.4 mV) M5.W.3: 3,444
+=========================================  ==============  ==============  ====================
+
+Everything else that reported passed: design, bench, size, placement,
+coverage, structure, grid, macros, crossings, parasitics, electrical, equiv,
+slack (36 of 36), corners, lvs, power, routing, gatesim (24 of 24), ir and
+mutants (the four survivors of the earlier runs, each equivalent under the
+interface's rules, as the record of the answered mutants shows).
