@@ -1,23 +1,28 @@
 Own checks on the final layout
 ==============================
 
-The project's own scripts cover what sign-off does not measure. They were run
-on the routed netlist of the final layout (commit 47666c2, 122,881 cells), and
-each was run once on a planted fault, on which it failed.
+The project's own scripts cover what sign-off does not measure. ``make signoff``
+runs them on the routed netlist of the final layout. The figures below come from
+the closing layout, built from a clean checkout of commit fc4277e (124,575
+cells), and each script was run once on a planted fault, on which it failed
+(the planted faults were run on the layout of commit 47666c2).
 
 Results
 -------
 
 ===========================  ==========================================================
-Script                       Result on the routed netlist
+Script                       Result on the routed netlist of the closing layout
 ===========================  ==========================================================
-``scripts/slvt_share.py``    PASS, 17,884 of 122,881 standard cells are SLVT, 14.55%
+``scripts/slvt_share.py``    PASS, 12,905 of 124,575 standard cells are SLVT, 10.36%
 ``scripts/clock_gating.py``  PASS, 19,983 gated of 20,150 flops, 99.17%
 ``scripts/xprop_check``      PASS, 1,908 samples of six control outputs known
 ``scripts/scan_shift``       PASS, 8 chains of 2,647 flops, 128 bits checked at each
 ``make equivalence-final``   equivalent to the RTL with ``scan_en`` held at 0
-``scripts/power_ratio.py``   PASS, partial 0.515 and idle 0.095 (run record Power of the routed design)
+``scripts/power_ratio.py``   see the run record Power breakdown and hold buffers of the final layout
 ===========================  ==========================================================
+
+The layout of commit 47666c2 gave 14.55% SLVT (17,884 of 122,881) with the same
+gating, reset and scan results.
 
 The 167 ungated flops are the sequencer's job state (123), the pilot input's
 handshake (18), 18 APB registers and the eight flops of the four reset

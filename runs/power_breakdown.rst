@@ -1,14 +1,53 @@
 Power breakdown and hold buffers of the final layout
 ====================================================
 
-The power runs of the final layout (commit 47666c2, ``build/flow``) now give,
-for each run, the power of the SRAMs, the standard cells, the clock network and
-the pass-through bus. The hold buffers of the same layout were counted by
-where they sit, and the paths into the pass-through were read to find why its
-hold buffers carry more slack than hold needs.
+The routed power runs give, for each run, the power of the SRAMs, the
+standard cells, the clock network and the pass-through bus, and the hold
+buffers of a layout are counted by where they sit. The paths into the
+pass-through were read on the layout of commit 47666c2 to find why its hold
+buffers carry more slack than hold needs. All figures are at the typical
+corner, and the SRAM figures rest on the SRAM's typical-only view and on its
+power placeholder (Liberty's internal and leakage power, 18.971 mW in the
+workload run), so they are estimates. The standard-cell ratios do not include
+the SRAMs.
+
+Closing layout
+--------------
+
+``make signoff`` on a clean checkout of commit fc4277e ran the three power
+runs on its routed netlist (124,581 instances) with the SPEF of the final
+stage::
+
+   power: run       cycles  total mW  SRAM mW  cells mW  clock mW  bus mW  bus share
+   power: workload    6766    50.937   18.971    31.966     5.030   8.613      26.9%
+   power: partial     6769    22.744    6.477    16.268     2.286   8.613      52.9%
+   power: idle        3054     3.759    0.773     2.986     1.085   1.471      49.3%
+   power: bus of workload  flop 3.021 mW  port 1.178 mW  hold 0.649 mW  repeater 3.765 mW
+   power: workload 31.966 mW, partial 16.268 mW (0.509), idle 2.986 mW (0.093)
+   power_ratio: PASS
+
+The workload window runs from the first pilot RE of the first job to the end
+of the run (6,766 cycles), the partial window over whole job intervals (6,769
+cycles), and the idle window is as long as the workload's up to the bank's
+release (3,054 cycles). The census of its hold buffers::
+
+   hold_buffers: 124581 instances, 11181 named hold*
+   hold_buffers: category               buffers  share   area um2
+   hold_buffers: pass-through inputs       1240   11.1%     110.1
+   hold_buffers: scan links                6479   57.9%     562.8
+   hold_buffers: between registers         2886   25.8%     245.8
+   hold_buffers: other                      576    5.2%      48.7
+   hold_buffers: pt_in bits with hold buffers 513 of 513, buffers per bit 1: 55 bits, 2: 227 bits, 3: 198 bits, 4: 28 bits, 5: 5 bits
+
+Of the pass-through buffers, 1,219 were added at the clock tree stage and 21
+at global routing. The sections below hold the same figures for the layout
+of commit 47666c2 and the reading of its paths.
+
+Layout of commit 47666c2
+------------------------
 
 Power by part
--------------
+~~~~~~~~~~~~~
 
 The routed netlist (``6_final.v``, 122,887 instances) was read with its SPEF
 (``6_final.spef``) at the typical corner, and the activity is the simulations
@@ -50,7 +89,7 @@ the bus, which does not scale with the lanes' load, is what brings the partial
 ratio close to its limit.
 
 Hold buffers by place
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The repair names every buffer that it adds for hold ``hold`` followed by a
 number, and its log states each batch (``Inserted N hold buffers``). The
@@ -78,7 +117,7 @@ input port further back. "Other" are on the APB ports (366 from
 control ports.
 
 Why the pass-through inputs have slack to spare
------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``pt_in`` path was timed in the functional mode at the fast corner on
 three databases: after the clock tree stage with placement estimates, after
