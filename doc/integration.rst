@@ -296,23 +296,23 @@ Power
 -----
 
 The power figures of the routed layout are in the run record Power breakdown and hold buffers of the
-final layout (section Power by part). They are taken at TT on the routed netlist and its parasitics,
-with the activity of the testbench's workload, partial and idle runs. The clock network and the
-pass-through bus are parts of the standard cells' power.
+final layout (section Closing layout). They are taken at TT on the routed netlist and its parasitics,
+with the activity of the testbench's workload, partial and idle runs, in the ``make signoff`` run
+that built this layout. The clock network and the pass-through bus are parts of the standard cells'
+power. The SRAM figures rest on the SRAM's typical-only view and its power placeholder, so they are
+estimates.
 
-The figures below are still those of the earlier layout of commit 47666c2, not of the layout that
-this guide describes. The routed power runs of this layout follow the sign-off run, and had not
-reported when the figures of this guide were taken.
+==========  ======  ========  ========  ===============  =============  ================
+Run         Cycles  Total     SRAMs     Standard cells   Clock network  Pass-through bus
+==========  ======  ========  ========  ===============  =============  ================
+workload    6,766   50.937    18.971    31.966           5.030          8.613
+partial     6,769   22.744    6.477     16.268           2.286          8.613
+idle        3,054   3.759     0.773     2.986            1.085          1.471
+==========  ======  ========  ========  ===============  =============  ================
 
-==========  ========  ========  ===============  =============  ================
-Run         Total     SRAMs     Standard cells   Clock network  Pass-through bus
-==========  ========  ========  ===============  =============  ================
-workload    52.186    18.971    33.215           5.436          9.101
-partial     23.579    6.477     17.102           2.526          9.101
-idle        3.922     0.773     3.149            1.195          1.467
-==========  ========  ========  ===============  =============  ================
-
-All figures are in mW, from the layout of commit 47666c2.
+All figures are in mW. Partial load takes 0.509 and idle 0.093 of the workload's standard-cell
+power. The pass-through bus takes the same 8.6 mW whenever it carries traffic, whatever the lanes
+do, so at your top it belongs to the FFT-to-equalizer path rather than to the estimator's load.
 
 Checks
 ------

@@ -200,7 +200,11 @@ Layout                                     Drop VDD        Drop VSS        DRC b
 01b5ea2 (fourth run, five cuts)            1.60% (11.2 mV) 1.49% (10.4 mV) M5.W.3: 3,444
 =========================================  ==============  ==============  ====================
 
-Everything else that reported passed: design, bench, size, placement,
+The timing audit had passed all 1,376 ports of its first visit in both modes
+and 710 of the second after 71 minutes, about 23 ports a minute, when the run
+was stopped to give its memory to the closing run (see below), so ``sdc``,
+``clocks``, ``exceptions`` and ``constrained`` did not report. Everything else
+that reported passed: design, bench, size, placement,
 coverage, structure, grid, macros, crossings, parasitics, electrical, equiv,
 slack (36 of 36), corners, lvs, power, routing, gatesim (24 of 24), ir and
 mutants (the four survivors of the earlier runs, each equivalent under the

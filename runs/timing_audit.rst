@@ -57,3 +57,21 @@ clock, when the file is read, not for each port. The exceptions are two clock-to
 clock-to-clock hold cuts and one bound and one hold cut on the two reset inputs. Nothing in them
 scales with the ports. The audit's time therefore follows from the 680 inputs of the block, each
 searched twice in each of the two modes at about 3 s, plus the reading of the layout.
+
+Whole runs on the closing layout
+--------------------------------
+
+With ``patience = 12`` the audit finished in the whole runs on the closing layout, and the four
+checks passed. In the run with the release bars each mode's audit session (the functional and the
+shift mode, one thread each) took about 82 minutes, reading included, and the checks reported after
+6,584 s of the run::
+
+   PASS  exceptions   3 of 3 items passed, 6580 s
+   PASS  constrained  19 of 19 items passed, 6581 s
+           note: timed by set_max_delay alone, with no port budget: apb_rst_n, rst_n
+   PASS  clocks       16 of 16 items passed, 6582 s
+   PASS  sdc          23 of 23 items passed, 6584 s
+
+That is about 25 ports a minute for each visit, the rate that the 3 s a search from an input
+predicts. The audit was not run alone with nothing else on the machine: in these runs it shared
+the machine with a second whole run, so its time alone is shorter than the figure above.
