@@ -4,13 +4,44 @@ Hand-off views against sign-off
 The hand-off check compares the abstract, the netlist and the three timing
 models of Eldfell-CE with the final DEF, and reads them back in OpenROAD. It
 now also compares them with the figures of a whole sign-off run of the same
-layout, where both state the same thing. This record covers the run on the
-views of the final layout (commit 47666c2, ``build/flow``, ``build/handoff``)
-against its last whole sign-off run (``build/signoff/eldfell_ce3``), whose
-inputs carry the same hashes as ``build/flow/6_final.def`` and ``6_final.gds``.
+layout, where both state the same thing. This record first gives the run on
+the closing layout, then the first runs on the views of the layout of commit
+47666c2 against its last whole sign-off run, which found the fault of the
+read-back in shift and saw the check fail on planted faults.
+
+Closing layout
+--------------
+
+``make handoff-check-signoff`` compared the views of the closing layout (built
+by ``make signoff`` from a clean checkout of commit fc4277e) with the closing
+whole sign-off run of that layout (SIGNOFF PASS). The read-back now reads the
+clock gates' libraries without the condition ``(ENA) + (!ENA * SE)``, so in
+shift the timer clocks all 20,827 ``clk`` registers, and every item passed::
+
+   PASS signoff: build/signoff/eldfell_ce is a run of eldfell_ce, verdict PASS
+   PASS signoff: die 260.388 x 175.230 um, lef 260.388 x 175.230 um
+   PASS signoff: 1389 signal ports against 1389 signal pins in the lef, 0 differ []
+   PASS signoff: func tt worst setup 159.3 ps against 162.0, hold 11.8 ps against 11.5, within 5 ps
+   PASS signoff: func tt clk latency at 20827 registers 220.9 232.3 247.2 ps, sign-off 20827 at 228.2 235.5 250.2, within 10 ps
+   PASS signoff: shift tt worst setup 1318.3 ps against 1322.7, hold 11.8 ps against 11.5, within 5 ps
+   PASS signoff: lib ss clk insertion 250.0 to 338.4 ps, sign-off registers 308.4 to 343.6 ps, mean 319.2
+   PASS signoff: lib ff clk insertion 152.6 to 201.0 ps, sign-off registers 182.1 to 202.6 ps, mean 189.8
+   check: 0 failed
+
+The other eight items (die area, APB clock latency in both modes, insertion of
+both clocks at the other corners) passed as well. The check of the views
+against the final DEF, which ``make handoff`` runs, passed with 0 failed.
+
+Layout of commit 47666c2
+------------------------
+
+The views of the layout of commit 47666c2 (``build/flow``, ``build/handoff``)
+were compared with its last whole sign-off run (``build/signoff/eldfell_ce3``),
+whose inputs carry the same hashes as ``build/flow/6_final.def`` and
+``6_final.gds``.
 
 What is compared
-----------------
+~~~~~~~~~~~~~~~~
 
 The comparison runs when the check is given a sign-off folder
 (``--signoff``). A missing ``report.json``, timing file or figure fails it.
@@ -60,7 +91,7 @@ which reads ``build/signoff/$(TOP)`` (``HANDOFF_SIGNOFF`` overrides it) and
 writes ``build/handoff/check_signoff.txt``.
 
 Run on the final layout
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The read-back sessions and the check were run outside the build folders, as
 ``handoff.mk`` runs them::
@@ -86,17 +117,17 @@ fails::
    PASS signoff: lib tt clk insertion 167.9 to 222.8 ps, sign-off registers 203.5 to 225.1 ps, mean 210.6
    check: 3 failed
 
-=========  ==================  ==================  =============  =============
-Corner     Model insertion     Model insertion     Sign-off clk   Sign-off
-           clk (ps)            apb_clk (ps)        (ps)           apb_clk (ps)
-=========  ==================  ==================  =============  =============
-ss         222.8 to 304.4      293.1 to 356.9      275.6 to 306.5 303.0 to 342.4
-tt         167.9 to 222.8      217.5 to 252.4      203.5 to 225.1 222.6 to 239.1
-ff         135.7 to 179.9      172.4 to 196.0      162.0 to 181.2 175.5 to 186.0
-=========  ==================  ==================  =============  =============
+=========  ==================  ==================  ===============  ===============
+Corner     Model insertion     Model insertion     Sign-off clk     Sign-off
+           clk (ps)            apb_clk (ps)        (ps)             apb_clk (ps)
+=========  ==================  ==================  ===============  ===============
+ss         222.8 to 304.4      293.1 to 356.9      275.6 to 306.5   303.0 to 342.4
+tt         167.9 to 222.8      217.5 to 252.4      203.5 to 225.1   222.6 to 239.1
+ff         135.7 to 179.9      172.4 to 196.0      162.0 to 181.2   175.5 to 186.0
+=========  ==================  ==================  ===============  ===============
 
 Cause of the shift mismatch
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the shift read-back the clocks reach only 1,172 of 20,827 ``clk``
 registers and 24 of 355 ``apb_clk`` registers, and the APB ports are
@@ -125,7 +156,7 @@ and a note to the SoC. It was not made here, so the three shift items stay as
 listed misses.
 
 Planted faults
---------------
+~~~~~~~~~~~~~~
 
 Each fault was made in a copy of the views (links to ``build/handoff`` with one
 file changed), and the check was run with the read-back logs of the real views
@@ -149,7 +180,7 @@ The moved pin fails nothing else, because its count, layer and direction are
 unchanged. Both runs also show the three shift items above.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The slow and fast corners are compared through the models' insertion only,
   since the read-back times the views at the typical corner.
