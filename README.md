@@ -6,73 +6,78 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: not signed off.** The design is routed and streamed, and its timing, power, drop, scan
-and gating targets are met, but the last whole `signoff run` ended in SIGNOFF FAIL. DRC (the power
-grid's stacked vias), sign-off's RTL check (register names of arrays) and its timing audit (a
-time-out) are open, as listed under "Open items" and in `signoff/pending`.
+**Status: signed off.** The closing layout, which `make signoff` built from a clean checkout of
+commit fc4277e, passed the whole `signoff run` (SIGNOFF PASS, 27 checks passed, the locked limits
+compared in a run of the same layout with the release bars), and every own check of the project
+passed on it. What remains open is listed under "Open items".
 
-![Routed layout, pass-through bus on M6 over the SRAM row](runs/route_small.png)
+![Floorplan of the closing layout](runs/floorplan_view.png)
+
+The picture shows the closing layout (260.4 x 175.2 um) with its cells coloured by block: lane 0
+blue, lane 1 green, lane 2 purple, the pass-through stages orange in their fenced strips at the west
+and east edges, shared control red (sequencer, APB registers, pilot input, Gold generator, output),
+and taps, clock tree and scan buffers grey. The six SRAMs stand dark in one row along the south edge,
+a residual and a tap SRAM for each lane, with the M8 supply straps (yellow) across them and the
+north-south M9 straps (black) over the whole die. It was drawn by `scripts/layout_picture.py` from
+the final DEF (`make layout-picture`).
 
 ## Targets and measured results
 
-Figures come from the layout of commit 47666c2 (`make backend`, the three-lane layout with its final
-power grid) unless the row names another run. Timing and power rest on the typical-only SRAM view,
-so they are estimates. "Met" means that the figure meets the target. Only SIGNOFF PASS of a whole run
-signs the design off.
+Every figure comes from the closing layout, which `make signoff` built from a clean checkout of
+commit fc4277e, and from the whole sign-off run of that layout (record Whole sign-off runs, section
+Closing run, and `runs/signoff.csv`) unless the row names another run. Timing and power rest on the
+typical-only SRAM view, so they are estimates. "Met" means that the figure meets the target.
 
 | target | requirement | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | WNS +33.4 ps, TNS 0 (flow, extracted) | `make backend`, `runs/backend_three_lanes.rst` | met |
-| hold at FF and SS, both modes | 8 ps uncertainty | +4.9 ps at FF, +12.0 ps at SS | `make backend` | met |
-| sign-off timing | every mode and corner | slack 36 of 36 items, setup +38.5 ps, hold +6.7 ps; the timing audit (sdc, clocks, exceptions, constrained) ran out of time | whole `signoff run`, `runs/signoff_whole.rst`, `runs/signoff.csv` | slack met, audit open |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | 1.94% VDD, 2.19% VSS | whole `signoff run` | met |
-| DRC, LVS | no class beyond a stock block's | LVS 7 of 7 items; DRC 1,907 markers of M7.W.2 (M7 wider than 640 nm) in the power grid's stacked vias | whole `signoff run` | LVS met, DRC open |
-| SLVT share | at most 25% of cells | 14.55% (17,884 of 122,881) | `scripts/slvt_share.py` on `6_final.v`, `runs/own_checks.rst` | met |
-| clock gating | at least 90% of own flops | 99.17% (19,983 of 20,150) | `scripts/clock_gating.py` on `6_final.v`, `runs/own_checks.rst` | met |
-| idle power | at most 15% of full load | 0.095 (3.149 of 33.215 mW) | routed power runs, `runs/power_routed.rst` | met |
-| partial-load power | at most 55% of full load | 0.515 (17.102 of 33.215 mW) | routed power runs, `runs/power_routed.rst` | met |
-| latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | `make bench`, sign-off's bench check | met |
-| four streams, 16 layers, two rounds | at most 7,500 cycles | 4,506 (two jobs of 2,253) | bench `workload` run, `FIGURE chunk_cycles` | met |
-| starting utilization | 54% | 54.0% (59.2% placed, 62.6% final) | floorplan stage | met |
-| scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 flops | `scripts/scan_shift`, `runs/own_checks.rst` | met |
+| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | WNS +20.1 ps, TNS 0 (flow, extracted); sign-off +28.1 ps | `make signoff` (fc4277e), closing sign-off run | met |
+| hold at FF and SS, both modes | 8 ps uncertainty | +5.8 ps at FF, +18.7 ps at SS (flow); sign-off +6.1 ps | same | met |
+| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11; timing audit (sdc, clocks, exceptions, constrained) passed, about 82 minutes a mode | closing sign-off run | met |
+| static IR drop | at most 3% per rail, 4 mW per SRAM | 1.57% VDD (11.0 mV), 1.68% VSS (11.8 mV) | closing sign-off run | met |
+| DRC, LVS | no class beyond a stock block's | DRC: no marker beyond a stock block's in the 98 windows checked (M7.W.2 and M5.W.3 cleared); LVS 7 of 7 items | closing sign-off run | met |
+| RTL against routed netlist | equal | sign-off's RTL check passed, every register paired; equivalence checker: equivalent (`make equivalence-final`) | closing sign-off run, `make signoff` | met |
+| SLVT share | at most 25% of cells | 10.36% (12,905 of 124,575) | `scripts/slvt_share.py`, record Own checks on the final layout | met |
+| clock gating | at least 90% of own flops | 99.17% (19,983 of 20,150) | `scripts/clock_gating.py`, record Own checks on the final layout | met |
+| idle power | at most 15% of full load | 0.093 (2.986 of 31.966 mW standard cells) | routed power runs, record Power breakdown and hold buffers of the final layout | met |
+| partial-load power | at most 55% of full load | 0.509 (16.268 of 31.966 mW standard cells) | routed power runs, record Power breakdown and hold buffers of the final layout | met |
+| latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | sign-off's bench check | met |
+| four streams, 16 layers, two rounds | at most 7,500 cycles | 4,509 (first pilot RE of the first job to the last estimate beat of the second) | bench `workload` run, `FIGURE chunk_cycles` | met |
+| die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage, sign-off's goals | met |
+| starting utilization | 54% | 54.0% (fixed outline of the RTL freeze) | floorplan stage | met |
+| scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 flops | `scripts/scan_shift` | met |
 | reset | no control output unknown after reset | 1,908 samples of six outputs known | `scripts/xprop_check` on RTL and `6_final.v` | met |
-| equivalence | routed netlist equal to the RTL | equivalent, scan held off; sign-off's equiv (final against synthesized netlist) passes, its RTL check fails on array names | `make equivalence-final`, whole `signoff run` | met, RTL check open |
-| size | about 50,000 placed cells | 112,997 placed, 122,881 final | `make place` (CI, commit 26ef037), `make backend` | estimate, see RTL freeze |
+| size | about 50,000 placed cells | 124,575 final (103,812 synthesized) | `make signoff` | estimate, see RTL freeze |
 | SRAMs | eight | six (three lanes) | | see RTL freeze |
 
 ## Open items
 
-- Sign-off: the last whole run on the final layout ended in SIGNOFF FAIL, with 22 checks passed
-  (`runs/signoff_whole.rst`). Open, each in `signoff/pending` with its figure:
-  - `drc`: 1,907 markers of rule M7.W.2 in the 98 windows checked. The power grid's stacked vias
-    leave M7 pads 0.716 um wide under the M9 straps and M7 pieces up to 16.6 um wide over the
-    SRAMs, against 0.64 um. The stacks must be narrowed and the back end rerun from the grid.
-  - `rtl`: 11,340 registers of unpacked arrays find no partner by name, because synthesis names
-    their bits by element and the check by bit over the array. Synthesis can name them the check's
-    way, which needs a new layout. `make equivalence-final` proves the routed netlist equal to the
-    RTL meanwhile.
-  - `sdc`, `clocks`, `exceptions`, `constrained`: their shared timing audit ran out of its
-    60 minutes. It needs about 3 hours on this layout, and the configuration now gives every tool
-    twelve times its time-out.
-- Size: the block has 112,997 placed cells against the planned 50,000, and six SRAMs against eight,
-  because three lanes come nearest that size (see RTL freeze). Nothing was cut or padded.
-- Partial-load power has a margin of 3.5 points. About 9 mW of every run is the pass-through bus,
-  and about 2,000 hold buffers on the `pt_in` inputs have more hold slack than they need
-  (`runs/power_routed.rst`). The cause was not found.
+- Release bars: a run with `--release` on the closing layout passed 28 checks and failed only
+  `record`, because `runs/signoff.csv` still held the figures of an earlier run. The closing run's
+  record replaced them, and a second run with the release bars was started on the commit that holds
+  them (release notes, section Release bars, give its outcome).
+- `make signoff` from the clean checkout built every stage, the views and the own checks, but its
+  sign-off step was killed when the machine ran out of memory with three whole runs going. The
+  same sign-off command was run again on the same layout and passed (record Whole sign-off runs,
+  section Closing run).
+- Size: the block has 124,575 cells after routing against the planned 50,000, and six SRAMs against
+  eight, because three lanes come nearest that size (see RTL freeze). Nothing was cut or padded.
+- Partial-load power has a margin of 4.1 points (0.509 against 0.55). The pass-through bus takes
+  8.6 mW in every loaded run, and its 1,240 hold buffers on `pt_in` carry more hold slack than they
+  need: one buffer is a 12 to 17 ps step, and the global route's clock estimate was about 10 ps
+  later than the routed clock (record Power breakdown and hold buffers of the final layout). No fix
+  was tried.
 - The SRAM has a typical-only timing view and a power placeholder, so every figure at the SRAMs is an
   estimate.
-- Weaknesses found by reading, not failing any check: `flow/global_route.tcl` tests hold for its
-  second repair without naming a scene, `flow/eco.tcl` decides on slack rounded to 0.1 ps, and
-  `flow/cts.tcl` rehangs the clock gates' test enables without checking the enable tree's leaf limit
-  (sign-off's slew check passes). The lane's collision assertion can fire before reset from an
-  all-ones start, the pilot store is out of step after a core reset in the middle of a pass until the
-  next job, and two clock gates take their enables from ports in the same cycle (`pilot_in`'s input
-  gate and the sequencer's bank copy gate).
-- Verification: mutants 1 and 2 of the whole set and 95 and 102 of the control set survive (a bit
-  of the estimator's channel shift, the reset term of the canceller's gate enable, the reset of a
-  lane's pass flag and one bit of the sequencer's SETUP constant). They have no better test yet. The
-  default arm of the sequencer's state decode is not covered, and three lines of `apb_regs` are
-  excluded from coverage with their reasons in `signoff/eldfell_ce.toml`.
+- Mutants 1 and 2 of the whole set and 95 and 102 of the control set survive. No test kills them,
+  because none changes an output of the block under the interface's rules. That rests on reasoning
+  and on 212 twin simulations each, not on a proof (record Mutants answered).
+- Sign-off's RTL check leaves 639 of 65,067 compare points to 20,000 random cycles, as it notes.
+  The equivalence checker proves the routed netlist equal to the RTL with scan held off.
+- Sign-off's DRC runs on 98 of the die's 486 windows, and the rest is not checked.
+- The timing audit was timed only while it shared the machine with a second whole run, not alone.
+- At FF, `pt_in_data` needs 152.7 ps of hold in the timing model, 0.1 ps more than the earliest
+  `clk` insertion (Eldfell-CE integration, section Timing models). The views were not timed flat
+  inside a top, and scan capture has no constraints of its own.
 
 ## RTL freeze
 
@@ -89,9 +94,16 @@ synthesized netlist of that commit at a starting utilization of 54% and an aspec
 | die, with a 2.16 um margin | 260.388 x 175.230 um |
 
 The lanes are set to three because the first synthesis gave 133,306 cells at four lanes
-(`runs/lane_count.rst`), and three comes nearest the planned 50,000 placed cells. The size follows
+(record Lane count from the first synthesis), and three comes nearest the planned 50,000 placed cells. The size follows
 from the arithmetic that the specification fixes: one lane is about 29,000 cells, of which the
 transposed smoother is 16,900. Three lanes carry six SRAMs instead of the planned eight.
+
+Since the freeze, `rtl/` has changed once: the lane's three schedule assertions wait until the
+synchronized reset has been seen high, because an arbitrary start state could fire them before the
+first reset. They stand outside synthesis. Synthesis now names the bits of unpacked arrays by bit
+over the whole array, as sign-off's RTL check reads them, which gives 103,812 cells with the same
+21,176 registers. The floorplan keeps the outline of the freeze as numbers and reports 54.0% for this
+netlist.
 
 ## Using the repository
 
@@ -101,7 +113,9 @@ transposed smoother is 16,900. Three lanes carry six SRAMs instead of the planne
 | `make synth`, `make place` | synthesis and the layout through detailed placement, into `build/flow` |
 | `make backend` | scan chains, clock trees, routing, repair, fill, GDS and the scan shift of the routed netlist |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the routed netlist's equivalence with the RTL, the project's own checks and the routed power runs |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff`, and their checks against the final layout |
+| `make handoff-check-signoff` | the views against the whole sign-off run of the same layout (`make signoff` runs it) |
+| `make layout-picture` | the floorplan view of the final layout |
 
 The tools that run each step, with their versions, are listed in `tools/README.rst`. Besides them the
 project needs the installed `signoff` command, which is the project's sign-off, the ASAP7 platform of
@@ -116,5 +130,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, and Python 
 - `doc/design_review.rst`: review cases, fixes and covering tests
 - `doc/flow.rst`: floorplan, grid and layout flow
 - `doc/integration.rst`: hand-off views and integration notes
+- `doc/release_notes.rst`: what release 1.0 contains, what is signed off and what is open
 - `runs/runs.rst`: the run table, with a record of each run that decided something
-- `runs/signoff_whole.rst`: the whole sign-off runs, and `runs/own_checks.rst`: the own checks
+- `runs/signoff_whole.rst` (Whole sign-off runs), `runs/own_checks.rst` (Own checks on the final
+  layout), `runs/power_breakdown.rst` (Power breakdown and hold buffers of the final layout),
+  `runs/timing_audit.rst` (Timing audit), `runs/handoff_check.rst` (Hand-off views against
+  sign-off) and `runs/mutants_answered.rst` (Mutants answered)
