@@ -268,8 +268,9 @@ SRAM-only estimate fell to 7.8 and 8.8 mV.
 The sign-off figures above come from the whole sign-off runs (run record Whole
 sign-off runs). On the layout of commit 47666c2, which has the strap pairs and
 M8 pitch described here but still the single-cut stacks, sign-off read 1.94%
-on VDD and 2.19% on VSS. The grid with the M5 straps and the narrow stacks has
-not yet been through a drop check.
+on VDD and 2.19% on VSS. The grid with the M5 straps and the narrow stacks
+read 1.60% and 1.49% with five-cut core stacks, and 1.57% and 1.68% on the
+closing layout with six.
 
 Scan
 ----

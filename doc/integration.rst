@@ -124,9 +124,9 @@ stacks below M8 lie under the obstructions, so the abstract does not show them.
 You connect both supplies on M9, by extending your M9 straps onto the block's (they end about 2.1 um
 inside the north and south edges) or by placing your supply bumps over them. The grid inside is sized
 for a static drop of 3% of 0.7 V within the block (Eldfell-CE layout flow, section Power grid), and
-the drop of your own grid comes on top of it. No drop figure of this grid is given here. The whole
-sign-off run of this layout measures it, and it had not reported when the figures of this guide were
-taken.
+the drop of your own grid comes on top of it. The closing sign-off run measured 1.57% (11.0 mV) on
+VDD and 1.68% (11.8 mV) on VSS, with both supplies fed at their M9 pins and each SRAM charged as
+sign-off charges it.
 
 Clocks and budgets
 ------------------
@@ -360,17 +360,15 @@ inputs capture nothing, and the two trees' different insertion would otherwise f
 ``make handoff-check-signoff`` compares the views with the whole sign-off run of the same layout. It
 checks the die size and area, the signal ports, the worst slack of each mode at TT within 5 ps, the
 register latency of each clock within 10 ps and each model's insertion against sign-off's registers
-(run record Hand-off views against sign-off, section What is compared). Its result on this layout is
-not given here, because the sign-off run had not finished when the figures were taken.
+(run record Hand-off views against sign-off, section What is compared). On this layout it passed
+all 16 items against the closing sign-off run (same record, section Closing layout).
 
 The following has not been checked:
 
-- DRC and LVS of ``eldfell_ce.gds``, and the static drop of the grid with the M5 straps. Both come
-  from the whole sign-off run of this layout.
-- The views against that sign-off run (``make handoff-check-signoff``).
+- DRC outside the 98 of 486 windows that sign-off's deck checks. DRC, LVS and the drop passed in the
+  closing sign-off run.
 - The models against flat timing of the block inside a top.
 - The block's own slack at SS and FF on the hand-off files. Only TT was timed flat.
 - Whether the models, which were written with the kit's clock gate Liberty as given, lost an arc
   through a gate. The check finds an arc on every port, not on every path.
 - Scan capture, which has no constraints of its own.
-- The power of this layout, which the table under Power does not yet give.
