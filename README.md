@@ -53,8 +53,8 @@ typical-only SRAM view, so they are estimates. "Met" means that the figure meets
 
 - Release bars: a run with `--release` on the closing layout passed 28 checks and failed only
   `record`, because `runs/signoff.csv` still held the figures of an earlier run. The closing run's
-  record replaced them, and a second run with the release bars was started on the commit that holds
-  them (release notes, section Release bars, give its outcome).
+  record replaced them. A second run with the release bars, on the commit that holds them, had not
+  ended when release 1.0 was made (release notes, section Release bars).
 - `make signoff` from the clean checkout built every stage, the views and the own checks, but its
   sign-off step was killed when the machine ran out of memory with three whole runs going. The
   same sign-off command was run again on the same layout and passed (record Whole sign-off runs,
