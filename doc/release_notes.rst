@@ -62,8 +62,9 @@ fc4277e with the locked limits beside it, passed 28 checks, the lock among them,
 
 At release the figures of a run must equal those recorded in ``runs/signoff.csv``, which at fc4277e
 still held an earlier run's. The closing run's record now stands in that file. A second run with
-the release bars, on the commit that holds it, had not ended when this release was made, so the
-release bars have not been seen to pass.
+the release bars, on commit 462d196, which holds it, ended in SIGNOFF PASS with 29 checks passed::
+
+   SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open items
 ----------

@@ -274,4 +274,7 @@ the locked limits beside it, passed 28 checks and failed one::
 
 At release the figures must equal those recorded in ``runs/signoff.csv``,
 which still held the third run's. The closing run's record replaced them, and
-a second run with ``--release`` was started on the commit that holds them.
+a second run with ``--release`` on the commit that holds them (462d196), on the
+same layout, passed::
+
+   SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -7,9 +7,9 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
 **Status: signed off.** The closing layout, which `make signoff` built from a clean checkout of
-commit fc4277e, passed the whole `signoff run` (SIGNOFF PASS, 27 checks passed, the locked limits
-compared in a run of the same layout with the release bars), and every own check of the project
-passed on it. What remains open is listed under "Open items".
+commit fc4277e, passed the whole `signoff run` (SIGNOFF PASS, 27 checks passed) and a run with the release bars,
+which also compares the locked limits (SIGNOFF PASS, 29 checks passed), and every own check of the
+project passed on it. What remains open is listed under "Open items".
 
 ![Floorplan of the closing layout](runs/floorplan_view.png)
 
@@ -51,10 +51,10 @@ typical-only SRAM view, so they are estimates. "Met" means that the figure meets
 
 ## Open items
 
-- Release bars: a run with `--release` on the closing layout passed 28 checks and failed only
-  `record`, because `runs/signoff.csv` still held the figures of an earlier run. The closing run's
-  record replaced them. A second run with the release bars, on the commit that holds them, had not
-  ended when release 1.0 was made (release notes, section Release bars).
+- Release bars: a first run with `--release` on the closing layout failed only `record`, because
+  `runs/signoff.csv` still held the figures of an earlier run. With the closing run's record in
+  place, a second run with the release bars (commit 462d196) ended in SIGNOFF PASS with 29 checks
+  passed (release notes, section Release bars). It is listed here only for that history.
 - `make signoff` from the clean checkout built every stage, the views and the own checks, but its
   sign-off step was killed when the machine ran out of memory with three whole runs going. The
   same sign-off command was run again on the same layout and passed (record Whole sign-off runs,
