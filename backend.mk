@@ -16,15 +16,16 @@ $(FLOW)/$(1).sig: FORCE
 $(FLOW)/$(1).odb: $(3) $(FLOW)/$(1).sig
 	@echo "layout: $(1)"
 	$$(call layout,flow/$(2).tcl,$(FLOW)/logs/$(1).log,STAGE_INPUT=$(3))
-	@grep -E '^(cts|route|eco|final|timing): ' $(FLOW)/logs/$(1).log || true
+	@grep -E '^(cts|route|recover|eco|final|timing): ' $(FLOW)/logs/$(1).log || true
 endef
 
 $(eval $(call backend_stage,3_1_stitch,scan_stitch,$(STITCH_INPUT)))
 $(eval $(call backend_stage,4_1_cts,cts,$(CTS_INPUT)))
 $(eval $(call backend_stage,5_1_grt,global_route,$(FLOW)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,detail_route,$(FLOW)/5_1_grt.odb))
-$(eval $(call backend_stage,5_3_eco,eco,$(FLOW)/5_2_route.odb))
-$(eval $(call backend_stage,6_final,finish,$(FLOW)/5_3_eco.odb))
+$(eval $(call backend_stage,5_3_recover,recover,$(FLOW)/5_2_route.odb))
+$(eval $(call backend_stage,5_4_eco,eco,$(FLOW)/5_3_recover.odb))
+$(eval $(call backend_stage,6_final,finish,$(FLOW)/5_4_eco.odb))
 
 # The final DEF, netlist and parasitics come with the final database
 $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FLOW)/6_final.odb ;
@@ -76,13 +77,14 @@ $(FLOW)/6_floorplan_view.png: $(FLOW)/6_final.def scripts/layout_picture.py
 
 layout-picture: $(FLOW)/6_floorplan_view.png
 
-.PHONY: stitch cts groute droute eco final gds scan-shift final-picture layout-picture backend signoff-between
+.PHONY: stitch cts groute droute recover eco final gds scan-shift final-picture layout-picture backend signoff-between
 
 stitch: $(FLOW)/3_1_stitch.odb
 cts: $(FLOW)/4_1_cts.odb
 groute: $(FLOW)/5_1_grt.odb
 droute: $(FLOW)/5_2_route.odb
-eco: $(FLOW)/5_3_eco.odb
+recover: $(FLOW)/5_3_recover.odb
+eco: $(FLOW)/5_4_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 scan-shift: $(FLOW)/scan_shift/passed
@@ -94,3 +96,12 @@ signoff-between: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) -j 4 --out $(FLOW)/signoff-$(subst $(comma),-,$(SIGNOFF_ONLY))
 
 comma := ,
+
+# Spread between the final stage's endpoint slack and a sign-off run's
+SLACK_SIGNOFF ?= build/signoff/$(TOP)
+
+slack-spread: $(FLOW)/6_final.odb
+	$(call layout,flow/endpoint_slack.tcl,$(FLOW)/logs/endpoint_slack.log,SLACK_STAGE=$(FLOW)/6_final.odb SLACK_SPEF=$(FLOW)/6_final.spef SLACK_OUT=$(FLOW)/slack)
+	$(PYTHON_EXE) scripts/slack_spread.py --flow $(FLOW)/slack --signoff $(SLACK_SIGNOFF)/timing
+
+.PHONY: slack-spread

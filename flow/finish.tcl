@@ -18,7 +18,7 @@ filler_placement $fill_masters
 connect_supplies
 check_placement
 check_supplies
-save_stage 5_4_fill
+save_stage 5_5_fill
 
 # Check the routed design
 file mkdir $build/reports

@@ -173,3 +173,136 @@ proc unbuffered_ports {} {
   }
   return $found
 }
+
+# Extract the routed layout, write its SPEF and time it on that file
+proc extract_and_read {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+# The nets that a report of the router names
+proc marked_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc take_wires_off {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Note every cell's master and place, and every net's pin count
+proc note_layout {} {
+  set cells [dict create]
+  set pins [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [llength [$net getITerms]]
+  }
+  list $cells $pins
+}
+
+# Legalize new and resized cells around the others, which stay locked
+proc legalize_changes {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  check_placement
+}
+
+# Nets of new, resized or moved cells, and nets whose pins changed
+# A cell whose master changed within its footprint, such as a swap of threshold,
+# keeps its wires.
+proc touched_nets {cells_before pins_before} {
+  set touched [dict create]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name]} {
+      set before [dict get $cells_before $name]
+      if {$before eq $now} continue
+      if {[lrange $before 1 2] eq [lrange $now 1 2] && [same_footprint [$db findMaster [lindex $before 0]] [$inst getMaster]]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  return [dict values $touched]
+}
+
+# Two masters of one size whose signal pins have the same shapes
+proc same_footprint {first second} {
+  if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set other [$second findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes [lmap mpin [$mterm getMPins] { lmap box [$mpin getGeometry] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+    set other_shapes [lmap mpin [$other getMPins] { lmap box [$mpin getGeometry] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+    if {$shapes ne $other_shapes} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Route the changed nets, with new seeds while markers stay
+# The router's choices are fixed by its seed, so a marker that it cannot open
+# comes back in the same place unless the seed changes.
+proc route_changes {tag stage} {
+  global build
+  set_thread_count 8
+  for {set seed 0} {$seed < 4} {incr seed} {
+    detailed_route -or_seed $seed -output_drc $build/reports/${stage}_drc.rpt -verbose 1
+    lassign [count_route_faults $build/reports/${stage}_check.rpt] markers faults
+    puts "$tag: $markers violations, $faults wiring faults after routing with seed $seed"
+    if {!$markers || $seed == 3} break
+    take_wires_off [marked_nets $build/reports/${stage}_check.rpt]
+  }
+  set_thread_count 4
+  list $markers $faults
+}
