@@ -44,11 +44,14 @@ foreach sram [find_srams] {
 }
 puts "cts: took [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the tree"
 
-# Build both trees with bounded skew
-# Without the bound the builder spends skew on setup, which the port budgets
-# and the SRAM branch cannot follow.
+# Build both trees without skew on purpose
+# A skew bound of 0 keeps the builder and the repairs from spending skew on
+# setup, which the port budgets and the SRAM branch cannot follow. A bound in
+# picoseconds must also hold the builder's own reserve for routing (about
+# 49 ps). At 20 ps that left no room, and the builder split the leaves and
+# padded the branches into 1,309 buffers on clk where 830 do.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-build_clock_trees $clock_buffers BUFx16f_ASAP7_75t_L 20 50
+build_clock_trees $clock_buffers BUFx16f_ASAP7_75t_L 0 50
 
 # Hang each clock gate's test enable on the nearest leaf of the scan enable tree
 # The tree builder moves clock gates next to the registers that they clock,
