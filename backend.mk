@@ -8,10 +8,10 @@ CTS_INPUT ?= $(FLOW)/3_1_stitch.odb
 PYTHON_EXE ?= python3
 SIGNOFF_ONLY ?= slack,electrical,clocks
 
-# Back-end stages: name, script, input
+# Back-end stages: name, script, input, further scripts
 define backend_stage
 $(FLOW)/$(1).sig: FORCE
-	$$(call sign,$(BACKEND_COMMON) flow/$(2).tcl,$(TOOL_VERSIONS))
+	$$(call sign,$(BACKEND_COMMON) flow/$(2).tcl $(4),$(TOOL_VERSIONS))
 
 $(FLOW)/$(1).odb: $(3) $(FLOW)/$(1).sig
 	@echo "layout: $(1)"
@@ -20,7 +20,7 @@ $(FLOW)/$(1).odb: $(3) $(FLOW)/$(1).sig
 endef
 
 $(eval $(call backend_stage,3_1_stitch,scan_stitch,$(STITCH_INPUT)))
-$(eval $(call backend_stage,4_1_cts,cts,$(CTS_INPUT)))
+$(eval $(call backend_stage,4_1_cts,cts,$(CTS_INPUT),flow/scan_restitch.tcl))
 $(eval $(call backend_stage,5_1_grt,global_route,$(FLOW)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,detail_route,$(FLOW)/5_1_grt.odb))
 $(eval $(call backend_stage,5_3_recover,recover,$(FLOW)/5_2_route.odb))
@@ -30,8 +30,8 @@ $(eval $(call backend_stage,6_final,finish,$(FLOW)/5_4_eco.odb))
 # The final DEF, netlist and parasitics come with the final database
 $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FLOW)/6_final.odb ;
 
-# The stitched chains come with the database
-$(FLOW)/scan_chains.tsv: $(FLOW)/3_1_stitch.odb
+# The chains come with the database, stitched again along the clock trees
+$(FLOW)/scan_chains.tsv: $(FLOW)/4_1_cts.odb
 
 # GDS of the final layout with the kit's cells
 # The SRAM has no layout in the kit, so it stays an empty cell.

@@ -296,6 +296,9 @@ while {$core_arrival - $apb_arrival > $step / 2 && $delays < 40} {
 }
 puts [format "cts: %d delay buffers bring apb_clk to %.1f ps against %.1f ps for clk (slow)" $delays $apb_arrival $core_arrival]
 
+# Stitch the chains again along the built trees
+source flow/scan_restitch.tcl
+
 # Summarize the registers' arrival by the clock gates in front of them
 dict for {key times} [register_arrivals slow] {
   lassign $key root gates

@@ -50,7 +50,7 @@ reason = "the state register resets to IDLE and takes only next_state, which is 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches that stitching puts where a scan chain passes between the core and APB clock trees"
+reason = "lockup latches in the scan chains, one in front of each APB flop or APB synchronizer, clocked by the core flop before it"
 
 [[allow]]
 what = "unread_input"
