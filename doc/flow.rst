@@ -326,10 +326,11 @@ run record Back end on the three-lane placement.
 Checkpoint        Script                     Target           Work
 ================  =========================  ===============  ========================================
 ``3_1_stitch``    ``flow/scan_stitch.tcl``   ``stitch``       scan chains, lockup latches, enable tree
-``4_1_cts``       ``flow/cts.tcl``           ``cts``          clock trees, SRAM branches, repair
+``4_1_cts``       ``flow/cts.tcl``           ``cts``          clock trees, SRAM branches, scan order, repair
 ``5_1_grt``       ``flow/global_route.tcl``  ``groute``       bus repeaters, global route, repair
 ``5_2_route``     ``flow/detail_route.tcl``  ``droute``       detailed route
-``5_3_eco``       ``flow/eco.tcl``           ``eco``          repair of what misses on extracted wires
+``5_3_recover``   ``flow/recover.tcl``       ``recover``      pass-through hold sized again, thresholds
+``5_4_eco``       ``flow/eco.tcl``           ``eco``          repair of what misses on extracted wires
 ``6_final``       ``flow/finish.tcl``        ``final``        fill, checks, netlist, extraction
 ``6_final.gds``   ``scripts/merge_gds.py``   ``gds``          the kit's cell layouts merged in
 ``scan_shift``    ``scripts/scan_shift``     ``scan-shift``   shift through every chain
@@ -343,13 +344,14 @@ the domains get a hold check there that the functional mode leaves out. Once
 the tree is built, both files count the port budgets from the registers' mean
 clock arrival and propagate the clocks.
 
-=============  ============  ==================================================
-Stage          Setup margin  Hold margin
-=============  ============  ==================================================
-``4_1_cts``    10 ps         8 ps at all ends
-``5_1_grt``    5 ps          5 ps at all ends, again if the last route breaks it
-``5_3_eco``    0 ps          0 ps, at the ends that miss only
-=============  ============  ==================================================
+===============  ============  ==================================================
+Stage            Setup margin  Hold margin
+===============  ============  ==================================================
+``4_1_cts``      10 ps         8 ps at all ends
+``5_1_grt``      5 ps          5 ps at all ends, again if the last route breaks it
+``5_3_recover``  20 ps guard   6 ps guard, at the ends under it only
+``5_4_eco``      0 ps          0 ps, at the ends that miss only
+===============  ============  ==================================================
 
 Scan chains
 ~~~~~~~~~~~
@@ -361,7 +363,9 @@ ends near the scan pins. The scan ports are timed on the core clock, so each
 chain starts and ends on ``clk`` flops, and the APB flops of a slice form one
 block with a lockup latch (``DLLx1``) on the way in and on the way out. The
 latch is open while the launching clock is low, so the capture edge may come
-late.
+late. This first order only serves until the clock trees are built, when
+``flow/scan_restitch.tcl`` orders each chain again (section Scan order along
+the clock trees).
 
 Each scan output has an AND gate that holds it low while ``scan_en`` is low,
 because the last flop of a chain is a functional flop. The ``scan_en`` buffers
@@ -376,8 +380,13 @@ Clock trees
 ``flow/cts.tcl`` first buffers each port that placement's repair left on
 logic, as sign-off asks, and holds the port buffers. The SRAM clock pins are
 taken off, since the tree builder would put them on a macro tree of their own
-far ahead of the registers. Both trees are built with a skew bound of 20 ps,
-without which the builder spends skew on setup that the budgets cannot follow.
+far ahead of the registers. Both trees are built with a skew bound of 0, which
+the builder takes as no skew on purpose, because the budgets and the SRAM
+branches cannot follow skew spent on setup. A bound in picoseconds must also
+hold the builder's own reserve for routing (about 49 ps), and the bound of
+20 ps of release 1.0 left it no room, so it split the leaves and padded the
+branches (1,309 buffers on ``clk`` where 830 serve, run record Area and power
+recovery).
 
 Each SRAM then gets a ``BUFx4`` branch beside its clock pin, hung on a buffer
 of its own gated clock (never behind a further gate), so that it is clocked
@@ -393,6 +402,33 @@ one edge, and level trees keep small the hold that the paths between the
 domains need (the run record First back end on the four-lane placement shows
 a run without them). The budgets are then read again from the mean arrival on
 the built tree, and setup and hold are repaired in both modes at both corners.
+
+Scan order along the clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the trees are built, and before the repairs, ``flow/cts.tcl`` sources
+``flow/scan_restitch.tcl``, which keeps every chain's flops and its first and
+last flop and orders the rest again. In placement order, neighbours often
+sit behind different clock gates. The 5% derates then act on the whole clock
+path below the point where the two branches part, and the repair needs about
+a third of a hold buffer for each such link. Neighbours behind one gate share
+that path and need none.
+
+Each chain is built from its first flop by taking the nearest unit left,
+where a unit behind another clock gate counts as 10 um further away
+(``gate_penalty``). A synchronizer's two stages stay one unit, in their order.
+
+In shift, ``apb_clk`` has 150 ps of hold uncertainty, so a plain link into an
+APB flop needs about eight hold buffers. Each APB unit is therefore hung
+behind the nearest core flop of its chain, through a lockup latch of its own
+clocked by that core flop's clock. The latch input is timed on ``clk``, with
+its 8 ps, and the APB flop reads the latch half a shift cycle late. The core
+flop after the APB unit reads it through its scan input only, so no
+functional path crosses the domains.
+
+The script takes out the lockup latches of stitching, writes
+``build/flow/scan_chains.tsv`` again and legalizes the new latches. The
+chains keep their lengths (2,647 flops) and their ports.
 
 Routing
 ~~~~~~~
@@ -412,6 +448,50 @@ could not mend them. The detailed route runs on eight threads.
 
 Repair and finish
 ~~~~~~~~~~~~~~~~~
+
+``flow/recover.tcl`` gives back area and power on the routed layout, in two
+steps, and keeps setup and hold at or above the guard bands below in both
+modes at both corners.
+
+- The hold buffers of the pass-through inputs are taken out and hold is padded
+  again on the extracted wires, to the hold guard and only at the ends under
+  it. They were sized at the clock tree stage, on estimated wires and a
+  global-route clock estimate about 10 ps later than the routed clock, so half
+  their delay was spare. The changed nets are routed, extracted and padded
+  once more if routing took hold under the guard.
+- Cells on paths whose setup slack exceeds the guard get a higher threshold
+  (SLVT to LVT, LVT to RVT), in passes at 80, 40 and 20 ps above it. After
+  each pass the changed cells of every path that fell under the guard are
+  restored. A threshold swap keeps the footprint and the wires, so it runs
+  outside an incremental route, which would take the wires off every net of a
+  swapped cell. Registers, clock gates, clock cells, held cells, the strips
+  and every cell on an SRAM path keep their threshold.
+
+Guard bands
+^^^^^^^^^^^
+
+The guard bands cover the spread between the flow's extracted slack and
+sign-off's, and the SRAM's typical-only view. ``make slack-spread`` writes
+every endpoint's slack from the final stage (``flow/endpoint_slack.tcl``) and
+compares it with a sign-off run's (``scripts/slack_spread.py``). On the
+release 1.0 layout it gave, as sign-off's slack less the flow's:
+
+==========  ==================  =========  =======  =========  ======
+Scene       Flow slack          Endpoints  Worst    1st pct.   Median
+==========  ==================  =========  =======  =========  ======
+slow        under 100 ps        4,023      -8.9 ps  +1.3 ps    +8.7 ps
+slow        all                 43,977     -15.7 ps -3.4 ps    +2.3 ps
+fast        under 50 ps         29,027     -5.4 ps  -3.2 ps    -0.5 ps
+fast        all                 43,961     -11.7 ps -4.3 ps    -0.5 ps
+==========  ==================  =========  =======  =========  ======
+
+The setup guard of 20 ps covers the worst endpoint of all (15.7 ps, on the
+pass-through output bus) and equals release 1.0's worst flow slack (20.1 ps),
+so recovery leaves the worst path where it was. The hold guard of 6 ps covers
+the worst endpoint within 50 ps of the limit (5.4 ps), which includes every
+pass-through input (5.5 ps at worst). The SRAM's figures rest on its typical
+view, which the constraints derate by 10% each way, so the cells on SRAM paths
+are left as release 1.0 built them and the guard needs no share for it.
 
 ``flow/eco.tcl`` extracts the routed layout and times it. If nothing misses
 and the router left no marker, it saves the layout unchanged. Otherwise it

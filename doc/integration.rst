@@ -267,11 +267,12 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[i]`` to ``scan_out[i]``, each of 2,647 flops
-(21,176 in all). Chains 0, 1, 5, 6 and 7 hold ``clk`` flops only. Chains 2, 3 and 4 also pass through
-280, 70 and 2 ``apb_clk`` flops, with a lockup latch on the way into and out of each such run (six
-latches in all). The kit's scan flop has an inverting output only, so every chain inverts, and
-``scan_out[i]`` gives the complement of the bit that entered ``scan_in[i]`` 2,647 shift cycles
-earlier. ``scan_out`` is held low while ``scan_en`` is low. The chain lengths and order are those of
+(21,176 in all). Chains 0, 1, 5, 6 and 7 hold ``clk`` flops only. Chains 2, 3 and 4 also hold
+280, 70 and 2 ``apb_clk`` flops. Each of them, or each APB synchronizer, follows a ``clk`` flop
+through a lockup latch of its own, which that flop's clock drives (346 latches in all). The kit's
+scan flop has an inverting output only, so every chain inverts, and ``scan_out[i]`` gives the
+complement of the bit that entered ``scan_in[i]`` 2,647 shift cycles earlier. The latches add no
+cycle. ``scan_out`` is held low while ``scan_en`` is low. The chain lengths and order are those of
 ``build/flow/scan_chains.tsv``.
 
 To shift, you hold ``scan_en`` and both resets high and clock ``clk`` and ``apb_clk`` from the same
@@ -281,8 +282,8 @@ clocks on one edge, and read each back inverted after 2,647 cycles, with no wron
 any of the eight chains. That simulation has no layout delays, so it checks the stitching, and the
 timing of shift rests on the flat run under Checks.
 
-Of the 21,176 scan flops, 19,983 are clocked through the 92 clock gates (``ICG``), as are four of the
-lockup latches and both registers that the budgets count from. In the kit's sequential Liberty the
+Of the 21,176 scan flops, 19,983 are clocked through the 92 clock gates (``ICG``), as are 336 of the
+346 lockup latches and both registers that the budgets count from. In the kit's sequential Liberty the
 gate's ``CLK`` to ``GCLK`` arc carries ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en`` held high
 and the enable unknown the timer does not pass the clock through the gate. A top that times scan shift
 with the kit's Liberty therefore sees the gated registers unclocked, and loses the port budgets that

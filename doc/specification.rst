@@ -376,8 +376,9 @@ block's own flops (all but the pass-through's) sit behind a gate. Job state and 
 ungated.
 
 Full scan is inserted after synthesis in eight chains of near-equal length, stitched by location
-after a first placement. ASAP7's scan flop has only QN, so chains invert. A lockup latch sits at each
-change of clock domain in a chain. In ``shift`` both clocks run at 10 ns and ``scan_en`` is held high.
+after a first placement, and ordered again along the clock gates once the trees are built. ASAP7's
+scan flop has only QN, so chains invert. A lockup latch on the core clock sits in front of each APB
+flop or APB synchronizer of a chain. In ``shift`` both clocks run at 10 ns and ``scan_en`` is held high.
 The RTL carries ``scan_en``, ``scan_in`` and ``scan_out`` with the outputs tied low.
 
 The SRAM inputs need 50 ps of hold in their typical-only view (55 ps with the 10% derate). Their clock
