@@ -136,9 +136,12 @@ include power.mk
 # target fails if any of them failed.
 ROUTED_POWER := build/power_routed
 
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+SIGNOFF_FLAGS ?=
+
 signoff: backend handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v || status=1; \
