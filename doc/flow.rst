@@ -493,6 +493,13 @@ pass-through input (5.5 ps at worst). The SRAM's figures rest on its typical
 view, which the constraints derate by 10% each way, so the cells on SRAM paths
 are left as release 1.0 built them and the guard needs no share for it.
 
+The recovery stage times the layout before the decap and filler cells go in.
+Their M1 shapes add about 0.5% to the extracted net capacitance, and on the
+first build of the stage the worst setup path read 20.0 ps there and 18.9 ps
+on the final layout. The threshold swaps therefore keep a fill allowance of
+1.5 ps above the setup guard. Fill makes hold only later, so the hold guard
+needs none.
+
 ``flow/eco.tcl`` extracts the routed layout and times it. If nothing misses
 and the router left no marker, it saves the layout unchanged. Otherwise it
 repairs only what misses, and pads hold only at the ends that miss, because

@@ -14,6 +14,14 @@ set scenes {slow fast shift_slow shift_fast}
 set recover_setup_guard 20.0
 set recover_hold_guard 6.0
 
+# Fill allowance on setup
+# The decap and filler cells go in after this stage, and their M1 shapes add
+# about 0.5% to the extracted net capacitance. On the first build of this
+# stage the worst setup path read 20.0 ps here and 18.9 ps on the final
+# layout, so the swaps keep 1.5 ps above the guard.
+set recover_fill_allowance 1.5
+set recover_setup_floor [expr {$recover_setup_guard + $recover_fill_allowance}]
+
 # Time the routed layout on extracted wires
 extract_and_read 5_3_before
 report_figures 5_3_before
@@ -115,14 +123,14 @@ foreach allowance {80 40 20} {
   foreach inst $candidates {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base threshold]} continue
-    if {[output_slack $inst] < $recover_setup_guard + $allowance} continue
+    if {[output_slack $inst] < $recover_setup_floor + $allowance} continue
     set twin [$db findMaster $base[dict get {SL L L R} $threshold]]
     if {$twin eq "NULL"} continue
     set cell [sta::db_to_sta_inst $inst]
     dict set changed [get_full_name $cell] $name
     replace_cell $cell [get_lib_cells */[$twin getName]]
   }
-  lassign [restore_failing $changed max $recover_setup_guard] changed restored
+  lassign [restore_failing $changed max $recover_setup_floor] changed restored
   dict for {name master} $changed {
     if {![dict exists $raised $name]} {
       dict set raised $name $master
@@ -208,5 +216,5 @@ extract_and_read 5_3_after
 report_figures 5_3_after
 report_paths 5_3_after
 report_power -corner slow > $build/reports/5_3_after_power.txt
-puts [format "recover: setup %.1f ps against a guard of %.1f ps, hold %.1f ps against %.1f ps" \
-  [worst_setup] $recover_setup_guard [worst_hold] $recover_hold_guard]
+puts [format "recover: setup %.1f ps against a guard of %.1f ps and the fill allowance, hold %.1f ps against %.1f ps" \
+  [worst_setup] $recover_setup_floor [worst_hold] $recover_hold_guard]
