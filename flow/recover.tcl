@@ -22,6 +22,15 @@ set recover_hold_guard 6.0
 set recover_fill_allowance 1.5
 set recover_setup_floor [expr {$recover_setup_guard + $recover_fill_allowance}]
 
+# Hold guard of the pass-through inputs
+# Their input delay is set from the register nearest the mean clock arrival.
+# With both corners loaded, this session takes a register near the mean at
+# both; sign-off, which times one corner at a time, takes one nearer the fast
+# corner's mean, 4.9 ps earlier on the first build of this stage. With the
+# extraction's share, sign-off read the first-stage hold up to 13.2 ps below
+# this session there, so these ends are padded to 14 ps.
+set recover_pass_hold_guard 14.0
+
 # Time the routed layout on extracted wires
 extract_and_read 5_3_before
 report_figures 5_3_before
@@ -177,12 +186,27 @@ foreach port [get_ports {pt_in_valid pt_in_data[*]}] {
 if {![llength $pass_buffers]} {
   flow_error "no hold buffers found behind the pass-through inputs"
 }
+
+# Raise the first stage's hold uncertainty for the repair, by the difference
+# of the two guards. A pin's uncertainty takes the place of its clock's, and it
+# is taken off again before the stage's figures.
+set pass_clock_pins [lmap flop [pass_through_flops in] { $flop findITerm CLK }]
+set pass_clock_pins [get_pins [lmap iterm $pass_clock_pins { get_full_name [sta::db_to_sta_pin $iterm] }]]
+set clock_hold_uncertainty 8.0
+set pass_uncertainty [expr {$clock_hold_uncertainty + $recover_pass_hold_guard - $recover_hold_guard}]
+foreach mode {shift func} {
+  set_mode $mode
+  set_clock_uncertainty -hold $pass_uncertainty $pass_clock_pins
+}
+puts [format "recover: hold uncertainty %.1f ps at the %d first-stage flops for the repair" \
+  $pass_uncertainty [llength $pass_clock_pins]]
+
 lassign [note_layout] cells_before pins_before
 global_route -start_incremental
 remove_buffers {*}$pass_buffers
 repair_missed_hold $recover_hold_guard
-puts [format "recover: %d hold buffers off the pass-through inputs, hold then repaired to %.1f ps" \
-  [llength $pass_buffers] $recover_hold_guard]
+puts [format "recover: %d hold buffers off the pass-through inputs, hold then repaired to %.1f ps, %.1f ps at the first stage" \
+  [llength $pass_buffers] $recover_hold_guard $recover_pass_hold_guard]
 
 # Legalize the new hold buffers and route the changed nets
 legalize_changes $cells_before
@@ -208,6 +232,10 @@ for {set round 0} {$round < 2 && [worst_hold] < $recover_hold_guard} {incr round
   lassign [route_changes recover 5_3_recover] markers faults
   extract_and_read 5_3_routed
 }
+foreach mode {shift func} {
+  set_mode $mode
+  unset_clock_uncertainty -hold $pass_clock_pins
+}
 check_supplies
 save_stage 5_3_recover
 
@@ -216,5 +244,11 @@ extract_and_read 5_3_after
 report_figures 5_3_after
 report_paths 5_3_after
 report_power -corner slow > $build/reports/5_3_after_power.txt
-puts [format "recover: setup %.1f ps against a guard of %.1f ps and the fill allowance, hold %.1f ps against %.1f ps" \
-  [worst_setup] $recover_setup_floor [worst_hold] $recover_hold_guard]
+set pass_hold 1e9
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -path_delay min -corner $scene -from [get_ports {pt_in_valid pt_in_data[*]}]] {
+    set pass_hold [expr {min($pass_hold, [get_property $path slack])}]
+  }
+}
+puts [format "recover: setup %.1f ps against a guard of %.1f ps and the fill allowance, hold %.1f ps against %.1f ps, %.1f ps at the first stage against %.1f ps" \
+  [worst_setup] $recover_setup_floor [worst_hold] $recover_hold_guard $pass_hold $recover_pass_hold_guard]
