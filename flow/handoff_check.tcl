@@ -71,18 +71,22 @@ puts "readback: $mode unannotated drivers $unannotated, with a load $loaded"
 puts [format "readback: %s setup %.1f hold %.1f" $mode [worst_slack -max] [worst_slack -min]]
 
 # Measure each clock at its registers the way sign-off does
-# A register's latency is halfway between the early and late rising arrival at
-# its clock pin. The SRAMs and the clock gates count as no registers.
+# A register's latency is halfway between the early and late arrival of its
+# active edge at its clock pin: the rising edge for a flop, the falling one for
+# the low-transparent lockup latches. The SRAMs and the clock gates count as no
+# registers.
 foreach clock [all_clocks] {
   set latencies {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set master [[$pin instance] liberty_cell]
     if {$master eq "NULL" || [regexp {^(fakeram|ICG)} [$master name]]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
+    set edge [expr {[regexp {^DLL} [$master name]] ? "fall" : "rise"}]
+    set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "fall"}]]]
+    set early [get_property $pin arrival_min_$edge]
+    set late [get_property $pin arrival_max_$edge]
     if {![string is double -strict $early] || ![string is double -strict $late]} continue
     if {abs($early) > 1e6 || abs($late) > 1e6} continue
-    lappend latencies [expr {($early + $late) / 2.0}]
+    lappend latencies [expr {($early + $late) / 2.0 - $edge_time}]
   }
   if {![llength $latencies]} {
     puts "readback: $mode clock [get_name $clock] reaches no register"

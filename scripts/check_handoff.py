@@ -38,9 +38,10 @@ def base_name(port):
 
 def read_def(path):
     """Die and ports of a DEF, read up to the end of its pins."""
-    design = {"ports": {}}
+    design = {"ports": {}, "latches": set()}
     port = None
     in_pins = False
+    in_components = False
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -51,6 +52,12 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 design["die"] = numbers[:4]
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                in_components = False
+            elif in_components and words[0] == "-" and len(words) > 2 and words[2].startswith("DLL"):
+                design["latches"].add(words[1].replace("\\", ""))
             elif words[0] == "PINS":
                 in_pins = True
             elif words[:2] == ["END", "PINS"]:
@@ -293,19 +300,23 @@ def read_model(path):
                     "type": timing.attributes.get("timing_type", "combinational"),
                     "early": "sdf_cond" in timing.attributes,
                     "values": [],
+                    "cell_rise": [],
+                    "cell_fall": [],
                 }
                 for table in timing.groups:
                     if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
                         arc["values"].append(table_value(table, templates, points))
+                    if table.kind in ("cell_rise", "cell_fall"):
+                        arc[table.kind].append(table_value(table, templates, points))
                 entry["arcs"].append(arc)
             pins[pin.arguments[0]] = entry
         model["cells"][cell.arguments[0]] = {"area": float(cell.attributes.get("area", "0")), "pins": pins}
     return model
 
 
-def arc_figure(arcs, types, early=None):
+def arc_figure(arcs, types, early=None, key="values"):
     values = [value for arc in arcs if arc["type"] in types and (early is None or arc["early"] == early)
-              for value in arc["values"]]
+              for value in arc[key]]
     return values
 
 
@@ -320,7 +331,7 @@ def read_signoff_timing(path):
             if words[0] == "port":
                 ports[words[1]] = words[2].upper()
             elif words[0] == "sink":
-                sinks.setdefault(words[1], []).append(float(words[3]) * 1000.0)
+                sinks.setdefault(words[1], []).append((words[2].replace("\\", ""), float(words[3]) * 1000.0))
             elif words[0] == "worst":
                 worst[words[1]] = float(words[2]) * 1000.0
     if not ports or not sinks or set(worst) != {"max", "min"}:
@@ -328,11 +339,12 @@ def read_signoff_timing(path):
     return ports, sinks, worst
 
 
-def spread(values):
+def spread(sinks):
+    values = [value for _, value in sinks]
     return min(values), sum(values) / len(values), max(values)
 
 
-def compare_signoff(check, arguments, die_size, macro, signals, areas, insertion, readback):
+def compare_signoff(check, arguments, die_size, macro, signals, areas, insertion, readback, latches):
     folder = arguments.signoff
     typical = next((corner for corner in arguments.corners if corner.lower() in ("tt", "typical")), None)
     try:
@@ -416,17 +428,26 @@ def compare_signoff(check, arguments, die_size, macro, signals, areas, insertion
                          f"{high:.1f}, within {LATENCY_TOLERANCE_PS:.0f} ps")
 
     # Insertion of each model against the registers' latency at its corner
+    # Sign-off times each register at its active edge, which for the
+    # low-transparent lockup latches is the falling one, so each edge's sinks
+    # meet the model's tables of that edge.
     for corner in arguments.corners:
         if (arguments.modes[0], corner) not in runs:
             continue
         sinks = runs[(arguments.modes[0], corner)][1]
         for clock in sorted(sinks):
-            low, mean, high = spread(sinks[clock])
-            early, late = insertion.get((corner, clock), (float("nan"), float("nan")))
-            check.expect(early <= low + LATENCY_TOLERANCE_PS and early <= mean <= late
-                         and abs(late - high) <= INSERTION_SHARE * high,
-                         f"signoff: lib {corner} {clock} insertion {early:.1f} to {late:.1f} ps, sign-off registers "
-                         f"{low:.1f} to {high:.1f} ps, mean {mean:.1f}")
+            for edge in ("rise", "fall"):
+                chosen = [(pin, value) for pin, value in sinks[clock]
+                          if (pin.rsplit("/", 1)[0] in latches) == (edge == "fall")]
+                if not chosen:
+                    continue
+                low, mean, high = spread(chosen)
+                early, late = insertion.get((corner, clock, edge), (float("nan"), float("nan")))
+                check.expect(early <= low + LATENCY_TOLERANCE_PS and early <= mean <= late
+                             and abs(late - high) <= INSERTION_SHARE * high,
+                             f"signoff: lib {corner} {clock} {edge} insertion {early:.1f} to {late:.1f} ps, "
+                             f"sign-off {len(chosen)} {'latches' if edge == 'fall' else 'registers'} "
+                             f"{low:.1f} to {high:.1f} ps, mean {mean:.1f}")
 
 
 def read_readback(paths):
@@ -557,8 +578,11 @@ def main():
             latency = arc_figure(arcs, ("max_clock_tree_path",))
             period = arc_figure(arcs, ("minimum_period",))
             early = arc_figure(arcs, ("min_clock_tree_path",))
-            if early and latency:
-                insertion[(corner, name)] = (min(early), max(latency))
+            for edge in ("rise", "fall"):
+                edge_early = arc_figure(arcs, ("min_clock_tree_path",), key=f"cell_{edge}")
+                edge_late = arc_figure(arcs, ("max_clock_tree_path",), key=f"cell_{edge}")
+                if edge_early and edge_late:
+                    insertion[(corner, name, edge)] = (min(edge_early), max(edge_late))
             print(f"figure: lib {corner} clock {name} insertion {min(early or [0]):.1f} to {max(latency or [0]):.1f} ps, "
                   f"minimum period {max(period or [0]):.1f} ps", flush=True)
 
@@ -654,7 +678,7 @@ def main():
 
     # Sign-off's figures of the same layout
     if arguments.signoff is not None:
-        compare_signoff(check, arguments, die_size, macro, signals, areas, insertion, readback)
+        compare_signoff(check, arguments, die_size, macro, signals, areas, insertion, readback, design["latches"])
 
     print(f"check: {check.failures} failed", flush=True)
     return 1 if check.failures else 0
