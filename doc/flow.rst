@@ -349,7 +349,7 @@ Stage            Setup margin  Hold margin
 ===============  ============  ==================================================
 ``4_1_cts``      10 ps         8 ps at all ends
 ``5_1_grt``      5 ps          5 ps at all ends, again if the last route breaks it
-``5_3_recover``  20 ps guard   6 ps guard, at the ends under it only
+``5_3_recover``  20 ps guard   6 ps guard (14 ps at the pass-through inputs), at the ends under it only
 ``5_4_eco``      0 ps          0 ps, at the ends that miss only
 ===============  ============  ==================================================
 
@@ -453,19 +453,20 @@ Repair and finish
 steps, and keeps setup and hold at or above the guard bands below in both
 modes at both corners.
 
-- The hold buffers of the pass-through inputs are taken out and hold is padded
-  again on the extracted wires, to the hold guard and only at the ends under
-  it. They were sized at the clock tree stage, on estimated wires and a
-  global-route clock estimate about 10 ps later than the routed clock, so half
-  their delay was spare. The changed nets are routed, extracted and padded
-  once more if routing took hold under the guard.
 - Cells on paths whose setup slack exceeds the guard get a higher threshold
   (SLVT to LVT, LVT to RVT), in passes at 80, 40 and 20 ps above it. After
   each pass the changed cells of every path that fell under the guard are
-  restored. A threshold swap keeps the footprint and the wires, so it runs
-  outside an incremental route, which would take the wires off every net of a
-  swapped cell. Registers, clock gates, clock cells, held cells, the strips
-  and every cell on an SRAM path keep their threshold.
+  restored, and at the end those of every hold path under the hold guard. A
+  threshold swap keeps the footprint and the wires, so it runs outside an
+  incremental route, which would take the wires off every net of a swapped
+  cell. Registers, clock gates, clock cells, held cells, the strips and every
+  cell on an SRAM path keep their threshold.
+- The hold buffers of the pass-through inputs are taken out and hold is padded
+  again on the extracted wires, only at the ends under the guard. They were
+  sized at the clock tree stage, on estimated wires and a global-route clock
+  estimate about 10 ps later than the routed clock, so half their delay was
+  spare. The changed nets are routed, extracted and padded once more if
+  routing took hold under the guard.
 
 Guard bands
 ^^^^^^^^^^^
@@ -473,25 +474,59 @@ Guard bands
 The guard bands cover the spread between the flow's extracted slack and
 sign-off's, and the SRAM's typical-only view. ``make slack-spread`` writes
 every endpoint's slack from the final stage (``flow/endpoint_slack.tcl``) and
-compares it with a sign-off run's (``scripts/slack_spread.py``). On the
-release 1.0 layout it gave, as sign-off's slack less the flow's:
+compares it with a sign-off run's (``scripts/slack_spread.py``). As sign-off's
+slack less the flow's, it gave on the release 1.0 layout:
 
-==========  ==================  =========  =======  =========  ======
-Scene       Flow slack          Endpoints  Worst    1st pct.   Median
-==========  ==================  =========  =======  =========  ======
-slow        under 100 ps        4,023      -8.9 ps  +1.3 ps    +8.7 ps
-slow        all                 43,977     -15.7 ps -3.4 ps    +2.3 ps
-fast        under 50 ps         29,027     -5.4 ps  -3.2 ps    -0.5 ps
-fast        all                 43,961     -11.7 ps -4.3 ps    -0.5 ps
-==========  ==================  =========  =======  =========  ======
+==========  ==================  =========  ========  =========  =======
+Scene       Flow slack          Endpoints  Worst     1st pct.   Median
+==========  ==================  =========  ========  =========  =======
+slow        under 100 ps        4,023      -8.9 ps   +1.3 ps    +8.7 ps
+slow        all                 43,977     -15.7 ps  -3.4 ps    +2.3 ps
+fast        under 50 ps         29,027     -5.4 ps   -3.2 ps    -0.5 ps
+fast        all                 43,961     -11.7 ps  -4.3 ps    -0.5 ps
+==========  ==================  =========  ========  =========  =======
 
-The setup guard of 20 ps covers the worst endpoint of all (15.7 ps, on the
-pass-through output bus) and equals release 1.0's worst flow slack (20.1 ps),
-so recovery leaves the worst path where it was. The hold guard of 6 ps covers
-the worst endpoint within 50 ps of the limit (5.4 ps), which includes every
-pass-through input (5.5 ps at worst). The SRAM's figures rest on its typical
-view, which the constraints derate by 10% each way, so the cells on SRAM paths
-are left as release 1.0 built them and the guard needs no share for it.
+and on the first build of release 1.1 (the clock trees without a skew bound,
+the scan order along them, and this stage with one hold guard for every end;
+whole sign-off run of commit f31291b), with the fast scene split by the
+path's start:
+
+=====================================  =========  ========  =========  =======
+Scene and ends                         Endpoints  Worst     1st pct.   Median
+=====================================  =========  ========  =========  =======
+slow, flow slack under 100 ps          7,582      -0.5 ps   +3.1 ps    +9.6 ps
+slow, all                              44,317     -13.7 ps  -2.6 ps    +2.6 ps
+fast, from registers, under 50 ps      27,978     -6.1 ps   -2.9 ps    -0.6 ps
+fast, from registers, all              42,701     -11.3 ps  -4.4 ps    -0.6 ps
+fast, pass-through inputs              513        -13.2 ps  -12.5 ps   -8.5 ps
+fast, other inputs                     401        -11.9 ps  -11.6 ps   -8.1 ps
+=====================================  =========  ========  =========  =======
+
+The setup guard of 20 ps covers the worst endpoint of all (15.7 ps on release
+1.0, on the pass-through output bus) and equals release 1.0's worst flow slack
+(20.1 ps), so recovery leaves the worst path where it was.
+
+The hold guard of 6 ps covers the ends that start at a register: 5.4 ps at
+worst within 50 ps of the limit on release 1.0, and 6.1 ps on the first build
+of release 1.1, where no such end came within 8.3 ps of the limit at sign-off.
+It does not cover the inputs. Their budgets count from the register nearest
+the mean clock arrival. With both corners loaded, the flow takes a register
+near the mean at both (``g_lane[0].u_lane.accumulate``, 145.9 ps at the fast
+corner); sign-off, which times one corner at a time, takes one nearer the fast
+corner's mean (a pilot store register, 141.0 ps). The inputs therefore launch
+4.9 ps earlier at sign-off, and with the extraction's share their hold read up
+to 13.2 ps below the flow's. On release 1.0 the trees were balanced to 20 ps
+and the two registers lay closer. The first build took the pass-through
+buffers down to the 6 ps guard, and sign-off found 39 first-stage ends short
+by up to 3.2 ps. The stage now pads the pass-through inputs to a guard of
+14 ps: for the repair it raises the hold uncertainty of the 513 first-stage
+flops from 8 ps by the difference of the two guards, and takes it off before
+the stage's figures. The other inputs keep the buffers of the earlier repairs
+(7.4 ps at sign-off at worst).
+
+The SRAM's figures rest on its typical view, which the constraints derate by
+10% each way, so the cells on SRAM paths are left as routing built them and the
+guards need no share for it.
 
 The recovery stage times the layout before the decap and filler cells go in.
 Their M1 shapes add about 0.5% to the extracted net capacitance, and on the
