@@ -18,6 +18,9 @@ M8 straps at 7.2 um    GDS         +19.1    0        +2.0     0         0      1
 final power grid       GDS         +33.4    0        +4.9     0         0      122.9    18,800   Back end on the three-lane placement
 array names, 5 cuts    GDS         +22.4    0        +6.5     0         0      124.1    18,826   Whole sign-off runs
 closing, 6 cuts        GDS         +20.1    0        +5.8     0         0      124.6    18,775   Whole sign-off runs
+1.1, first build       GDS         +18.9    0        +6.2     0         0      118.1    18,165   Area and power recovery
+1.1, fill allowance    GDS         +20.9    0        +6.2     0         0      118.1    n/a      Area and power recovery
+release 1.1            GDS         +20.8    0        +8.4     0         0      118.3    18,183   Area and power recovery
 =====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 
 Hold is the worst of both modes at the fast corner. Overflow is the global
