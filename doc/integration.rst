@@ -21,9 +21,9 @@ the two SDC files and the TT model. The SS and FF models are written in sessions
 the typical session's parasitics. The GDS is the one that the back end merged.
 
 The views and every figure of them in this guide come from one ``make signoff`` run on a clean
-checkout of commit fc4277e. Its layout is in ``build/flow``, its views in ``build/handoff``, and the
-figures are those of ``build/handoff/check.txt`` and of the read-back logs in ``build/handoff/logs``,
-unless a section names another source.
+checkout of commit 918449f, release 1.1. Its layout is in ``build/flow``, its views in
+``build/handoff``, and the figures are those of ``build/handoff/check.txt`` and of the read-back logs
+in ``build/handoff/logs``, unless a section names another source.
 
 ========================  ==========================================================================
 File                      Content
@@ -33,7 +33,7 @@ File                      Content
 ``eldfell_ce_ss.lib``     timing model at SS, 0.63 V, 100 C
 ``eldfell_ce_tt.lib``     timing model at TT, 0.70 V, 25 C
 ``eldfell_ce_ff.lib``     timing model at FF, 0.77 V, 0 C
-``eldfell_ce.v``          the routed netlist, without taps, decaps and fillers (124,581 instances)
+``eldfell_ce.v``          the routed netlist, without taps, decaps and fillers (118,304 instances)
 ``eldfell_ce.spef``       parasitics of the routed netlist (the kit has one set of extraction rules)
 ``eldfell_ce_func.sdc``   constraints of the functional mode
 ``eldfell_ce_shift.sdc``  constraints of scan shift
@@ -124,8 +124,8 @@ stacks below M8 lie under the obstructions, so the abstract does not show them.
 You connect both supplies on M9, by extending your M9 straps onto the block's (they end about 2.1 um
 inside the north and south edges) or by placing your supply bumps over them. The grid inside is sized
 for a static drop of 3% of 0.7 V within the block (Eldfell-CE layout flow, section Power grid), and
-the drop of your own grid comes on top of it. The closing sign-off run measured 1.57% (11.0 mV) on
-VDD and 1.68% (11.8 mV) on VSS, with both supplies fed at their M9 pins and each SRAM charged as
+the drop of your own grid comes on top of it. The sign-off run of this layout measured 1.43% (10.0 mV)
+on VDD and 1.82% (12.7 mV) on VSS, with both supplies fed at their M9 pins and each SRAM charged as
 sign-off charges it.
 
 Clocks and budgets
@@ -161,7 +161,7 @@ crossing between the two clocks is bounded by 889 ps and has no hold check. ``ap
 ``apb_slverr`` are combinational from ``apb_addr``, ``apb_sel`` and ``apb_write`` (``apb_slverr``
 also from ``apb_enable`` and ``apb_wdata``), because an access completes without wait states. A read
 therefore passes through the block within one ``apb_clk`` cycle. The two budgets of 2,000 ps leave it
-1,000 ps inside the block, of which the models need up to 741 ps at SS.
+1,000 ps inside the block, of which the models need up to 743 ps at SS.
 
 In scan shift both clocks have a period of 10 ns, ``scan_en`` is held high and both resets are held
 inactive. Every port then has 4,000 ps in and out, the core ports against ``clk`` and the APB ports
@@ -170,8 +170,8 @@ against ``apb_clk``.
 The hand-off SDC files are the committed constraints with one change. Where the committed files find
 the register nearest the mean arrival while they are read, the hand-off files name that register of
 the final layout at TT, and set the clocks propagated. In both modes the ``clk`` budgets count from
-``g_lane[2].u_lane.u_smoother.low_part[223]$_DFF_P_/CLK`` and the ``apb_clk`` budgets from
-``u_apb_regs.g_bank[1].prbs[4]$_DFFE_PP_/CLK``.
+``g_lane[2].u_lane.u_smoother.g_slot[3].slot_here[64]$_DFF_P_/CLK`` and the ``apb_clk`` budgets
+from ``u_apb_regs.g_bank[0].coef0[5]$_DFFE_PP_/CLK``.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -182,22 +182,24 @@ carry this delay as the minimum and maximum clock tree path of each clock pin:
 ===========  ================  ================  ================
 Clock        SS                TT                FF
 ===========  ================  ================  ================
-``clk``      250.0 to 338.4    188.0 to 247.7    152.6 to 201.0
-``apb_clk``  318.0 to 390.2    236.2 to 272.7    187.4 to 211.2
+``clk``      199.2 to 269.9    150.9 to 205.8    119.6 to 173.6
+``apb_clk``  250.6 to 297.9    185.7 to 212.0    146.8 to 165.5
 ===========  ================  ================  ================
 
 All figures are in ps. The early end includes the SRAMs' clock branches, which are clocked about
-20 ps ahead of the registers. At TT the flat read-back of the hand-off netlist puts the 20,827
-``clk`` registers at 220.9 to 247.2 ps (mean 232.3 ps) and the 355 ``apb_clk`` registers at 237.2 to
-251.5 ps (mean 248.9 ps), each taken halfway between its early and late arrival.
+20 ps ahead of the registers. At TT the flat read-back of the hand-off netlist puts the 21,170
+``clk`` registers (the 346 lockup latches among them) at 175.4 to 210.2 ps (mean 187.0 ps) and the
+352 ``apb_clk`` registers at 186.3 to 195.3 ps (mean 193.1 ps), each taken halfway between its early
+and late arrival, at the falling edge for the latches, which are transparent low.
 
 You must balance your clock tree to this insertion, so that the registers at your end of each
 interface are clocked together with the block's registers. At SS and TT the largest hold time at an
-input pin (242.6 and 184.5 ps, both on ``pt_in_data``) lies 7.4 and 3.5 ps below the earliest
-insertion of ``clk``. At FF the hold time of ``pt_in_data`` (152.7 ps) lies 0.1 ps above it
-(152.6 ps). With a balanced tree the hold times are then covered by the insertion and the clock to
-output of your launching registers, which at FF must also cover those 0.1 ps. A tree that is balanced
-to the clock pins instead leaves the hold times to your data paths.
+input pin (192.2 and 146.5 ps, both on ``pt_in_data``) lies 7.0 and 4.4 ps below the earliest
+insertion of ``clk``. At FF the hold times of ``pt_in_data`` (126.9 ps) and ``pilot_data``
+(121.7 ps) lie 7.3 and 2.1 ps above it (119.6 ps). With a balanced tree the hold times are then
+covered by the insertion and the clock to output of your launching registers, which at FF must also
+cover those 7.3 and 2.1 ps. A tree that is balanced to the clock pins instead leaves the hold times
+to your data paths.
 
 Resets
 ------
@@ -233,26 +235,26 @@ or hold figure is the largest of the group, and a clock-to-output figure spans t
 =========================================  ================  ================  ================
 Ports                                      SS                TT                FF
 =========================================  ================  ================  ================
-``pilot_*`` inputs, setup                  97.5              60.1              44.8
-``pilot_*`` inputs, hold                   236.9             180.3             147.2
-``est_ready``, setup / hold                123.9 / 160.2     78.8 / 129.6      57.1 / 114.3
-``pt_in_*``, setup / hold                  -16.8 / 242.6     -27.2 / 184.5     -30.0 / 152.7
-``apb_*`` inputs, setup                    1,105.8           716.7             505.0
-``apb_*`` inputs, hold                     -31.4             -4.1              11.9
-``scan_en``, setup / hold                  490.6 / 35.3      323.7 / 42.7      232.4 / 48.2
-``scan_in``, setup / hold                  -56.1 / 235.6     -63.3 / 180.1     -65.3 / 150.8
-``rst_n``, ``apb_rst_n``, setup            -188.6            -145.5            -119.6
-``pilot_ready``, clock to output           437.7 to 472.9    317.7 to 337.2    246.9 to 260.3
-``est_*`` outputs, clock to output         427.5 to 617.4    311.7 to 455.6    245.0 to 361.5
-``pt_out_*``, clock to output              410.9 to 586.9    302.0 to 409.4    238.8 to 309.0
-``scan_out``, clock to output              430.1 to 502.6    312.8 to 361.9    246.0 to 283.4
-``apb_*`` outputs, clock to output         695.9 to 1,040.8  493.4 to 727.1    376.1 to 551.8
-``apb_rdata``, ``apb_slverr`` from inputs  378.2 to 740.9    266.4 to 505.6    202.4 to 384.1
-``scan_out`` from ``scan_en``              138.2 to 172.2    95.4 to 114.6     69.4 to 82.1
+``pilot_*`` inputs, setup                  209.7             134.9             97.2
+``pilot_*`` inputs, hold                   189.6             145.0             121.7
+``est_ready``, setup / hold                175.0 / 112.4     103.5 / 95.1      72.4 / 86.7
+``pt_in_*``, setup / hold                  39.2 / 192.2      22.8 / 146.5      12.2 / 126.9
+``apb_*`` inputs, setup                    1,094.7           706.4             495.3
+``apb_*`` inputs, hold                     -99.6             -54.2             -27.6
+``scan_en``, setup / hold                  573.9 / -73.3     387.1 / -37.5     285.3 / -7.2
+``scan_in``, setup / hold                  49.5 / 147.7      9.2 / 118.2       -15.1 / 103.4
+``rst_n``, ``apb_rst_n``, setup            -148.1            -118.0            -98.4
+``pilot_ready``, clock to output           358.5 to 388.3    260.0 to 278.6    203.8 to 217.1
+``est_*`` outputs, clock to output         356.5 to 624.4    255.4 to 439.0    198.6 to 344.1
+``pt_out_*``, clock to output              362.3 to 540.3    263.5 to 375.8    206.2 to 283.2
+``scan_out``, clock to output              399.2 to 523.2    284.0 to 376.0    218.2 to 295.0
+``apb_*`` outputs, clock to output         663.0 to 1,236.6  464.0 to 844.5    346.6 to 623.3
+``apb_rdata``, ``apb_slverr`` from inputs  383.9 to 743.3    273.6 to 500.3    209.7 to 372.7
+``scan_out`` from ``scan_en``              133.9 to 160.2    93.2 to 107.9     68.9 to 78.3
 =========================================  ================  ================  ================
 
-The minimum period in the models is 868.9 ps (SS), 623.7 ps (TT) and 496.7 ps (FF) for ``clk``, and
-2,136.4, 1,460.8 and 1,088.7 ps for ``apb_clk``.
+The minimum period in the models is 868.2 ps (SS), 624.0 ps (TT) and 499.2 ps (FF) for ``clk``, and
+2,072.0, 1,412.3 and 1,047.7 ps for ``apb_clk``.
 
 The SRAM view
 ~~~~~~~~~~~~~
@@ -296,8 +298,8 @@ removes all 40 such lines from each of the RVT, LVT and SLVT files at TT. The fu
 Power
 -----
 
-The power figures of the routed layout are in the run record Power breakdown and hold buffers of the
-final layout (section Closing layout). They are taken at TT on the routed netlist and its parasitics,
+The power figures of the routed layout are in the run record Area and power recovery (section
+Release 1.0 against release 1.1). They are taken at TT on the routed netlist and its parasitics,
 with the activity of the testbench's workload, partial and idle runs, in the ``make signoff`` run
 that built this layout. The clock network and the pass-through bus are parts of the standard cells'
 power. The SRAM figures rest on the SRAM's typical-only view and its power placeholder, so they are
@@ -306,13 +308,13 @@ estimates.
 ==========  ======  ========  ========  ===============  =============  ================
 Run         Cycles  Total     SRAMs     Standard cells   Clock network  Pass-through bus
 ==========  ======  ========  ========  ===============  =============  ================
-workload    6,766   50.937    18.971    31.966           5.030          8.613
-partial     6,769   22.744    6.477     16.268           2.286          8.613
-idle        3,054   3.759     0.773     2.986            1.085          1.471
+workload    6,766   49.428    18.971    30.457           4.197          8.519
+partial     6,769   22.214    6.477     15.737           2.045          8.519
+idle        3,054   3.620     0.773     2.847            1.039          1.463
 ==========  ======  ========  ========  ===============  =============  ================
 
-All figures are in mW. Partial load takes 0.509 and idle 0.093 of the workload's standard-cell
-power. The pass-through bus takes the same 8.6 mW whenever it carries traffic, whatever the lanes
+All figures are in mW. Partial load takes 0.517 and idle 0.093 of the workload's standard-cell
+power. The pass-through bus takes the same 8.5 mW whenever it carries traffic, whatever the lanes
 do, so at your top it belongs to the FFT-to-equalizer path rather than to the estimator's load.
 
 Checks
@@ -333,9 +335,9 @@ Model names, pins and directions match the DEF         SS, TT and FF
 Model setup and hold checks on every connected input   678 inputs, the 2 resets with setup only
 Model arcs on the unconnected inputs                   none on ``apb_addr[1:0]``
 Model clock-to-output arcs on every output             707 outputs
-Latest clock to output falls from SS to TT to FF       1,040.8, 727.1 and 551.8 ps
+Latest clock to output falls from SS to TT to FF       1,236.6, 844.5 and 623.3 ps
 LEF and models read back in OpenROAD                   the sizes and pin counts above
-Netlist, parasitics and SDC read in OpenROAD at TT     each mode links 124,581 instances, no object
+Netlist, parasitics and SDC read in OpenROAD at TT     each mode links 118,304 instances, no object
                                                        missing, every loaded net annotated
 GDS top cell and extent                                ``eldfell_ce``, the die, SRAM cells empty
 =====================================================  =============================================
@@ -350,7 +352,7 @@ FF one, a functional SDC that names a port the netlist lacks, and for the later 
 against sign-off, section Planted faults).
 
 The flat run at TT on the hand-off netlist, parasitics and constraints gave a worst setup slack of
-159.3 ps and a worst hold slack of 11.8 ps in the functional mode, and 1,318.3 ps and 11.8 ps in scan
+169.8 ps and a worst hold slack of 13.7 ps in the functional mode, and 1,323.9 ps and 13.7 ps in scan
 shift. Both clocks reach every register in both modes.
 
 The shift constraints drop the hold check, and keep the setup check, on the data inputs of the first
@@ -361,13 +363,15 @@ inputs capture nothing, and the two trees' different insertion would otherwise f
 ``make handoff-check-signoff`` compares the views with the whole sign-off run of the same layout. It
 checks the die size and area, the signal ports, the worst slack of each mode at TT within 5 ps, the
 register latency of each clock within 10 ps and each model's insertion against sign-off's registers
-(run record Hand-off views against sign-off, section What is compared). On this layout it passed
-all 16 items against the closing sign-off run (same record, section Closing layout).
+(run record Hand-off views against sign-off, section What is compared). Sign-off times each
+register at its active edge, so the lockup latches are timed and compared at the falling edge. On
+this layout it passed all 19 items against the layout's sign-off run (run record Area and power
+recovery, section Builds of release 1.1).
 
 The following has not been checked:
 
 - DRC outside the 98 of 486 windows that sign-off's deck checks. DRC, LVS and the drop passed in the
-  closing sign-off run.
+  sign-off run of this layout.
 - The models against flat timing of the block inside a top.
 - The block's own slack at SS and FF on the hand-off files. Only TT was timed flat.
 - Whether the models, which were written with the kit's clock gate Liberty as given, lost an arc
