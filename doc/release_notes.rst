@@ -1,12 +1,122 @@
-Eldfell-CE release 1.0
-======================
+Eldfell-CE release notes
+========================
 
-Release 1.0 is the first release of Eldfell-CE as a hard macro for chip integration. Eldfell-CE is
-an uplink channel estimator for 5G NR type-1 DMRS with successive pilot-interference cancellation,
-laid out flat in ASAP7 with three estimator lanes and six SRAMs on a 1.125 GHz core clock.
+Eldfell-CE is an uplink channel estimator for 5G NR type-1 DMRS with successive pilot-interference
+cancellation, laid out flat in ASAP7 with three estimator lanes and six SRAMs on a 1.125 GHz core
+clock. Each release is a commit from which ``make signoff`` rebuilds the layout and signs it off.
+
+Release 1.1
+-----------
+
+Release 1.1 gives back area and power from the layout of release 1.0. The RTL, the testbench, the
+constraints, the uncertainties, the derates, the port budgets and the floorplan are those of release
+1.0. Its layout is the one that ``make signoff`` built from a clean checkout of commit 918449f, with
+an empty build folder (run record Area and power recovery).
+
+What changed
+~~~~~~~~~~~~
+
+- The clock trees are built without a skew bound. With the bound of 20 ps the tree builder split
+  the leaves small and padded the branches. The core clock tree now has about 830 buffers in place
+  of 1,309, and the registers are clocked 50 to 75 ps earlier at SS.
+- The scan chains are ordered again along the built clock trees, before the hold repair, and each
+  APB unit of a chain sits behind a lockup latch clocked by the core flop ahead of it (346 latches
+  in place of 6). The chains keep eight equal lengths and their ports on the north edge.
+- A recovery stage on the routed layout raises the threshold of logic cells on paths with setup
+  slack above a 20 ps guard (with 1.5 ps more for the fill that follows), and takes the hold buffers
+  off the pass-through inputs and pads them again on the extracted wires to a 14 ps guard. Cells on
+  SRAM paths, registers, clock cells and the pass-through strips keep their thresholds.
+- ``make slack-spread`` compares the flow's endpoint slack with a sign-off run's, which sets the
+  guards (Eldfell-CE layout flow, section Guard bands).
+- The hand-off read-back times the lockup latches at their falling edge, as sign-off does, and
+  compares each edge's model insertion with its own sinks.
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each column comes from the ``make signoff`` build of its release (fc4277e and 918449f), its whole
+sign-off run and its routed power runs at the typical corner (run record Area and power recovery).
+
+==========================================  =====================  =====================
+Figure                                      Release 1.0            Release 1.1
+==========================================  =====================  =====================
+cells after routing                         124,575                118,298
+standard-cell area (sign-off)               18,774.7 um2           18,183 um2
+hold buffers                                11,181                 6,190
+hold buffers, pass-through                  inputs                 1,240
+hold buffers, scan                          links                  6,479
+hold buffers, between                       registers              2,886
+hold buffers, other                         576                    807
+lockup latches                              6                      346
+SLVT share                                  10.36%                 6.04%
+setup at SS, flow / sign-off                +20.1 / +28.1 ps       +20.8 / +22.8 ps
+hold at FF, flow / sign-off                 +5.8 / +6.1 ps         +8.4 / +4.9 ps
+standard-cell power, full load              31.966 mW              30.457 mW
+partial load, ratio to full                 16.268 mW, 0.509       15.737 mW, 0.517
+idle, ratio to full                         2.986 mW, 0.093        2.847 mW, 0.093
+standard-cell leakage, full load            0.188 mW               0.112 mW
+clock network, full load                    5.030 mW               4.197 mW
+pass-through bus, full load                 8.613 mW               8.519 mW
+static drop, VDD / VSS                      1.57% / 1.68%          1.43% / 1.82%
+DRC beyond a stock block's (98 windows)     none                   none
+global-route overflow                       0                      0
+wire length (sign-off)                      932,034 um             950,847 um
+==========================================  =====================  =====================
+
+Release 1.1 has 6,277 fewer cells, 4,991 fewer hold buffers, 40% less leakage and 1.5 mW less
+standard-cell power at full load. Partial-load power fell by less, since the pass-through bus runs
+alike at full and partial load, so the partial ratio rose to 0.517.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of the release 1.1 layout ended in SIGNOFF PASS with 28 checks passed::
+
+   SIGNOFF PASS eldfell_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The same ``make signoff`` ran the project's own checks on the layout, and they passed: the scan shift
+of all eight chains, the four-state reset check, SLVT share (6.04%), clock gating (99.17%), the
+routed power ratios, and the equivalence of the routed netlist with the RTL. Its comparison of the
+hand-off views with the sign-off run failed three items on a fault of the comparison, which commit
+3333b87 corrected. Run again at commit 6ba47ee on the same layout and sign-off run, it passed every
+item.
+
+``signoff run signoff/eldfell_ce.toml --release`` on commit 6ba47ee, which holds this run's record,
+had not ended when this was written.
+
+Open items
+~~~~~~~~~~
+
+- Sign-off margins: setup +22.8 ps and hold +4.9 ps, against +28.1 and +6.1 ps in release 1.0. The
+  flow reads both higher than in release 1.0 and at or above the recovery guards. The hold figure
+  is on the pass-through inputs, whose budgets sign-off counts from another reference register
+  than the flow. A guard of about 15.5 ps there would give back release 1.0's hold, and was not
+  built.
+- The hold guard of 6 ps covers the spread of the ends that start at a register only just (6.1 ps
+  at worst within 50 ps of the limit, on the first build of release 1.1).
+- Downsizing on the routed layout was tried and left out, since it cost 27 ps of setup.
+- The links from the APB units to the next core flop carry hold buffers that they do not need on
+  the extracted layout, and the cause was not found.
+- ``make signoff`` was not run whole after the correction of the hand-off comparison.
+- At FF, the models' hold on ``pt_in_data`` (126.9 ps) and ``pilot_data`` (121.7 ps) lies 7.3 and
+  2.1 ps above the earliest ``clk`` insertion (119.6 ps), which the clock to output of your
+  launching registers must cover.
+- Sign-off counts 1,744 excepted endpoints against 372 in release 1.0, with the same 11 exceptions.
+  The added endpoints were not traced.
+- The open items of release 1.0 on size, the SRAM view, the surviving mutants, the RTL check's
+  random compare points (651 of 65,076 now) and the DRC windows stand as before.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release of Eldfell-CE as a hard macro for chip integration. Its release
+commit is 2d77b93, which holds the record of its closing run, and its layout is the one that
+``make signoff`` builds at commit fc4277e. A ``make signoff`` from a clean checkout of 2d77b93
+rebuilds that layout, and such a run with the locked limits beside it ended in SIGNOFF PASS with 29
+checks passed.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of the three-lane block, frozen at commit 65ca684, with the one later change that the
   README's RTL freeze section names (the lane's assertions, outside synthesis), its reference
@@ -19,7 +129,7 @@ Contents
   integration notes, and the run records under ``runs/``.
 
 Closing layout
---------------
+~~~~~~~~~~~~~~
 
 Every figure of the README comes from the layout that ``make signoff`` built from a clean checkout
 of commit fc4277e, and from the whole sign-off run of that layout. The commits after fc4277e change
@@ -41,7 +151,7 @@ throughput                 4,509 cycles for four streams, 16 layers, two rounds
 =========================  ==============================================================
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The closing whole sign-off run ended in SIGNOFF PASS with 27 checks passed, and every own check of
 the project passed on the same layout: the scan shift of all eight chains, the four-state reset
@@ -50,7 +160,7 @@ the RTL, and the hand-off views against the final layout and against the sign-of
 of the limits was compared in the run of the same layout with the release bars, where it passed.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/eldfell_ce.toml --release`` on the closing layout, from a checkout of
 fc4277e with the locked limits beside it, passed 28 checks, the lock among them, and failed one::
@@ -67,7 +177,7 @@ the release bars, on commit 462d196, which holds it, ended in SIGNOFF PASS with 
    SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open items
-----------
+~~~~~~~~~~
 
 - The block has 124,575 cells after routing against the planned 50,000, and six SRAMs against the
   planned eight, because three lanes come nearest the planned size. Nothing was cut or padded.

@@ -6,14 +6,16 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: signed off.** The closing layout, which `make signoff` built from a clean checkout of
-commit fc4277e, passed the whole `signoff run` (SIGNOFF PASS, 27 checks passed) and a run with the release bars,
-which also compares the locked limits (SIGNOFF PASS, 29 checks passed), and every own check of the
-project passed on it. What remains open is listed under "Open items".
+**Status: release 1.1, signed off.** The layout that `make signoff` built from a clean checkout of
+commit 918449f passed the whole `signoff run` (SIGNOFF PASS, 28 checks passed) and every own check of
+the project. The run with the release bars, which also compares the locked limits, on commit 6ba47ee
+had not ended when this was written. Release 1.1 gives back area and power from release 1.0 (commit 2d77b93)
+without a change to the RTL, the constraints or the floorplan (`doc/release_notes.rst`). What remains
+open is listed under "Open items".
 
-![Floorplan of the closing layout](runs/floorplan_view.png)
+![Floorplan of the release 1.1 layout](runs/floorplan_view.png)
 
-The picture shows the closing layout (260.4 x 175.2 um) with its cells coloured by block: lane 0
+The picture shows the release 1.1 layout (260.4 x 175.2 um) with its cells coloured by block: lane 0
 blue, lane 1 green, lane 2 purple, the pass-through stages orange in their fenced strips at the west
 and east edges, shared control red (sequencer, APB registers, pilot input, Gold generator, output),
 and taps, clock tree and scan buffers grey. The six SRAMs stand dark in one row along the south edge,
@@ -23,61 +25,69 @@ the final DEF (`make layout-picture`).
 
 ## Targets and measured results
 
-Every figure comes from the closing layout, which `make signoff` built from a clean checkout of
-commit fc4277e, and from the whole sign-off run of that layout (record Whole sign-off runs, section
-Closing run, and `runs/signoff.csv`) unless the row names another run. Timing and power rest on the
-typical-only SRAM view, so they are estimates. "Met" means that the figure meets the target.
+Every figure comes from the layout that `make signoff` built from a clean checkout of commit 918449f
+(release 1.1), and from the whole sign-off run of that layout (`runs/signoff.csv`; run record Area and
+power recovery) unless the row names another run. Timing and power rest on the typical-only SRAM view,
+so they are estimates. "Met" means that the figure meets the target.
 
 | target | requirement | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | WNS +20.1 ps, TNS 0 (flow, extracted); sign-off +28.1 ps | `make signoff` (fc4277e), closing sign-off run | met |
-| hold at FF and SS, both modes | 8 ps uncertainty | +5.8 ps at FF, +18.7 ps at SS (flow); sign-off +6.1 ps | same | met |
-| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11; timing audit (sdc, clocks, exceptions, constrained) passed, about 82 minutes a mode | closing sign-off run | met |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | 1.57% VDD (11.0 mV), 1.68% VSS (11.8 mV) | closing sign-off run | met |
-| DRC, LVS | no class beyond a stock block's | DRC: no marker beyond a stock block's in the 98 windows checked (M7.W.2 and M5.W.3 cleared); LVS 7 of 7 items | closing sign-off run | met |
-| RTL against routed netlist | equal | sign-off's RTL check passed, every register paired; equivalence checker: equivalent (`make equivalence-final`) | closing sign-off run, `make signoff` | met |
-| SLVT share | at most 25% of cells | 10.36% (12,905 of 124,575) | `scripts/slvt_share.py`, record Own checks on the final layout | met |
-| clock gating | at least 90% of own flops | 99.17% (19,983 of 20,150) | `scripts/clock_gating.py`, record Own checks on the final layout | met |
-| idle power | at most 15% of full load | 0.093 (2.986 of 31.966 mW standard cells) | routed power runs, record Power breakdown and hold buffers of the final layout | met |
-| partial-load power | at most 55% of full load | 0.509 (16.268 of 31.966 mW standard cells) | routed power runs, record Power breakdown and hold buffers of the final layout | met |
+| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | WNS +20.8 ps, TNS 0 (flow, extracted); sign-off +22.8 ps | `make signoff` (918449f), its sign-off run | met |
+| hold at FF and SS, both modes | 8 ps uncertainty | +8.4 ps at FF, +23.2 ps at SS (flow); sign-off +4.9 ps | same | met |
+| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11; timing audit (sdc, clocks, exceptions, constrained) passed | same | met |
+| static IR drop | at most 3% per rail, 4 mW per SRAM | 1.43% VDD (10.0 mV), 1.82% VSS (12.7 mV) | same | met |
+| DRC, LVS | no class beyond a stock block's | DRC: no marker beyond a stock block's in the 98 windows checked; LVS 7 of 7 items | same | met |
+| RTL against routed netlist | equal | sign-off's RTL check passed; equivalence checker: equivalent (`make equivalence-final`) | same | met |
+| SLVT share | at most 25% of cells | 6.04% (7,145 of 118,298) | `scripts/slvt_share.py` in `make signoff` | met |
+| clock gating | at least 90% of own flops | 99.17% (19,983 of 20,150) | `scripts/clock_gating.py` in `make signoff` | met |
+| idle power | at most 15% of full load | 0.093 (2.847 of 30.457 mW standard cells) | routed power runs in `make signoff` | met |
+| partial-load power | at most 55% of full load | 0.517 (15.737 of 30.457 mW standard cells) | routed power runs in `make signoff` | met |
 | latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | sign-off's bench check | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 4,509 (first pilot RE of the first job to the last estimate beat of the second) | bench `workload` run, `FIGURE chunk_cycles` | met |
 | die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage, sign-off's goals | met |
 | starting utilization | 54% | 54.0% (fixed outline of the RTL freeze) | floorplan stage | met |
 | scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 flops | `scripts/scan_shift` | met |
 | reset | no control output unknown after reset | 1,908 samples of six outputs known | `scripts/xprop_check` on RTL and `6_final.v` | met |
-| size | about 50,000 placed cells | 124,575 final (103,812 synthesized) | `make signoff` | estimate, see RTL freeze |
+| size | about 50,000 placed cells | 118,298 final (103,812 synthesized) | `make signoff` | estimate, see RTL freeze |
 | SRAMs | eight | six (three lanes) | | see RTL freeze |
+
+Release 1.0 had 124,575 cells, 11,181 hold buffers and 18,774.7 um2 of standard cells, and drew
+31.966 mW of standard-cell power at full load. Release 1.1 has 118,298 cells, 6,190 hold buffers and
+18,183 um2, and draws 30.457 mW (release notes, section Release 1.0 against release 1.1).
 
 ## Open items
 
-- Release bars: a first run with `--release` on the closing layout failed only `record`, because
-  `runs/signoff.csv` still held the figures of an earlier run. With the closing run's record in
-  place, a second run with the release bars (commit 462d196) ended in SIGNOFF PASS with 29 checks
-  passed (release notes, section Release bars). It is listed here only for that history.
-- `make signoff` from the clean checkout built every stage, the views and the own checks, but its
-  sign-off step was killed when the machine ran out of memory with three whole runs going. The
-  same sign-off command was run again on the same layout and passed (record Whole sign-off runs,
-  section Closing run).
-- Size: the block has 124,575 cells after routing against the planned 50,000, and six SRAMs against
+- Sign-off margins: release 1.1 signs off with setup +22.8 ps and hold +4.9 ps, against +28.1 and
+  +6.1 ps in release 1.0. The flow's own figures rose (setup +20.8 against +20.1 ps, hold +8.4
+  against +5.8 ps), and both stand at or above the recovery stage's guards. The lower sign-off hold
+  is on the pass-through inputs, whose budgets sign-off counts from another reference register than
+  the flow (Eldfell-CE layout flow, section Guard bands). A guard of about 15.5 ps there would give
+  back release 1.0's 6.1 ps, and was not built.
+- The hold guard of 6 ps covers the spread of the ends that start at a register only just: the
+  worst such end within 50 ps of the limit read 6.1 ps lower at sign-off than in the flow on the
+  first build of release 1.1. No register end came within 8.3 ps of the limit at sign-off.
+- Downsizing on the routed layout was tried and left out: it cost 27 ps of setup after routing (run
+  record Area and power recovery). Only threshold swaps give back leakage.
+- The 346 links from an APB unit to the next core flop carry hold buffers that the extracted layout
+  shows they do not need, and the cause was not found.
+- Size: the block has 118,298 cells after routing against the planned 50,000, and six SRAMs against
   eight, because three lanes come nearest that size (see RTL freeze). Nothing was cut or padded.
-- Partial-load power has a margin of 4.1 points (0.509 against 0.55). The pass-through bus takes
-  8.6 mW in every loaded run, and its 1,240 hold buffers on `pt_in` carry more hold slack than they
-  need: one buffer is a 12 to 17 ps step, and the global route's clock estimate was about 10 ps
-  later than the routed clock (record Power breakdown and hold buffers of the final layout). No fix
-  was tried.
+- Partial-load power: 0.517 against 0.55, a margin of 3.3 points (0.509 in release 1.0). Full-load power fell by
+  1.5 mW and partial-load power by 0.5 mW, because the pass-through bus (8.5 mW) runs alike in both and
+  is most of the partial load.
 - The SRAM has a typical-only timing view and a power placeholder, so every figure at the SRAMs is an
   estimate.
 - Mutants 1 and 2 of the whole set and 95 and 102 of the control set survive. No test kills them,
   because none changes an output of the block under the interface's rules. That rests on reasoning
   and on 212 twin simulations each, not on a proof (record Mutants answered).
-- Sign-off's RTL check leaves 639 of 65,067 compare points to 20,000 random cycles, as it notes.
-  The equivalence checker proves the routed netlist equal to the RTL with scan held off.
+- Sign-off's RTL check leaves 651 of 65,076 compare points to 20,000 random cycles, as it notes. The equivalence
+  checker proves the routed netlist equal to the RTL with scan held off.
 - Sign-off's DRC runs on 98 of the die's 486 windows, and the rest is not checked.
-- The timing audit was timed only while it shared the machine with a second whole run, not alone.
-- At FF, `pt_in_data` needs 152.7 ps of hold in the timing model, 0.1 ps more than the earliest
-  `clk` insertion (Eldfell-CE integration, section Timing models). The views were not timed flat
-  inside a top, and scan capture has no constraints of its own.
+- At FF, the timing model's hold on `pt_in_data` (126.9 ps) and `pilot_data` (121.7 ps) lies 7.3 and
+  2.1 ps above the earliest `clk` insertion (119.6 ps), against 0.1 ps in release 1.0, so your
+  launching registers' clock to output must cover them (Eldfell-CE integration, section Clock
+  insertion). The views were not timed flat inside a top, and scan capture has no constraints of its
+  own.
 
 ## RTL freeze
 
@@ -130,9 +140,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, and Python 
 - `doc/design_review.rst`: review cases, fixes and covering tests
 - `doc/flow.rst`: floorplan, grid and layout flow
 - `doc/integration.rst`: hand-off views and integration notes
-- `doc/release_notes.rst`: what release 1.0 contains, what is signed off and what is open
+- `doc/release_notes.rst`: what each release contains and changed, what is signed off and what is open
 - `runs/runs.rst`: the run table, with a record of each run that decided something
 - `runs/signoff_whole.rst` (Whole sign-off runs), `runs/own_checks.rst` (Own checks on the final
   layout), `runs/power_breakdown.rst` (Power breakdown and hold buffers of the final layout),
   `runs/timing_audit.rst` (Timing audit), `runs/handoff_check.rst` (Hand-off views against
-  sign-off) and `runs/mutants_answered.rst` (Mutants answered)
+  sign-off), `runs/mutants_answered.rst` (Mutants answered) and `runs/recovery.rst` (Area and power
+  recovery)
