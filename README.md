@@ -8,7 +8,8 @@ equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
 **Status: release 1.1, signed off.** The layout that `make signoff` built from a clean checkout of
 commit 918449f passed the whole `signoff run` (SIGNOFF PASS, 28 checks passed) and every own check of
-the project. The run with the release bars, which also compares the locked limits, on commit 6ba47ee
+the project. The comparison of the hand-off views with that run passed once its measurement of the
+lockup latches was corrected (commit 3333b87) and it was run again on the same layout. The run with the release bars, which also compares the locked limits, on commit 6ba47ee
 had not ended when this was written. Release 1.1 gives back area and power from release 1.0 (commit 2d77b93)
 without a change to the RTL, the constraints or the floorplan (`doc/release_notes.rst`). What remains
 open is listed under "Open items".
@@ -70,6 +71,9 @@ Release 1.0 had 124,575 cells, 11,181 hold buffers and 18,774.7 um2 of standard 
   record Area and power recovery). Only threshold swaps give back leakage.
 - The 346 links from an APB unit to the next core flop carry hold buffers that the extracted layout
   shows they do not need, and the cause was not found.
+- `make signoff` was not run whole after the correction of the hand-off comparison. No input of the
+  layout changed, and the comparison was run alone on the release 1.1 layout and its sign-off run
+  (run record Area and power recovery, section Builds of release 1.1).
 - Size: the block has 118,298 cells after routing against the planned 50,000, and six SRAMs against
   eight, because three lanes come nearest that size (see RTL freeze). Nothing was cut or padded.
 - Partial-load power: 0.517 against 0.55, a margin of 3.3 points (0.509 in release 1.0). Full-load power fell by
