@@ -81,8 +81,18 @@ hand-off views with the sign-off run failed three items on a fault of the compar
 3333b87 corrected. Run again at commit 6ba47ee on the same layout and sign-off run, it passed every
 item.
 
-``signoff run signoff/eldfell_ce.toml --release`` on commit 6ba47ee, which holds this run's record,
-had not ended when this was written.
+Release bars
+^^^^^^^^^^^^
+
+``signoff run signoff/eldfell_ce.toml --release`` on commit 6ba47ee, which holds the record of this
+run, with the locked limits beside it and on the same layout, ended in SIGNOFF PASS::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release commit of release 1.1 is 6ba47ee. The commits after it change documents and run records
+only.
 
 Open items
 ~~~~~~~~~~

@@ -212,8 +212,14 @@ layout and sign-off run, then passed every item::
    PASS signoff: lib ss clk fall insertion 204.4 to 269.9 ps, sign-off 346 latches 249.0 to 284.6 ps, mean 268.8
 
 No commit after 918449f changes an input of the layout, so ``make signoff``
-at a later commit rebuilds the same layout. This is the release build, and
-the table below gives its figures.
+at a later commit rebuilds the same layout. With the record of this run
+committed (6ba47ee), the run with the release bars on the same layout ended
+in SIGNOFF PASS::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is the release build, and the table below gives its figures.
 
 Release 1.0 against release 1.1
 -------------------------------

@@ -9,8 +9,8 @@ equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 **Status: release 1.1, signed off.** The layout that `make signoff` built from a clean checkout of
 commit 918449f passed the whole `signoff run` (SIGNOFF PASS, 28 checks passed) and every own check of
 the project. The comparison of the hand-off views with that run passed once its measurement of the
-lockup latches was corrected (commit 3333b87) and it was run again on the same layout. The run with the release bars, which also compares the locked limits, on commit 6ba47ee
-had not ended when this was written. Release 1.1 gives back area and power from release 1.0 (commit 2d77b93)
+lockup latches was corrected (commit 3333b87) and it was run again on the same layout. A run with the release bars on commit 6ba47ee, which holds that run's record,
+ended in SIGNOFF PASS with 29 checks passed, the lock of the limits and the record among them. Release 1.1 gives back area and power from release 1.0 (commit 2d77b93)
 without a change to the RTL, the constraints or the floorplan (`doc/release_notes.rst`). What remains
 open is listed under "Open items".
 
