@@ -154,8 +154,12 @@ offset   register      bits    field
 0x88     PARAMS        3:0     LANES
 =======  ============  ======  ===============================================================
 
-STATUS and CORE_STATUS fields are levels from the core, each through a two-stage synchronizer, so
-they lag the core by up to three ``apb_clk`` cycles.
+STATUS, BANK0_SEEN and BANK1_SEEN are levels from the core, each through a two-stage synchronizer,
+so they lag the core by up to three ``apb_clk`` cycles. BUSY and READY are read as one pair that the
+core held in a single ``clk`` cycle, no older than 8 ``apb_clk`` cycles at the read's access phase
+while both clocks run (release 1.1 synchronized them one by one, up to 3 cycles old). After a core
+or APB reset BUSY and READY read 0 until the first pair sampled after that reset arrives, within
+12 ``apb_clk`` cycles of the reset pin's rise.
 
 Bank commit and release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,8 +232,12 @@ Requests that meet
 - A job on bank 0 and writes to bank 1: independent. Software programs the next slot's bank while jobs
   of the current slot run.
 - ``est_ready`` low with beats in flight: every beat is held in order.
-- A CORE_STATUS read while a job starts or ends: BUSY and READY change in the same core cycle but
-  are synchronized one by one, so for up to one ``apb_clk`` cycle a read can return both set or both
-  clear. Read it again when you need the pair to agree.
+- A CORE_STATUS read while a job starts or ends: BUSY and READY change in the same core cycle, and
+  a read returns them as they were together in one core cycle, never one old and one new. A
+  single read is enough to decide whether the core would accept a job. In release 1.1 they were
+  synchronized one by one, so a read could return both set or both clear for one ``apb_clk``
+  cycle.
+- A CORE_STATUS read while a bank is released: BANKb_SEEN is the same per-bit level that ends the
+  release, so a poll never reads the bank's STATE as free and its BANKb_SEEN as 1 together.
 - The SRAMs of a lane are single-port. The load, the passes and the drain of one job use them in
   separate phases, and jobs never overlap, so no two requests meet on an SRAM port.

@@ -358,13 +358,61 @@ Clocks, resets and test
 bank state and configuration (APB to core), the core status (core to APB), and the two resets. Bank
 configuration registers are static while their bank is committed, and the core copies them only
 while its synchronized copy of the commit level is high, so they cross as qualified data. Every
-single-bit level crosses through ``sync_2ff``.
+single-bit level crosses through ``sync_2ff``. BUSY and READY cross as one pair through the status
+loop below, and BANK0_SEEN and BANK1_SEEN each through a ``sync_2ff`` of their own.
 
 Each reset pin is synchronized into its own domain and also into the other, so each side knows when
 the other is in reset. Registers use the synchronized reset synchronously, because ASAP7's scan flop
 has no reset pin. A reset must be held low for at least 8 cycles of its own clock with that clock
 running. While a domain's synchronized reset is asserted, every clock gate of that domain, at both
 levels, is held open, so that every register behind it sees its reset.
+
+Status loop
+~~~~~~~~~~~
+
+Since release 1.2 a CORE_STATUS read returns BUSY and READY (``core_status[1:0]``) as one pair that
+``core_status`` held in a single ``clk`` cycle. The pair crosses by a request and acknowledge loop
+with one request in flight at a time.
+
+======================================  ======  ===========================================================
+register                                clock   next value, unless cleared
+======================================  ======  ===========================================================
+``u_apb_regs.status_req``               apb     inverted when ``status_ack_seen`` equals it
+``u_apb_regs.status_primed``            apb     1 once ``status_ack_seen`` has equalled ``status_req``
+``u_apb_regs.status_pair[1:0]``         apb     ``status_held`` when ``status_ack_seen`` equals
+                                                ``status_req`` and ``status_primed`` is 1
+``u_apb_regs.u_status_ack_sync``        apb     ``sync_2ff`` of ``status_ack``, giving ``status_ack_seen``
+``u_seq_ctrl.u_status_req_sync``        clk     ``sync_2ff`` of ``status_req``, giving ``status_req_seen``
+``u_seq_ctrl.status_ack``               clk     ``status_req_seen``
+``u_seq_ctrl.status_held[1:0]``         clk     ``core_status[1:0]`` when ``status_req_seen`` differs from
+                                                ``status_ack``
+======================================  ======  ===========================================================
+
+The core answers each request level once: it takes BUSY and READY into ``status_held`` and echoes the
+level in ``status_ack``. The APB side changes ``status_req`` only when the synchronized acknowledge
+equals it, so ``status_held`` is static from the answer until the APB side has loaded it, and
+``status_pair`` is a qualified crossing behind ``u_status_ack_sync``. CORE_STATUS bits 1:0 read
+``status_pair``.
+
+With both clocks running, a round takes 3 ``apb_clk`` cycles: the request reaches ``status_held`` within
+3 ``clk`` cycles, well inside one ``apb_clk`` cycle, and the acknowledge takes two ``apb_clk`` edges to
+cross and a third to be used. A round with a synchronizer that needs one more edge takes 4. The
+pair loaded at the end of a round was sampled after that round began, and it is read until the
+end of the next round, so a read returns a pair no older than 8 ``apb_clk`` cycles at its access
+phase.
+
+The APB side's loop registers clear while ``apb_rst`` or ``core_in_reset`` is asserted, and the core
+side's while ``rst`` or ``apb_in_reset`` is asserted. After a clear ``status_pair`` reads 0, so BUSY and
+READY read 0. The APB side discards the pair of its first round after a clear and loads only later
+ones. A core reset of 8 to 12 ``clk`` cycles can end before the APB side sees it, so the core may
+answer the last request from before the reset and then the cleared request, and that first round
+can end on either answer. Both answers come after the core reset ended, and the APB side clears
+``status_req`` before it loads anything, so no pair from before a reset is ever returned. The first
+pair after a clear arrives within two rounds of the APB side's clear ending.
+
+BANK0_SEEN and BANK1_SEEN are not part of the pair. They stay the per-bit synchronized levels that
+also end a bank's release, so a bank never reads free while its BANKb_SEEN reads 1 in the same
+state of the core.
 
 Clock gating has two levels. A lane gate stops a whole lane (its leaf gates' clock pins included)
 while the lane is masked or the block is idle, and a shared gate does the same for the shared units.
