@@ -36,6 +36,9 @@ Release 1.0 against release 1.1
 
 Each column comes from the ``make signoff`` build of its release (fc4277e and 918449f), its whole
 sign-off run and its routed power runs at the typical corner (run record Area and power recovery).
+Hold buffers are counted by ``scripts/hold_buffers.py``. For release 1.1 the census ran on the
+layout that ``make signoff`` rebuilt from a clean checkout of da36c6a, whose netlist and DEF are
+identical to those of the 918449f build.
 
 ==========================================  =====================  =====================
 Figure                                      Release 1.0            Release 1.1
@@ -43,9 +46,9 @@ Figure                                      Release 1.0            Release 1.1
 cells after routing                         124,575                118,298
 standard-cell area (sign-off)               18,774.7 um2           18,183 um2
 hold buffers                                11,181                 6,190
-hold buffers, pass-through                  inputs                 1,240
-hold buffers, scan                          links                  6,479
-hold buffers, between                       registers              2,886
+hold buffers, pass-through inputs           1,240                  651
+hold buffers, scan links                    6,479                  1,221
+hold buffers, between registers             2,886                  3,511
 hold buffers, other                         576                    807
 lockup latches                              6                      346
 SLVT share                                  10.36%                 6.04%

@@ -228,8 +228,11 @@ Release 1.0 is the layout that ``make signoff`` built from a clean checkout
 of commit fc4277e, and release 1.1 the one that it built from commit
 918449f. Each column comes from that build, its whole sign-off run and the
 routed power runs of the same ``make signoff``. Hold buffers are counted by
-``scripts/hold_buffers.py``, and power is at the typical corner on the
-workload, partial and idle runs of the testbench.
+``scripts/hold_buffers.py`` on the final netlist and DEF. For release 1.1 the
+census ran on the layout that ``make signoff`` rebuilt from a clean checkout
+of da36c6a, whose netlist and DEF are identical to those of the 918449f
+build. Power is at the typical corner on the workload, partial and idle runs
+of the testbench.
 
 ==========================================  =====================  =====================
 Figure                                      Release 1.0            Release 1.1
@@ -237,9 +240,9 @@ Figure                                      Release 1.0            Release 1.1
 cells after routing                         124,575                118,298
 standard-cell area (sign-off)               18,774.7 um2           18,183 um2
 hold buffers                                11,181                 6,190
-hold buffers, pass-through                  inputs                 1,240
-hold buffers, scan                          links                  6,479
-hold buffers, between                       registers              2,886
+hold buffers, pass-through inputs           1,240                  651
+hold buffers, scan links                    6,479                  1,221
+hold buffers, between registers             2,886                  3,511
 hold buffers, other                         576                    807
 lockup latches                              6                      346
 SLVT share                                  10.36%                 6.04%
