@@ -130,25 +130,39 @@ clean-flow:
 include backend.mk
 include handoff.mk
 include power.mk
+include eco/eco.mk
 
-# Whole sign-off: every stage to GDS, the hand-off views, the sign-off run and
-# the project's own checks on the routed design. Every step runs, and the
-# target fails if any of them failed.
+# Whole sign-off: every stage to GDS, the hand-off views, release 1.1's layout
+# and its ECO each with their sign-off run, and the project's own checks on
+# both routed designs. Every step runs, and the target fails if any of them
+# failed. The two sign-off runs go side by side, each in its own folder, while
+# the own checks run.
 ROUTED_POWER := build/power_routed
 
-# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 SIGNOFF_FLAGS ?=
 
-signoff: backend handoff
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
+signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth
+	@status=0; mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(TOP)_eco.log 2>&1 & eco_run=$$!; \
+	echo "signoff: release 1.1's layout and the ECO's running, logs in build/signoff"; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v || status=1; \
 	python3 scripts/clock_gating.py $(FLOW)/6_final.v || status=1; \
 	scripts/xprop_check --netlist $(FLOW)/6_final.v || status=1; \
+	python3 scripts/hold_buffers.py --netlist $(FLOW)/6_final.v --def $(FLOW)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory -j 2 power POWER_BUILD=$(ROUTED_POWER) POWER_NETLIST=$(FLOW)/6_final.v \
 	  POWER_SPEF=$(FLOW)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	wait $$base_run || status=1; \
+	tail -n 3 build/signoff/$(TOP).log; \
+	wait $$eco_run || status=1; \
+	tail -n 3 build/signoff/$(TOP)_eco.log; \
+	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-check-signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff

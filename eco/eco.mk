@@ -1,0 +1,125 @@
+# Eldfell-CE release 1.2: the status loop as an ECO on release 1.1's layout
+# Included by the Makefile, whose FLOW, TOP, sign, layout, synthesize,
+# equivalence and SLOW_LIBS it uses. Release 1.1's sources, constraints and
+# scripts stay as they are; the change is a patch on a copy of them.
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_PATCHES := eco/status_loop.patch eco/constraints.patch
+ECO_DESIGN := eco/design.json
+ECO_CONFIG := signoff/eldfell_ce_eco.toml
+ECO_SHIFT_SDC := $(ECO_SRC)/constraints/shift.sdc
+ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+BASE_FLOW := $(FLOW)
+
+# Copy of the sources with the patches applied
+$(ECO)/src.sig: FORCE
+	$(call sign,$(RTL) constraints/func.sdc constraints/shift.sdc $(ECO_PATCHES),)
+
+$(ECO_SRC)/applied: $(ECO)/src.sig
+	@echo "eco: patching a copy of the sources"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl constraints $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+$(ECO_RTL) $(ECO_SHIFT_SDC): $(ECO_SRC)/applied ;
+
+# Synthesis of the patched copy, the reference of the equivalence checks
+$(ECO_FLOW)/synth.sig: $(ECO_SRC)/applied FORCE
+	$(call sign,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(TOOL_VERSIONS))
+
+$(ECO_FLOW)/synth/synth.v: $(ECO_FLOW)/synth.sig
+	@echo "synthesis: $(TOP) with the status loop"
+	$(call synthesize,$(ECO_FLOW)/synth,$(TOP),$(ECO_RTL),constraints/func.sdc)
+
+# The ECO on release 1.1's final layout, then fill and final checks
+# The stages write into the ECO's folder, so FLOW names it there alone.
+ECO_COMMON := $(BACKEND_COMMON) $(ECO_SHIFT_SDC)
+
+$(ECO_FLOW)/7_1_eco.sig: $(ECO_SRC)/applied FORCE
+	$(call sign,$(ECO_COMMON) eco/status_loop.tcl,$(TOOL_VERSIONS))
+
+$(ECO_FLOW)/7_1_eco.odb: private FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/7_1_eco.odb: $(BASE_FLOW)/6_final.odb $(BASE_FLOW)/scan_chains.tsv $(ECO_FLOW)/7_1_eco.sig
+	@echo "layout: 7_1_eco"
+	$(call layout,eco/status_loop.tcl,$(ECO_FLOW)/logs/7_1_eco.log,STAGE_INPUT=$(BASE_FLOW)/6_final.odb \
+	  ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) ECO_CHAINS_IN=$(BASE_FLOW)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_FLOW)/scan_chains.tsv)
+	@grep -E '^(eco|timing): ' $(ECO_FLOW)/logs/7_1_eco.log | grep -v '^eco: removed '
+
+$(ECO_FLOW)/scan_chains.tsv: $(ECO_FLOW)/7_1_eco.odb ;
+
+$(ECO_FLOW)/6_final.sig: $(ECO_SRC)/applied FORCE
+	$(call sign,$(ECO_COMMON) eco/finish.tcl,$(TOOL_VERSIONS))
+
+$(ECO_FLOW)/6_final.odb: private FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_1_eco.odb $(ECO_FLOW)/6_final.sig
+	@echo "layout: final layout of the ECO"
+	$(call layout,eco/finish.tcl,$(ECO_FLOW)/logs/6_final.log,STAGE_INPUT=$(ECO_FLOW)/7_1_eco.odb ECO_SHIFT_SDC=$(ECO_SHIFT_SDC))
+	@grep -E '^(final|timing): ' $(ECO_FLOW)/logs/6_final.log
+
+$(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef: $(ECO_FLOW)/6_final.odb ;
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb $(BASE_FLOW)/gds.sig
+	@echo "gds: $(TOP) with the ECO"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW)/6_final.def --top $(TOP) \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --empty fakeram_256x128 --out $@ \
+	  > $(ECO_FLOW)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/6_gds.log; exit 1; }
+	@tail -1 $(ECO_FLOW)/logs/6_gds.log
+
+# Shift through every chain of the ECO's netlist
+$(ECO_FLOW)/scan_shift/passed: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/scan_chains.tsv $(BASE_FLOW)/scan_shift.sig
+	@echo "scan shift: every chain of the ECO's netlist"
+	@rm -f $@
+	@scripts/scan_shift --netlist $(ECO_FLOW)/6_final.v --chains $(ECO_FLOW)/scan_chains.tsv --top $(TOP) \
+	  --work $(ECO_FLOW)/scan_shift
+	@touch $@
+
+# Equivalence of the ECO's netlist with the patched RTL
+$(ECO_FLOW)/equivalence_final/passed: $(ECO_FLOW)/6_final.v $(ECO_FLOW)/synth/synth.v
+	@echo "equivalence: the ECO's netlist against the patched RTL"
+	$(call equivalence,$(ECO_FLOW)/equivalence_final,$(ECO_FLOW)/6_final.v,$(TOP),$(ECO_RTL),$(ECO_FLOW)/synth/stages,$(SLOW_LIBS))
+	@touch $@
+
+# Floorplan view of the ECO's layout
+$(ECO_FLOW)/6_floorplan_view.png: $(ECO_FLOW)/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ | tee $(ECO_FLOW)/logs/6_floorplan_view.log
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
+
+eco-source: $(ECO_SRC)/applied
+eco-synth: $(ECO_FLOW)/synth/synth.v
+eco-layout: $(ECO_FLOW)/6_final.odb
+eco-gds: $(ECO_FLOW)/6_final.gds
+eco-scan-shift: $(ECO_FLOW)/scan_shift/passed
+eco-equivalence: $(ECO_FLOW)/equivalence_final/passed
+eco-picture: $(ECO_FLOW)/6_floorplan_view.png
+
+# Hand-off views of the ECO's layout, with the check against its sign-off run
+eco-handoff: $(ECO_FLOW)/6_final.gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(ECO_FLOW) HANDOFF=$(ECO)/handoff
+
+# Own checks of the ECO's layout, after its sign-off run
+ECO_SIGNOFF := build/signoff/$(TOP)_eco
+ECO_POWER := $(ECO)/power_routed
+
+eco-own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	python3 scripts/slvt_share.py $(ECO_FLOW)/6_final.v || status=1; \
+	python3 scripts/clock_gating.py $(ECO_FLOW)/6_final.v || status=1; \
+	scripts/xprop_check --netlist $(ECO_FLOW)/6_final.v || status=1; \
+	python3 scripts/hold_buffers.py --netlist $(ECO_FLOW)/6_final.v --def $(ECO_FLOW)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory -j 2 power POWER_BUILD=$(ECO_POWER) POWER_NETLIST=$(ECO_FLOW)/6_final.v \
+	  POWER_SPEF=$(ECO_FLOW)/6_final.spef || status=1; \
+	exit $$status
+
+eco-handoff-check-signoff:
+	@$(MAKE) --no-print-directory handoff-check-signoff HANDOFF_FINAL=$(ECO_FLOW) HANDOFF=$(ECO)/handoff \
+	  HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
+
+# The ECO's sign-off run alone, on its layout
+eco-signoff: eco-gds eco-scan-shift eco-handoff eco-synth
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
