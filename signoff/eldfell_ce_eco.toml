@@ -1,0 +1,158 @@
+include = "signoff/eldfell_ce_eco.limits.toml"
+name = "eldfell_ce_eco"
+design = "eco/design.json"
+patience = 12
+
+[vars]
+flow = "build/eco/flow"
+base = "build/flow"
+
+[files]
+synth = "$flow/synth/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after the first placement"
+
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["end else if (field_write) begin"]
+reason = "the bank clock gate opens only for a field write or the APB reset, so an edge with neither comes only with scan_en high"
+
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["default: ;"]
+reason = "a field write decodes offsets 0 to 7 only, and each of them has its own arm"
+
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["else if (params_hit)"]
+reason = "a read without apb_slverr hits a bank, STATUS, CORE_STATUS or PARAMS, so the chain never falls through"
+
+[[coverage.exclude]]
+module = "seq_ctrl"
+text = ["default: begin"]
+reason = "the state register resets to IDLE and takes only next_state, which is always one of the eleven named states, so codes 11 to 15 never occur"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches in the scan chains, one in front of each APB flop or APB synchronizer, clocked by the core flop before it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is ignored, as the interface gives it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_to_apb.stage1"]
+reason = "the core reset is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_to_core.stage1"]
+reason = "the APB reset is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.g_bank[*].committed"]
+reason = "each bank's commit level enters the core through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq_ctrl.core_status[2]", "u_seq_ctrl.core_status[3]"]
+reason = "BANK0_SEEN and BANK1_SEEN, each a level through its own two-flop synchronizer, the same that ends a bank's release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_req"]
+reason = "the status loop's request level, which changes only once the previous request is acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq_ctrl.status_ack"]
+reason = "the status loop's acknowledge level, which echoes the request level that the core served"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq_ctrl.status_held"]
+to = ["u_apb_regs.status_pair"]
+reason = "the held BUSY and READY pair is static from the core's answer until the APB side, on the synchronized acknowledge, has loaded it"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_apb_regs.g_bank[*].coef0",
+  "u_apb_regs.g_bank[*].coef1",
+  "u_apb_regs.g_bank[*].coef2",
+  "u_apb_regs.g_bank[*].crb0",
+  "u_apb_regs.g_bank[*].first_symbol",
+  "u_apb_regs.g_bank[*].lane_mask",
+  "u_apb_regs.g_bank[*].layer_mask",
+  "u_apb_regs.g_bank[*].low_papr",
+  "u_apb_regs.g_bank[*].nid*_scid*",
+  "u_apb_regs.g_bank[*].nscid",
+  "u_apb_regs.g_bank[*].prbs",
+  "u_apb_regs.g_bank[*].slot",
+  "u_apb_regs.g_bank[*].threshold",
+  "u_apb_regs.g_bank[*].two_identities",
+  "u_apb_regs.g_bank[*].two_rounds",
+  "u_apb_regs.g_bank[*].two_symbols",
+]
+to = ["u_seq_ctrl.job_cfg"]
+reason = "bank fields are static while the bank is committed, and the core copies them only while its synchronized commit level is high"
+
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+except = [
+  # BUSY and READY's synchronizers, renamed to the loop's acknowledge synchronizer and read pair
+  "u_apb_regs.g_status_sync[0].u_sync.stage1$_DFF_P_",
+  "u_apb_regs.g_status_sync[0].u_sync.q$_DFF_P_",
+  "u_apb_regs.g_status_sync[1].u_sync.stage1$_DFF_P_",
+  "u_apb_regs.g_status_sync[1].u_sync.q$_DFF_P_",
+  # the inverters and hold buffers that fed only the replaced synchronizers' inputs
+  "_110630_", "_112365_", "_117979_",
+  "hold20073", "hold20074", "hold20075", "hold20076", "hold20077", "hold20078", "hold20079", "hold20080",
+  "hold22694",
+]
+reason = "the start cells that the ECO renames (BUSY and READY's synchronizers, now the status loop's registers) or removes (the logic that fed only their old inputs), each named in the run record of the ECO"
+
+# Bounds of the change, derived in the flow document (section ECO of release 1.2)
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
