@@ -418,7 +418,8 @@ foreach flop $core_flops {
   lassign [centre $flop] x y
   attach $flop SE [scan_enable_near $x $y]
 }
-insert_in_link [successor_si $best] $core_flops
+set core_link [successor_si $best]
+insert_in_link $core_link $core_flops
 lappend chain_edits insert [string map {\\ {}} $best] [lmap flop $core_flops { $flop getName }]
 
 # Sweep the logic that only fed the replaced synchronizers
@@ -590,6 +591,28 @@ proc worst {kind} {
   tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -$kind -corner $scene }]
 }
 set rerouted [lmap net $touched { $net getName }]
+
+# Raise the hold uncertainty of the new and changed ends by 2 ps for the
+# repair, so that they are padded to 8 ps. On the first build of this stage the
+# new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under
+# release 1.1's 4.9 ps. A pin's uncertainty takes the place of its clock's,
+# and it is taken off again before the stage's figures.
+set apb_end_flops [list {*}$pair $ack_stage1 $ack_stage2 $req $primed]
+set core_end_flops [list {*}$core_flops [$busy_link getInst] [$core_link getInst]]
+set end_flops [concat $apb_end_flops $core_end_flops]
+set end_margin 2.0
+foreach mode {shift func} {
+  set_mode $mode
+  foreach flops [list $apb_end_flops $core_end_flops] clock_uncertainty {150.0 8.0} {
+    foreach flop $flops {
+      set pin [get_pins [get_full_name [sta::db_to_sta_pin [$flop findITerm CLK]]]]
+      set_clock_uncertainty -hold [expr {$clock_uncertainty + $end_margin}] $pin
+    }
+  }
+}
+set_mode func
+puts [format "eco: hold uncertainty raised by %.1f ps at %d new and changed ends for the repair" $end_margin [llength $end_flops]]
+
 for {set round 0} {$round < 3} {incr round} {
   tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set repair_limits [expr {[string length [string trim $limits]] > 0}]
@@ -618,6 +641,13 @@ for {set round 0} {$round < 3} {incr round} {
   lassign [route_changes eco 7_1_eco] markers faults
   extract_and_read 7_1_routed
 }
+foreach mode {shift func} {
+  set_mode $mode
+  foreach flop $end_flops {
+    unset_clock_uncertainty -hold [get_pins [get_full_name [sta::db_to_sta_pin [$flop findITerm CLK]]]]
+  }
+}
+set_mode func
 check_supplies
 save_stage 7_1_eco
 report_figures 7_1_eco
