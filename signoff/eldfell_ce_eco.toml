@@ -1,9 +1,13 @@
 include = "signoff/eldfell_ce_eco.limits.toml"
-name = "eldfell_ce_eco"
-design = "eco/design.json"
+name = "$run"
+design = "$design"
 patience = 12
 
 [vars]
+# The stand-in run of coverage and mutants sets run = "eldfell_ce_eco_stand_in" and
+# design = "eco/design_stand_in.json" (flow document, section ECO of release 1.2).
+run = "eldfell_ce_eco"
+design = "eco/design.json"
 flow = "build/eco/flow"
 base = "build/flow"
 
