@@ -589,9 +589,113 @@ and fast sessions write their models on that SPEF. Each session reads its
 corner's libraries alone, because with several corners loaded every model gets
 the slow corner's clock-to-output.
 
-``make signoff`` builds the back end and the views, then runs the whole
-sign-off, the SLVT share, clock gating and X-propagation checks on
-``6_final.v`` and the routed power runs. Each step runs even after one fails,
-and the target fails if any failed. The sign-off configuration reads
-``build/flow/6_final.def`` and ``.gds`` by name, so keep ``FLOW`` at its
+``make signoff`` builds the back end, the views and the ECO of release 1.2
+below, then runs the whole sign-off of release 1.1's layout
+(``signoff/eldfell_ce.toml``) and of the ECO's (``signoff/eldfell_ce_eco.toml``)
+side by side, and on both layouts the routed netlist's equivalence, the SLVT
+share, clock gating, X-propagation, the hold-buffer census, the routed power
+runs and the views against the sign-off run. Each step runs even after one
+fails, and the target fails if any failed. The sign-off configurations read
+``build/flow`` and ``build/eco/flow`` by name, so keep ``FLOW`` at its
 default. ``make signoff-between`` runs only sign-off's timing checks.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 adds the status loop of the specification (section Status loop)
+as an ECO on release 1.1's final layout. Release 1.1's sources, constraints and
+scripts stay as they are, so ``make`` still builds its layout, and
+``eco/eco.mk`` works on copies:
+
+==============================  ===========================================================
+Step                            Files
+==============================  ===========================================================
+patched sources                 ``eco/status_loop.patch`` (RTL and bench) and
+                                ``eco/constraints.patch`` on a copy in ``build/eco/src``
+synthesis of the copy           ``build/eco/flow/synth``, the reference of equivalence
+ECO on the final layout         ``eco/status_loop.tcl``, giving ``build/eco/flow/7_1_eco.odb``
+fill and final checks           ``eco/finish.tcl``, giving ``build/eco/flow/6_final.*``
+GDS, scan shift, views          the back end's own steps, on ``build/eco/flow``
+==============================  ===========================================================
+
+``make eco-layout``, ``eco-gds``, ``eco-scan-shift``, ``eco-handoff`` and
+``eco-signoff`` run the steps alone.
+
+The patch
+~~~~~~~~~
+
+No tool computes a functional patch, so ``eco/status_loop.tcl`` writes the
+loop's cells itself, gate by gate, under the register names of the
+synthesized copy. Synthesis keeps every register in its own polarity, so each
+QN pin gives its register's complement and the reset synchronizers' QN pins
+give the asserted resets. The stage:
+
+- renames BUSY and READY's synchronizer flops, which keep their places and
+  chain positions, to the acknowledge synchronizer (READY's pair) and the read
+  pair (BUSY's pair), moves the read of bit 1 to the new pair flop, and
+  sweeps the inverters and hold buffers that fed only the old inputs;
+- adds the request and first-round flops beside the APB registers and the
+  core side's five flops beside ``core_status``, clocked from the nearest
+  ungated leaf of each tree, with 23 gates between them;
+- takes each reset from the copy of its buffer tree with a pin nearest the new
+  gate, never the tree's root when another copy lies within 40 um, because a
+  first try on the root of ``rst`` slowed six ends of the core to 8.7 ps;
+- puts the two new APB flops into chain 3 behind the read pair, and the five
+  core flops into the nearest link between two core flops away from any
+  synchronizer, so that no lockup latch is added and no chain grows by more
+  than 1%;
+- takes the fill off around the new cells, legalizes them with every other
+  cell locked, routes the changed nets, and repairs the new and changed ends
+  on extracted wires to the recovery stage's guards (setup 20 ps, hold 6 ps)
+  in all four scenes. In shift and in the functional mode the APB clock holds
+  150 ps of hold uncertainty, so the new APB ends take hold buffers.
+
+The loop's first synchronizer stages and the read pair read the other clock
+at D. In shift every scan flop takes SI, so ``eco/constraints.patch`` drops
+their hold checks in that mode, as release 1.1 does for its synchronizers.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix of this block changes a condition, adds a stage, or mends a
+polarity or a drive, within one lane, the sequencer or the APB registers.
+Such a fix needs up to six gates and one flop near the logic that it mends:
+two-input gates and an AND-OR or OR-AND gate for a term of an enable or a
+state transition, an inverter for a polarity, an XOR for a compare, a buffer
+for a load, and a scan flop for a register. Each cluster holds that set:
+
+============  =====  ============================================
+Cell          Count  Use
+============  =====  ============================================
+NAND2x1       2      terms of a condition
+NOR2x1        2      terms of a condition
+AOI22x1       1      a two-way select
+OAI22x1       1      a product of sums
+INVx2         2      a polarity, a complement for the select
+BUFx2         1      a load or a long wire
+XOR2x1        1      a compare or a toggle
+SDFHx1        1      a register, by metal into a chain
+TIELOx1       1      the cluster's tie-off
+============  =====  ============================================
+
+A new wire must stay short beside the 20 ps setup guard, so every point of
+the core lies within about 30 um of a cluster: the clusters stand on a grid of
+six columns and four rows (42 um pitch), and a point on an SRAM moves
+sideways off it. That gives 24 clusters of 12 cells, 288 cells, about 0.25%
+of the block's cells. Each lane has six to eight clusters in reach, and the
+sequencer and the APB registers share three. The cells are RVT, the lowest
+leakage. Every input of a cluster, the flop's clock, D, SE and SI included,
+is tied to the cluster's TIELO, and the outputs stay open, so the spares
+never switch. The SLVT share counts them among the cells, which lowers it
+slightly. The clock-gating figure counts the 24 spare flops as flops outside
+any gate. They are on no scan chain, so a fix that uses one stitches it by
+metal.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+``signoff/eldfell_ce_eco.toml`` has the same limits as release 1.1 under the
+ECO's name. Its ``[frozen]`` table starts from release 1.1's final DEF and
+keeps ports, placement, pins, pin order and outline. Its ``except`` list names
+the fill that new cells replace and the start cells that the ECO renames or
+removes.

@@ -216,6 +216,24 @@ between the two resets. A core reset drops a job in progress, and an APB reset f
 that the core starts no new job until a bank is committed again. The pass-through runs through both.
 In scan shift both resets must be held high.
 
+Software
+--------
+
+Driver software polls CORE_STATUS (0x84) to learn whether the core would take the next job. From
+release 1.2 on, one read is enough: BUSY and READY come as a pair that the core held together in one
+core cycle, no older than 8 ``apb_clk`` cycles, so a read never returns one of them old and the other
+new. Release 1.1 synchronized them bit by bit, and software there had to read twice when the pair
+disagreed. A driver written for release 1.1 still works, since the second read only costs time.
+
+After a core or APB reset, BUSY and READY read 0 until the core's first pair after that reset
+arrives, within 12 ``apb_clk`` cycles of the reset pin's rise. Treat 0 and 0 as "not ready yet" and
+poll again. A CORE_STATUS read while the core is in reset completes with ``apb_slverr`` and reads 0, as
+before.
+
+BANK0_SEEN and BANK1_SEEN are not part of the pair. Each is the same synchronized level that ends its
+bank's release, so a poll that reads a bank's STATE as free never reads its BANKb_SEEN as 1 with it.
+To reuse a bank, write RELEASE and poll its CTRL until STATE reads free, as in release 1.1.
+
 Timing models
 -------------
 
