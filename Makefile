@@ -121,7 +121,7 @@ picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_2_detail.def PICTURE_PNG=runs/placement.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
 
-ci: model-test unit-test bench place equivalence signoff-early check-floorplan own-checks
+ci: model-test unit-test bench eco-bench place equivalence signoff-early check-floorplan own-checks
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -87,7 +87,7 @@ $(ECO_FLOW)/equivalence_final/passed: $(ECO_FLOW)/6_final.v $(ECO_FLOW)/synth/sy
 $(ECO_FLOW)/6_floorplan_view.png: $(ECO_FLOW)/6_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ | tee $(ECO_FLOW)/logs/6_floorplan_view.log
 
-.PHONY: eco-bench eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
+.PHONY: eco-bench eco-stand-in eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_FLOW)/synth/synth.v
@@ -107,6 +107,7 @@ ECO_POWER := $(ECO)/power_routed
 
 eco-own-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-stand-in || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	python3 scripts/slvt_share.py $(ECO_FLOW)/6_final.v || status=1; \
 	python3 scripts/clock_gating.py $(ECO_FLOW)/6_final.v || status=1; \
@@ -126,9 +127,11 @@ eco-handoff-check-signoff:
 # one run out to measure them.
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function_eco
+	@$(MAKE) --no-print-directory eco-stand-in
+
+eco-stand-in: eco-source
 	signoff run $(ECO_CONFIG) -D run=$(TOP)_eco_stand_in -D design=eco/design_stand_in.json \
-	  --only coverage,mutants -j $(THREADS) \
-	  --out build/signoff/function_eco_stand_in
+	  --only coverage,mutants -j $(THREADS) --out build/signoff/function_eco_stand_in
 
 # The ECO's sign-off run alone, on its layout
 eco-signoff: eco-gds eco-scan-shift eco-handoff eco-synth
