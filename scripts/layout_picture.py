@@ -12,6 +12,7 @@ import zlib
 
 LANES = 3
 CLASSES = ["lane 0", "lane 1", "lane 2", "pass-through", "shared", "other"]
+MARKED = ["loop", "spare"]
 COLOURS = {
     "lane 0": (31, 119, 180),
     "lane 1": (44, 160, 44),
@@ -19,6 +20,8 @@ COLOURS = {
     "pass-through": (255, 127, 14),
     "shared": (214, 39, 40),
     "other": (150, 150, 150),
+    "loop": (255, 0, 255),
+    "spare": (0, 0, 0),
     "SRAM": (40, 44, 64),
     "SRAM edge": (130, 136, 170),
     "M9": (0, 0, 0),
@@ -35,6 +38,8 @@ KEY_TEXT = {
     "pass-through": "pass-through stages (u_pass_through) and their buffers",
     "shared": "shared control (sequencer, APB registers, pilot input, gold generator, est_out)",
     "other": "taps, end caps, clock tree, scan and port buffers, unattributed cells",
+    "loop": "cells of the status loop that the release 1.2 ECO added, marked",
+    "spare": "spare-cell clusters of the release 1.2 ECO, marked",
     "SRAM": "fakeram macros",
     "M9": "M9 power straps (north-south)",
     "M8": "M8 power straps (east-west, over the SRAMs)",
@@ -154,6 +159,15 @@ def seed_class(name):
         return "shared"
     if name.startswith(FIXED_OTHER):
         return "other"
+    return None
+
+
+def marked_class(name):
+    name = name.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spare"
+    if name.startswith("eco_status_") or re.match(r"u_(apb_regs|seq_ctrl)\.(u_)?status_(req|ack|primed|pair|held)", name):
+        return "loop"
     return None
 
 
@@ -330,6 +344,13 @@ def draw(design, cells, labels, width, start):
             under = canvas.get(x, y)
             canvas.put(x, y, COLOURS["M9 over SRAM" if layer == "M9" and under == sram else layer])
 
+    # Mark the ECO's cells with small squares, so that they show at this scale
+    for cell in cells:
+        if cell["marked"]:
+            x0, y0, x1, y1 = cell["box"]
+            cx, cy = round(to_x((x0 + x1) / 2)), round(to_y((y0 + y1) / 2))
+            canvas.outline(cx - 2, cy - 2, cx + 2, cy + 2, COLOURS[cell["marked"]])
+
     # Draw the die outline
     canvas.outline(round(to_x(die_x0)), round(to_y(die_y1)), round(to_x(die_x1)) - 1, round(to_y(die_y0)) - 1,
                    COLOURS["die"])
@@ -337,13 +358,16 @@ def draw(design, cells, labels, width, start):
     # Draw the legend below the die
     x = margin
     y = height - legend_height + 10
-    for label in CLASSES + ["SRAM", "M9", "M8"]:
-        if label in STRAP_LAYERS:
+    marked = [label for label in MARKED if any(cell["marked"] == label for cell in cells)]
+    for label in CLASSES + marked + ["SRAM", "M9", "M8"]:
+        if label in MARKED:
+            canvas.outline(x + 4, y + 4, x + 10, y + 10, COLOURS[label])
+        elif label in STRAP_LAYERS:
             canvas.fill(x, y + 6, x + 14, y + 9, COLOURS[label])
             canvas.outline(x, y, x + 13, y + 13, COLOURS["other"])
         else:
             canvas.fill(x, y, x + 14, y + 14, COLOURS[label])
-        x = canvas.text(x + 20, y, label, (0, 0, 0)) + 14
+        x = canvas.text(x + 20, y, label, (0, 0, 0)) + (8 if marked else 14)
     return canvas
 
 
@@ -393,7 +417,8 @@ def main():
         if orientation.decode() in ORIENTATION_SWAPS:
             width, height = height, width
         box = (int(x), int(y), int(x) + round(width * dbu), int(y) + round(height * dbu))
-        cells.append({"name": name, "box": box, "seed": seed_class(name.decode()), "macro": master in blocks})
+        cells.append({"name": name, "box": box, "seed": seed_class(name.decode()), "macro": master in blocks,
+                      "marked": marked_class(name.decode())})
     if missing:
         examples = ", ".join(master for master, _ in missing.most_common(5))
         sys.exit(f"picture: FAIL, no size for {len(missing)} masters on {sum(missing.values())} cells, "
@@ -432,7 +457,7 @@ def main():
 
     # Print the colour key for the caption
     print("picture: colour key", flush=True)
-    for label in CLASSES + ["SRAM", "M9", "M8", "fence"]:
+    for label in CLASSES + [label for label in MARKED if any(cell["marked"] == label for cell in cells)] + ["SRAM", "M9", "M8", "fence"]:
         red, green, blue = COLOURS[label]
         print(f"picture:   #{red:02x}{green:02x}{blue:02x} {label:13s} {KEY_TEXT[label]}", flush=True)
     print(f"picture: wrote {arguments.png_path}, {canvas.width} x {canvas.height} px, "
