@@ -367,7 +367,7 @@ def draw(design, cells, labels, width, start):
             canvas.outline(x, y, x + 13, y + 13, COLOURS["other"])
         else:
             canvas.fill(x, y, x + 14, y + 14, COLOURS[label])
-        x = canvas.text(x + 20, y, label, (0, 0, 0)) + (8 if marked else 14)
+        x = canvas.text(x + 20, y, label, (0, 0, 0)) + (4 if marked else 14)
     return canvas
 
 
