@@ -385,7 +385,7 @@ register                                clock   next value, unless cleared
 ``u_seq_ctrl.u_status_req_sync``        clk     ``sync_2ff`` of ``status_req``, giving ``status_req_seen``
 ``u_seq_ctrl.status_ack``               clk     ``status_req_seen``
 ``u_seq_ctrl.status_held[1:0]``         clk     ``core_status[1:0]`` when ``status_req_seen`` differs from
-                                                ``status_ack``
+                                                ``status_ack``, kept through a clear
 ======================================  ======  ===========================================================
 
 The core answers each request level once: it takes BUSY and READY into ``status_held`` and echoes the
@@ -402,8 +402,10 @@ end of the next round, so a read returns a pair no older than 8 ``apb_clk`` cycl
 phase.
 
 The APB side's loop registers clear while ``apb_rst`` or ``core_in_reset`` is asserted, and the core
-side's while ``rst`` or ``apb_in_reset`` is asserted. After a clear ``status_pair`` reads 0, so BUSY and
-READY read 0. The APB side discards the pair of its first round after a clear and loads only later
+side's acknowledge while ``rst`` or ``apb_in_reset`` is asserted. ``status_held`` keeps its value
+through a clear: the core side learns of a reset before the APB side, which may still load the held
+pair on an acknowledge that was in flight, so the pair must not change until the core next answers.
+After a clear ``status_pair`` reads 0, so BUSY and READY read 0. The APB side discards the pair of its first round after a clear and loads only later
 ones. A core reset of 8 to 12 ``clk`` cycles can end before the APB side sees it, so the core may
 answer the last request from before the reset and then the cleared request, and that first round
 can end on either answer. Both answers come after the core reset ended, and the APB side clears

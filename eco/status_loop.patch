@@ -124,13 +124,15 @@ diff -ruN a/rtl/seq_ctrl.sv b/rtl/seq_ctrl.sv
  
    // job framing
    input  logic                            job_accept,
-@@ -131,6 +134,30 @@
+@@ -131,6 +134,31 @@
      core_status <= {commit_seen, seq_idle & accept_allowed & ~rst, ~seq_idle & ~rst};
    end
  
 +  // Status loop, core side
 +  // Each request level that arrives is answered once: the held pair takes
-+  // BUSY and READY and the acknowledge echoes the level served.
++  // BUSY and READY and the acknowledge echoes the level served. A clear takes
++  // the acknowledge only, because the held pair must not change while an
++  // acknowledge that the APB side has yet to use is in flight.
 +  logic status_req_seen;
 +  logic status_clear;
 +
@@ -145,7 +147,6 @@ diff -ruN a/rtl/seq_ctrl.sv b/rtl/seq_ctrl.sv
 +  always_ff @(posedge clk) begin
 +    if (status_clear) begin
 +      status_ack  <= 1'b0;
-+      status_held <= '0;
 +    end else if (status_req_seen != status_ack) begin
 +      status_ack  <= status_req_seen;
 +      status_held <= core_status[1:0];

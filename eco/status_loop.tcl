@@ -340,7 +340,7 @@ foreach bit {0 1} {
 }
 attach $ack_stage1 D [gate ack_in INVx1_ASAP7_75t_R $ax $ay [list $ack_n]]
 
-# Core side: answer each request level once
+# Core side: answer each request level once, the held pair kept through a clear
 set cx $core_x
 set cy $core_y
 set clear_core_n [gate core_clear_n NOR2x1_ASAP7_75t_R $cx $cy [list [nearest_copy $rst $cx $cy] [nearest_copy $apb_in_reset $cx $cy]]]
@@ -349,10 +349,10 @@ attach $req_stage2 D [gate req_stage INVx1_ASAP7_75t_R $cx $cy [list [pin_net $r
 set req_seen [gate req_seen INVx1_ASAP7_75t_R $cx $cy [list $req_seen_n]]
 attach $ack D [gate ack_next AND2x2_ASAP7_75t_R $cx $cy [list $clear_core_n $req_seen]]
 set serve [gate serve XOR2x1_ASAP7_75t_R $cx $cy [list $req_seen_n $ack_n]]
-set hold_pair [gate hold_pair INVx1_ASAP7_75t_R $cx $cy [list $serve]]
+set take [gate take AND2x2_ASAP7_75t_R $cx $cy [list $serve $clear_core_n]]
+set keep_held [gate keep_held NAND2x1_ASAP7_75t_R $cx $cy [list $serve $clear_core_n]]
 foreach bit {0 1} {
-  set chosen [gate held_choice$bit AOI22x1_ASAP7_75t_R $cx $cy [list $serve [lindex $status_n $bit] $hold_pair [lindex $held_n $bit]]]
-  attach [lindex $held $bit] D [gate held_next$bit AND2x2_ASAP7_75t_R $cx $cy [list $clear_core_n $chosen]]
+  attach [lindex $held $bit] D [gate held_next$bit AOI22x1_ASAP7_75t_R $cx $cy [list $take [lindex $status_n $bit] $keep_held [lindex $held_n $bit]]]
 }
 puts "eco: [llength $new_cells] cells of the loop added"
 
