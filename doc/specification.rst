@@ -375,24 +375,25 @@ Since release 1.2 a CORE_STATUS read returns BUSY and READY (``core_status[1:0]`
 with one request in flight at a time.
 
 ======================================  ======  ===========================================================
-register                                clock   next value, unless cleared
+register                                clock   next value
 ======================================  ======  ===========================================================
-``u_apb_regs.status_req``               apb     inverted when ``status_ack_seen`` equals it
-``u_apb_regs.status_primed``            apb     1 once ``status_ack_seen`` has equalled ``status_req``
-``u_apb_regs.status_pair[1:0]``         apb     ``status_held`` when ``status_ack_seen`` equals
-                                                ``status_req`` and ``status_primed`` is 1
+``u_apb_regs.status_req``               apb     inverted when the round is done
+``u_apb_regs.status_primed``            apb     1 once a round is done
+``u_apb_regs.status_pair[1:0]``         apb     ``status_held`` when a round is done and ``status_primed``
+                                                is 1
+``u_apb_regs.status_settle[1:0]``       apb     counts up to 3 and stays there
 ``u_apb_regs.u_status_ack_sync``        apb     ``sync_2ff`` of ``status_ack``, giving ``status_ack_seen``
 ``u_seq_ctrl.u_status_req_sync``        clk     ``sync_2ff`` of ``status_req``, giving ``status_req_seen``
-``u_seq_ctrl.status_ack``               clk     ``status_req_seen``
+``u_seq_ctrl.status_ack``               clk     ``status_req_seen``, outside ``rst``
 ``u_seq_ctrl.status_held[1:0]``         clk     ``core_status[1:0]`` when ``status_req_seen`` differs from
-                                                ``status_ack``, kept through a clear
+                                                ``status_ack``, outside ``rst`` and ``apb_in_reset``
 ======================================  ======  ===========================================================
 
-The core answers each request level once: it takes BUSY and READY into ``status_held`` and echoes the
-level in ``status_ack``. The APB side changes ``status_req`` only when the synchronized acknowledge
-equals it, so ``status_held`` is static from the answer until the APB side has loaded it, and
-``status_pair`` is a qualified crossing behind ``u_status_ack_sync``. CORE_STATUS bits 1:0 read
-``status_pair``.
+A round is done when ``status_ack_seen`` equals ``status_req`` and ``status_settle`` is 3. The core
+answers each request level once: it takes BUSY and READY into ``status_held`` and echoes the level in
+``status_ack``. The APB side changes ``status_req`` only when a round is done, so ``status_held`` is
+static from the answer until the APB side has loaded it, and ``status_pair`` is a qualified crossing
+behind ``u_status_ack_sync``. CORE_STATUS bits 1:0 read ``status_pair``.
 
 With both clocks running, a round takes 3 ``apb_clk`` cycles: the request reaches ``status_held`` within
 3 ``clk`` cycles, well inside one ``apb_clk`` cycle, and the acknowledge takes two ``apb_clk`` edges to
@@ -401,20 +402,26 @@ pair loaded at the end of a round was sampled after that round began, and it is 
 end of the next round, so a read returns a pair no older than 8 ``apb_clk`` cycles at its access
 phase.
 
-The APB side's loop registers clear while ``apb_rst`` or ``core_in_reset`` is asserted, and the core
-side's acknowledge while ``rst`` or ``apb_in_reset`` is asserted. ``status_held`` keeps its value
-through a clear: the core side learns of a reset before the APB side, which may still load the held
-pair on an acknowledge that was in flight, so the pair must not change until the core next answers.
-After a clear ``status_pair`` reads 0, so BUSY and READY read 0. The APB side discards the pair of its first round after a clear and loads only later
-ones. A core reset of 8 to 12 ``clk`` cycles can end before the APB side sees it, so the core may
-answer the last request from before the reset and then the cleared request, and that first round
-can end on either answer. Both answers come after the core reset ended, and the APB side clears
-``status_req`` before it loads anything, so no pair from before a reset is ever returned. The first
-pair after a clear arrives within two rounds of the APB side's clear ending.
+Resets act on the two sides differently, so that the loop never carries a second answer:
+
+- While ``apb_rst`` or ``core_in_reset`` is asserted, the APB side clears ``status_req``,
+  ``status_primed``, ``status_settle`` and ``status_pair``, so BUSY and READY read 0. After the clear it
+  waits three cycles before a round can be done, which lets every answer still in flight settle,
+  and it discards the pair of its first round.
+- An APB reset clears ``status_ack``. The APB side is then in reset for far longer than the answer
+  takes to settle.
+- A core reset only pauses the core side, which keeps ``status_ack`` and ``status_held``. The core
+  learns of its reset two ``clk`` cycles after the pin, the APB side two or three ``apb_clk`` cycles
+  after it. Clearing the acknowledge in between would look like an answer to the APB side, which could
+  take it and load the held pair while the core, already out of a short reset, answers again.
+
+A read therefore never returns a pair from before a reset: the APB side clears the pair, and the
+pair of the first round after the clear may be the answer to a request from before it, so it is
+discarded. The first pair after a reset arrives within 12 ``apb_clk`` cycles of the reset pin's rise.
 
 BANK0_SEEN and BANK1_SEEN are not part of the pair. They stay the per-bit synchronized levels that
 also end a bank's release, so a bank never reads free while its BANKb_SEEN reads 1 in the same
-state of the core.
+poll.
 
 Clock gating has two levels. A lane gate stops a whole lane (its leaf gates' clock pins included)
 while the lane is masked or the block is idle, and a shared gate does the same for the shared units.

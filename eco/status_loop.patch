@@ -27,19 +27,21 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      sync_2ff u_sync (
        .clk (apb_clk),
        .d   (core_status[bit_index]),
-@@ -52,6 +55,39 @@
+@@ -52,6 +55,46 @@
      );
    end
  
 +  // Status loop, APB side
 +  // The request changes only once the synchronized acknowledge equals it, so
-+  // the core's held pair is static whenever it is loaded here. The first round
-+  // after either reset is discarded, because a short core reset can leave an
++  // the core's held pair is static whenever it is loaded here. After either
++  // reset the loop waits three cycles for answers still in flight to settle,
++  // and the first round is discarded, because a short core reset can leave an
 +  // answer to a request from before it in flight.
 +  logic       status_ack_seen;
 +  logic       status_clear;
 +  logic       status_done;
 +  logic       status_primed;
++  logic [1:0] status_settle;
 +  logic [1:0] status_pair;
 +
 +  sync_2ff u_status_ack_sync (
@@ -49,25 +51,30 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 +  );
 +
 +  assign status_clear = apb_rst | core_in_reset;
-+  assign status_done  = (status_ack_seen == status_req);
++  assign status_done  = (status_ack_seen == status_req) && (status_settle == 2'd3);
 +
 +  always_ff @(posedge apb_clk) begin
 +    if (status_clear) begin
 +      status_req    <= 1'b0;
 +      status_primed <= 1'b0;
++      status_settle <= '0;
 +      status_pair   <= '0;
-+    end else if (status_done) begin
-+      status_req    <= ~status_req;
-+      status_primed <= 1'b1;
-+      if (status_primed)
-+        status_pair <= status_held;
++    end else begin
++      if (status_settle != 2'd3)
++        status_settle <= status_settle + 2'd1;
++      if (status_done) begin
++        status_req    <= ~status_req;
++        status_primed <= 1'b1;
++        if (status_primed)
++          status_pair <= status_held;
++      end
 +    end
 +  end
 +
    // A bank counts as seen by the core only outside a core reset, so a release
    // during that reset ends after its minimum time, as CORE_STATUS reads 0 then.
    logic [1:0] bank_seen;
-@@ -291,7 +327,7 @@
+@@ -291,7 +334,7 @@
        else if (status_hit)
          apb_rdata = {31'd0, core_in_reset};
        else if (core_status_hit)
@@ -124,17 +131,17 @@ diff -ruN a/rtl/seq_ctrl.sv b/rtl/seq_ctrl.sv
  
    // job framing
    input  logic                            job_accept,
-@@ -131,6 +134,31 @@
+@@ -131,6 +134,29 @@
      core_status <= {commit_seen, seq_idle & accept_allowed & ~rst, ~seq_idle & ~rst};
    end
  
 +  // Status loop, core side
 +  // Each request level that arrives is answered once: the held pair takes
-+  // BUSY and READY and the acknowledge echoes the level served. A clear takes
-+  // the acknowledge only, because the held pair must not change while an
-+  // acknowledge that the APB side has yet to use is in flight.
++  // BUSY and READY and the acknowledge echoes the level served. A core reset
++  // only pauses the answers. Clearing the acknowledge there would send the APB
++  // side, which learns of a short core reset later, an answer to a request that
++  // it may take before it clears, while the held pair changes under it.
 +  logic status_req_seen;
-+  logic status_clear;
 +
 +  sync_2ff u_status_req_sync (
 +    .clk (clk),
@@ -142,12 +149,10 @@ diff -ruN a/rtl/seq_ctrl.sv b/rtl/seq_ctrl.sv
 +    .q   (status_req_seen)
 +  );
 +
-+  assign status_clear = rst | apb_in_reset;
-+
 +  always_ff @(posedge clk) begin
-+    if (status_clear) begin
-+      status_ack  <= 1'b0;
-+    end else if (status_req_seen != status_ack) begin
++    if (apb_in_reset) begin
++      status_ack <= 1'b0;
++    end else if (!rst && (status_req_seen != status_ack)) begin
 +      status_ack  <= status_req_seen;
 +      status_held <= core_status[1:0];
 +    end

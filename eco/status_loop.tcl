@@ -85,7 +85,7 @@ proc new_cell {name master x y} {
 proc gate {name master x y inputs} {
   set inst [new_cell eco_status_$name $master $x $y]
   set pins [dict get {
-    NOR2x1 {A B} NAND2x1 {A B} AND2x2 {A B} XOR2x1 {A B} INVx1 {A} AOI22x1 {A1 A2 B1 B2}
+    NOR2x1 {A B} NAND2x1 {A B} AND2x2 {A B} XOR2x1 {A B} XNOR2x1 {A B} INVx1 {A} AOI22x1 {A1 A2 B1 B2}
   } [lindex [split $master _] 0]]
   foreach pin $pins net $inputs {
     attach $inst $pin $net
@@ -307,8 +307,11 @@ proc new_flop {name clock x y} {
   return $inst
 }
 
-set req [new_flop {u_apb_regs.status_req$_DFF_P_} $apb_clock $apb_x [expr {$apb_y + 0.54}]]
+set req [new_flop {u_apb_regs.status_req$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 0.54}]]
 set primed [new_flop {u_apb_regs.status_primed$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 0.81}]]
+set settle [list \
+  [new_flop {u_apb_regs.status_settle[0]$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 1.08}]] \
+  [new_flop {u_apb_regs.status_settle[1]$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 1.35}]]]
 set req_stage1 [new_flop {u_seq_ctrl.u_status_req_sync.stage1$_DFF_P_} $core_clock $core_x [expr {$core_y + 0.54}]]
 set req_stage2 [new_flop {u_seq_ctrl.u_status_req_sync.q$_DFF_P_} $core_clock $core_x [expr {$core_y + 0.81}]]
 set ack [new_flop {u_seq_ctrl.status_ack$_DFFE_PP_} $core_clock $core_x [expr {$core_y + 1.08}]]
@@ -324,12 +327,21 @@ set req_seen_n [pin_net $req_stage2 QN]
 set held_n [lmap flop $held { pin_net $flop QN }]
 set pair_n [lmap flop $pair { pin_net $flop QN }]
 
-# APB side: request, first round discarded, read pair
+# APB side: settling after a clear, request, first round discarded, read pair
 set ax $apb_x
 set ay $apb_y
+set settle_n [lmap flop $settle { pin_net $flop QN }]
 set clear_apb_n [gate apb_clear_n NOR2x1_ASAP7_75t_R $ax $ay [list [nearest_copy $apb_rst $ax $ay] [nearest_copy $core_in_reset $ax $ay]]]
-set not_done [gate not_done XOR2x1_ASAP7_75t_R $ax $ay [list $req_n $ack_seen_n]]
-attach $req D [gate req_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $ack_seen_n]]
+set settled [gate settled NOR2x1_ASAP7_75t_R $ax $ay $settle_n]
+set settle0 [gate settle0 INVx1_ASAP7_75t_R $ax $ay [list [lindex $settle_n 0]]]
+set settle0_step [gate settle0_step NAND2x1_ASAP7_75t_R $ax $ay [list $settle0 [lindex $settle_n 1]]]
+attach [lindex $settle 0] D [gate settle0_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $settle0_step]]
+set settle1_step [gate settle1_step NAND2x1_ASAP7_75t_R $ax $ay $settle_n]
+attach [lindex $settle 1] D [gate settle1_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $settle1_step]]
+set equal [gate equal XNOR2x1_ASAP7_75t_R $ax $ay [list $req_n $ack_seen_n]]
+set not_done [gate not_done NAND2x1_ASAP7_75t_R $ax $ay [list $equal $settled]]
+set req_toggle [gate req_toggle XOR2x1_ASAP7_75t_R $ax $ay [list $req_n $not_done]]
+attach $req D [gate req_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $req_toggle]]
 set primed_or_done [gate primed_or_done NAND2x1_ASAP7_75t_R $ax $ay [list $primed_n $not_done]]
 attach $primed D [gate primed_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $primed_or_done]]
 set load [gate load NOR2x1_ASAP7_75t_R $ax $ay [list $not_done $primed_n]]
@@ -340,17 +352,19 @@ foreach bit {0 1} {
 }
 attach $ack_stage1 D [gate ack_in INVx1_ASAP7_75t_R $ax $ay [list $ack_n]]
 
-# Core side: answer each request level once, the held pair kept through a clear
+# Core side: answer each request level once, paused through a core reset
 set cx $core_x
 set cy $core_y
-set clear_core_n [gate core_clear_n NOR2x1_ASAP7_75t_R $cx $cy [list [nearest_copy $rst $cx $cy] [nearest_copy $apb_in_reset $cx $cy]]]
+set apb_in_reset_near [nearest_copy $apb_in_reset $cx $cy]
+set clear_core_n [gate core_clear_n NOR2x1_ASAP7_75t_R $cx $cy [list [nearest_copy $rst $cx $cy] $apb_in_reset_near]]
+set apb_running [gate apb_running INVx1_ASAP7_75t_R $cx $cy [list $apb_in_reset_near]]
 attach $req_stage1 D [gate req_in INVx1_ASAP7_75t_R $cx $cy [list $req_n]]
 attach $req_stage2 D [gate req_stage INVx1_ASAP7_75t_R $cx $cy [list [pin_net $req_stage1 QN]]]
-set req_seen [gate req_seen INVx1_ASAP7_75t_R $cx $cy [list $req_seen_n]]
-attach $ack D [gate ack_next AND2x2_ASAP7_75t_R $cx $cy [list $clear_core_n $req_seen]]
 set serve [gate serve XOR2x1_ASAP7_75t_R $cx $cy [list $req_seen_n $ack_n]]
 set take [gate take AND2x2_ASAP7_75t_R $cx $cy [list $serve $clear_core_n]]
 set keep_held [gate keep_held NAND2x1_ASAP7_75t_R $cx $cy [list $serve $clear_core_n]]
+set ack_toggle [gate ack_toggle XNOR2x1_ASAP7_75t_R $cx $cy [list $ack_n $take]]
+attach $ack D [gate ack_next AND2x2_ASAP7_75t_R $cx $cy [list $apb_running $ack_toggle]]
 foreach bit {0 1} {
   attach [lindex $held $bit] D [gate held_next$bit AOI22x1_ASAP7_75t_R $cx $cy [list $take [lindex $status_n $bit] $keep_held [lindex $held_n $bit]]]
 }
@@ -389,12 +403,13 @@ proc insert_in_link {link_end flops} {
   $link_end connect $net
 }
 
-foreach flop [list $req $primed] {
+set apb_flops [list $req $primed {*}$settle]
+foreach flop $apb_flops {
   lassign [centre $flop] x y
   attach $flop SE [scan_enable_near $x $y]
 }
-insert_in_link $busy_link [list $req $primed]
-lappend chain_edits insert [$busy_stage2 getName] [list [$req getName] [$primed getName]]
+insert_in_link $busy_link $apb_flops
+lappend chain_edits insert [$busy_stage2 getName] [lmap flop $apb_flops { $flop getName }]
 
 # Core flops go into the nearest link between two core flops, away from
 # synchronizers, whose first stage may feed only its second
@@ -597,7 +612,7 @@ set rerouted [lmap net $touched { $net getName }]
 # new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under
 # release 1.1's 4.9 ps. A pin's uncertainty takes the place of its clock's,
 # and it is taken off again before the stage's figures.
-set apb_end_flops [list {*}$pair $ack_stage1 $ack_stage2 $req $primed]
+set apb_end_flops [list {*}$pair $ack_stage1 $ack_stage2 {*}$apb_flops]
 set core_end_flops [list {*}$core_flops [$busy_link getInst] [$core_link getInst]]
 set end_flops [concat $apb_end_flops $core_end_flops]
 set end_margin 2.0

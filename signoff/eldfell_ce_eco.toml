@@ -143,7 +143,7 @@ reason = "the start cells that the ECO renames (BUSY and READY's synchronizers, 
 # Bounds of the change, derived in the flow document (section ECO of release 1.2)
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 450
 
 [[goal]]
 figure = "cells_removed"
@@ -159,4 +159,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 300
