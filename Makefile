@@ -144,9 +144,9 @@ SIGNOFF_FLAGS ?=
 
 signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth
 	@status=0; mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) \
+	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
-	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) \
+	signoff run $(ECO_CONFIG) -j 3 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(TOP)_eco.log 2>&1 & eco_run=$$!; \
 	echo "signoff: release 1.1's layout and the ECO's running, logs in build/signoff"; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \

@@ -87,7 +87,7 @@ $(ECO_FLOW)/equivalence_final/passed: $(ECO_FLOW)/6_final.v $(ECO_FLOW)/synth/sy
 $(ECO_FLOW)/6_floorplan_view.png: $(ECO_FLOW)/6_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ | tee $(ECO_FLOW)/logs/6_floorplan_view.log
 
-.PHONY: eco-bench eco-stand-in eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
+.PHONY: eco-bench eco-stand-in eco-loop-bench eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_FLOW)/synth/synth.v
@@ -108,6 +108,7 @@ ECO_POWER := $(ECO)/power_routed
 eco-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-stand-in || status=1; \
+	$(MAKE) --no-print-directory eco-loop-bench || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	python3 scripts/slvt_share.py $(ECO_FLOW)/6_final.v || status=1; \
 	python3 scripts/clock_gating.py $(ECO_FLOW)/6_final.v || status=1; \
@@ -128,10 +129,43 @@ eco-handoff-check-signoff:
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function_eco
 	@$(MAKE) --no-print-directory eco-stand-in
+	@$(MAKE) --no-print-directory eco-loop-bench
 
 eco-stand-in: eco-source
-	signoff run $(ECO_CONFIG) -D run=$(TOP)_eco_stand_in -D design=eco/design_stand_in.json \
-	  --only coverage,mutants -j $(THREADS) --out build/signoff/function_eco_stand_in
+	signoff run signoff/$(TOP)_eco_stand_in.toml --only coverage,mutants -j $(THREADS) \
+	  --out build/signoff/function_eco_stand_in
+
+# The status loop's bench with the random synchronizer model in place of
+# sync_2ff: it passes on the patched RTL, and on release 1.1's RTL its runs
+# with the model on must fail, which shows the fault that the loop removes
+ECO_LOOP := $(ECO)/loop_bench
+ECO_LOOP_RUNS := coherence,1,1 coherence,2,0 core_reset,3,1 core_reset,4,0 apb_reset,5,1 apb_reset,6,0 \
+  release,7,1 release,8,0
+ECO_LOOP_MODELS := sim/models/fakeram_256x128.v sim/models/ICGx1_ASAP7_75t_R.v
+
+# Build and run the bench: $(1) folder, $(2) RTL files, $(3) check file, $(4) PASS or FAIL expected of the model's runs
+define loop_bench
+@mkdir -p $(1)
+@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+  --top-module status_loop_tb --Mdir $(1)/obj -o status_loop_tb $(ECO_LOOP_MODELS) \
+  $(filter-out %/sync_2ff.sv,$(2)) $(ECO_SRC)/tb/sync_2ff_random.sv $(ECO_SRC)/tb/status_loop_tb.sv $(3) \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+@status=0; for run in $(ECO_LOOP_RUNS); do \
+  IFS=, read test seed model <<< "$$run"; \
+  log=$(1)/$$test-$$seed.log; \
+  $(1)/obj/status_loop_tb +test=$$test +seed=$$seed +model=$$model +period_ns=0.889 > $$log 2>&1; \
+  result=$$(grep -v '^- ' $$log | grep -oE 'BENCH (PASS|FAIL)' | tail -n 1); \
+  printf 'loop bench: %-10s seed %s, model %s: %s\n' $$test $$seed $$model "$${result:-no verdict}"; \
+  expected=PASS; [ $$model = 1 ] && expected=$(4); \
+  [ "$$result" = "BENCH $$expected" ] || status=1; \
+done; exit $$status
+endef
+
+eco-loop-bench: eco-source
+	@echo "loop bench: the patched RTL, every run to pass"
+	$(call loop_bench,$(ECO_LOOP)/patched,$(ECO_RTL),$(ECO_SRC)/tb/status_loop_checks.sv,PASS)
+	@echo "loop bench: release 1.1's RTL, the runs with the model to fail"
+	$(call loop_bench,$(ECO_LOOP)/release_1_1,$(RTL),$(ECO_SRC)/tb/status_loop_checks_r11.sv,FAIL)
 
 # The ECO's sign-off run alone, on its layout
 eco-signoff: eco-gds eco-scan-shift eco-handoff eco-synth

@@ -1,13 +1,9 @@
 include = "signoff/eldfell_ce_eco.limits.toml"
-name = "$run"
-design = "$design"
+name = "eldfell_ce_eco"
+design = "eco/design.json"
 patience = 12
 
 [vars]
-# The stand-in run of coverage and mutants sets run = "eldfell_ce_eco_stand_in" and
-# design = "eco/design_stand_in.json" (flow document, section ECO of release 1.2).
-run = "eldfell_ce_eco"
-design = "eco/design.json"
 flow = "build/eco/flow"
 base = "build/flow"
 
@@ -52,6 +48,22 @@ reason = "a read without apb_slverr hits a bank, STATUS, CORE_STATUS or PARAMS, 
 module = "seq_ctrl"
 text = ["default: begin"]
 reason = "the state register resets to IDLE and takes only next_state, which is always one of the eleven named states, so codes 11 to 15 never occur"
+
+# The status loop's bench on the patched RTL. Sign-off compiles the design's
+# own sync_2ff, so these runs keep the random synchronizer model off; the
+# runs with it on are the own check make eco-loop-bench.
+[[extra_bench]]
+top = "status_loop_tb"
+files = [
+  "build/eco/src/tb/status_loop_tb.sv",
+  "build/eco/src/tb/status_loop_checks.sv",
+]
+plusargs = [
+  "+test=coherence +seed=2",
+  "+test=core_reset +seed=4",
+  "+test=apb_reset +seed=6",
+  "+test=release +seed=8",
+]
 
 [[allow]]
 what = "latch"
