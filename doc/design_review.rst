@@ -148,3 +148,58 @@ Eldfell-CE verification document.
      - Empty job: input dropped through ``pilot_last``, no pass, one zero beat with ``est_error``
        and ``est_last``.
      - ``length`` (chunks 17 and 18 of a 272-PRB carrier).
+
+The plan of release 1.2 (a coherent CORE_STATUS by ECO) was reviewed in the same way against the
+release 1.1 RTL, interface, flow document, testbench and sign-off configuration. Loop bench runs are
+named as in ``make eco-loop-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - A core reset of 10 ``clk`` cycles ends before the APB side, behind its reset synchronizer,
+       clears its request. The cleared core answers the old request and then the cleared one, two
+       answers are in flight, and the held pair changes while one crosses. RTL simulation loads
+       whole words, so no port check sees it.
+     - high
+     - The acknowledge echoes the level served, the request changes only when the synchronized
+       acknowledge equals it, and the first pair after either reset is discarded. The loop bench
+       found that not enough: a core reset now only pauses the core side, an APB reset clears its
+       acknowledge, and the APB side waits three cycles after its clear (specification, section
+       Status loop).
+     - The loop bench's in-flight check at every load, in ``core_reset`` (8 to 12 cycles at six
+       phases of the loop) and ``apb_reset``, with the model on and off.
+   * - DR-19
+     - A snapshot of the whole word would read BANKb_SEEN 1 for up to a round after the bank's
+       release ended on the per-bit level.
+     - high
+     - Only BUSY and READY are made coherent. BANK0_SEEN and BANK1_SEEN stay the per-bit levels.
+     - Loop bench ``release``, with the core clock stopped and restarted in one round of three.
+   * - DR-20
+     - An extra cycle on every synchronizer also delays the reset synchronizers, and the locked
+       bench's three-cycle reset check fails at random on both releases.
+     - high
+     - The random model acts on the loop's and CORE_STATUS's synchronizers only, and lives in the
+       bench's file list alone.
+     - ``make eco-loop-bench``: the model's runs fail on release 1.1's RTL and pass on release
+       1.2's, and the locked bench runs on the patched RTL without the model.
+   * - DR-21
+     - The start layout is filled, so new cells replace fill, repair may resize start cells, and the
+       loop replaces BUSY and READY's synchronizers, each a start cell moved or removed.
+     - high
+     - ``[frozen]`` ``except`` names the renamed synchronizers and the removed logic with a reason.
+       Sign-off's frozen check counts no fill cell.
+     - The ECO's whole sign-off run, frozen check and its figures.
+   * - DR-22
+     - The routed repair pads hold to 0 ps, and in shift the links into ``apb_clk`` flops carry
+       150 ps of hold uncertainty, so the new ends would miss at sign-off.
+     - high
+     - The new and changed ends are repaired to the recovery stage's guards in all four scenes,
+       with 2 ps more at the new ends so that sign-off hold stays at release 1.1's.
+     - The ECO's whole sign-off run at both corners in both modes.

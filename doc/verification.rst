@@ -182,3 +182,44 @@ bits       field
 148        ``est_last``
 149        ``est_error``
 =========  ==============
+
+Status loop of release 1.2
+--------------------------
+
+Release 1.2's status loop (specification, section Status loop) has a bench of its own,
+``status_loop_tb``, in the release 1.2 patch. It runs jobs so that BUSY and READY change often, polls
+CORE_STATUS as a driver would, and watches ``core_status`` and the loop through two bound checkers
+(``status_loop_checks.sv``), so that the bench itself touches only ports. Its checks:
+
+- coherence and age: every read returns a BUSY and READY pair that ``core_status`` held in one
+  ``clk`` cycle no more than 8 ``apb_clk`` cycles before the read completes;
+- resets: core resets of 8 to 12 ``clk`` cycles and APB resets placed at six phases of the loop, no
+  pair from before a reset, BUSY 0 and READY 0 until a new pair within 12 ``apb_clk`` cycles of the
+  pin's rise, and ``apb_slverr`` with 0 in a core reset;
+- the held pair is static at every load from the acknowledge that the APB side uses until the load;
+- a bank's STATE never reads free in a poll whose CORE_STATUS reads its BANKb_SEEN as 1, with the
+  core clock stopped and restarted in one release of three.
+
+``sync_2ff_random.sv`` replaces ``sync_2ff`` in this bench's build alone. With ``+model=1`` the
+loop's two synchronizers, and on release 1.1 the BUSY and READY synchronizers, take one more edge
+at random when their input changed just before it; every other synchronizer keeps its timing.
+
+==============  ==========  =================================================
+run             model       on release 1.2
+==============  ==========  =================================================
+coherence 1, 2  on, off     every read coherent and within the age bound
+core_reset 3, 4 on, off     resets at every phase, held pair static at loads
+apb_reset 5, 6  on, off     the same for APB resets
+release 7, 8    on, off     STATE free never with BANKb_SEEN 1
+==============  ==========  =================================================
+
+``make eco-loop-bench`` runs the eight runs on the patched RTL, where each must pass, and on release
+1.1's RTL, where the four runs with the model must fail: there a read returns BUSY and READY both
+set, a pair that the core never held. Sign-off's coverage and mutants run the four runs without the
+model, since sign-off compiles the design's own ``sync_2ff``.
+
+The locked testbench runs unchanged on the patched RTL. Its ``banks`` run reads CORE_STATUS as 0 as
+soon as a release ends after the core clock restarts, and release 1.2 may still read READY from the
+first core cycle after the restart, up to 8 ``apb_clk`` cycles old. The run stands open in
+``signoff/pending``, and coverage and mutants of the patched RTL run in
+``signoff/eldfell_ce_eco_stand_in.toml``, which leaves that run out.
