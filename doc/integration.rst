@@ -230,6 +230,10 @@ arrives, within 12 ``apb_clk`` cycles of the reset pin's rise. Treat 0 and 0 as 
 poll again. A CORE_STATUS read while the core is in reset completes with ``apb_slverr`` and reads 0, as
 before.
 
+The pair can be up to 8 ``apb_clk`` cycles old, so right after you release the last committed bank,
+or after the core clock restarts, READY can still read 1 for a few cycles while both BANKb_SEEN read
+0. Start a job only on a bank that you have committed.
+
 BANK0_SEEN and BANK1_SEEN are not part of the pair. Each is the same synchronized level that ends its
 bank's release, so a poll that reads a bank's STATE as free never reads its BANKb_SEEN as 1 with it.
 To reuse a bank, write RELEASE and poll its CTRL until STATE reads free, as in release 1.1.

@@ -415,9 +415,12 @@ Resets act on the two sides differently, so that the loop never carries a second
   after it. Clearing the acknowledge in between would look like an answer to the APB side, which could
   take it and load the held pair while the core, already out of a short reset, answers again.
 
-A read therefore never returns a pair from before a reset: the APB side clears the pair, and the
-pair of the first round after the clear may be the answer to a request from before it, so it is
-discarded. The first pair after a reset arrives within 12 ``apb_clk`` cycles of the reset pin's rise.
+A read therefore never returns a pair from before a reset once the APB side has seen that reset:
+the APB side clears the pair, and the pair of the first round after the clear may be the answer to a
+request from before it, so it is discarded. A read between the pin and the APB side's view of the
+reset, two or three ``apb_clk`` cycles, still returns the older pair, as release 1.1's status did. The
+APB side always sees a core reset, since 8 ``clk`` cycles (7.1 ns) last longer than one ``apb_clk``
+cycle. The first pair after a reset arrives within 12 ``apb_clk`` cycles of the reset pin's rise.
 
 BANK0_SEEN and BANK1_SEEN are not part of the pair. They stay the per-bit synchronized levels that
 also end a bank's release, so a bank never reads free while its BANKb_SEEN reads 1 in the same
