@@ -634,21 +634,22 @@ give the asserted resets. The stage:
   chain positions, to the acknowledge synchronizer (READY's pair) and the read
   pair (BUSY's pair), moves the read of bit 1 to the new pair flop, and
   sweeps the inverters and hold buffers that fed only the old inputs;
-- adds the request and first-round flops beside the APB registers and the
-  core side's five flops beside ``core_status``, clocked from the nearest
-  ungated leaf of each tree, with 23 gates between them;
-- takes each reset from the copy of its buffer tree with a pin nearest the new
-  gate, never the tree's root when another copy lies within 40 um, because a
-  first try on the root of ``rst`` slowed six ends of the core to 8.7 ps;
-- puts the two new APB flops into chain 3 behind the read pair, and the five
-  core flops into the nearest link between two core flops away from any
-  synchronizer, so that no lockup latch is added and no chain grows by more
-  than 1%;
-- takes the fill off around the new cells, legalizes them with every other
-  cell locked, routes the changed nets, and repairs the new and changed ends
-  on extracted wires to the recovery stage's guards (setup 20 ps, hold 6 ps)
-  in all four scenes. In shift and in the functional mode the APB clock holds
-  150 ps of hold uncertainty, so the new APB ends take hold buffers.
+- adds the request, first-round and two settle flops beside the APB registers and the core side's
+  five flops beside ``core_status``, clocked from the nearest ungated leaf of each tree, with 31
+  gates between them (40 cells);
+- takes each reset from the copy of its buffer tree with a pin nearest the new gate, never the
+  tree's root when another copy lies within 40 um, because a first try on the root of ``rst`` slowed
+  six ends of the core to 8.7 ps;
+- puts the four new APB flops into chain 3 behind the read pair, and the five core flops into the
+  nearest link between two core flops away from any synchronizer, so that no lockup latch is added.
+  Chain 3 grows from 2,647 to 2,656 flops (0.34%), the others not at all;
+- takes the fill off around the new cells, legalizes them with every other cell locked, routes the
+  changed nets, and repairs the new and changed ends on extracted wires to the recovery stage's
+  guards (setup 20 ps, hold 6 ps) in all four scenes. The APB clock holds 150 ps of hold
+  uncertainty in both modes, so the new APB ends take hold buffers (74 on this layout). For the
+  repair the hold uncertainty of the 15 new and changed ends is raised by 2 ps: on the first build
+  the new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under release 1.1's
+  4.9 ps.
 
 The loop's first synchronizer stages and the read pair read the other clock
 at D. In shift every scan flop takes SI, so ``eco/constraints.patch`` drops
@@ -697,5 +698,29 @@ Checks of the ECO
 ``signoff/eldfell_ce_eco.toml`` has the same limits as release 1.1 under the
 ECO's name. Its ``[frozen]`` table starts from release 1.1's final DEF and
 keeps ports, placement, pins, pin order and outline. Its ``except`` list names
-the fill that new cells replace and the start cells that the ECO renames or
-removes.
+the start cells that the ECO renames (BUSY and READY's four synchronizer flops)
+or removes (three inverters and nine hold buffers that fed only their old
+inputs). Sign-off's frozen check counts no fill cell, so the fill that new
+cells replace needs no entry. The goals bound the frozen check's figures from
+the change:
+
+==============  =====  ==========================================================
+Figure          Bound  From
+==============  =====  ==========================================================
+cells_added     450    40 loop cells, 4 renamed flops, 288 spares, and up to 118
+                       hold buffers, about 8 for each of the 15 new and changed ends
+cells_removed   20     4 renamed flops and up to 16 cells of the old inputs' cones
+cells_resized   0      the repair resizes no start cell
+cells_moved     0      every start cell is locked
+nets_rerouted   300    the new cells' nets, the clock and scan-enable leaves they
+                       join, and two rounds of hold buffers
+==============  =====  ==========================================================
+
+The locked testbench's ``banks`` run fails on the patched RTL (Eldfell-CE
+verification, section Status loop of release 1.2), so it stands in
+``signoff/pending`` for the ECO's bench and gate-level runs, and coverage and
+mutants, which need every run to pass, stand there too. Their measure comes
+from ``signoff/eldfell_ce_eco_stand_in.toml``, which runs coverage and mutants
+of the patched RTL without that run (``make eco-stand-in``). ``make
+eco-loop-bench`` runs the status loop's bench with its random synchronizer
+model, which sign-off's own build of the bench leaves out.
