@@ -685,13 +685,15 @@ six columns and four rows (42 um pitch), and a point on an SRAM moves
 sideways off it. That gives 24 clusters of 12 cells, 288 cells, about 0.25%
 of the block's cells. Each lane has six to eight clusters in reach, and the
 sequencer and the APB registers share three. The cells are RVT, the lowest
-leakage. Every input of a cluster, the flop's D, SE and SI included, is tied
-to the cluster's TIELO, and the outputs stay open, so the gates never switch.
-The flop's clock takes the nearest leaf of the ungated core clock tree, since a
-tied clock leaves an unclocked register pin, which sign-off's check of the
-constraints refuses; the flop then loads D = 0 on every edge. The SLVT share counts them among the cells, which lowers it
+leakage. Every input of a cluster, the flop's clock, D, SE and SI included,
+is tied to the cluster's TIELO, and the outputs stay open, so the spares
+never switch. The timer reports the spare flops' tied clock pins as 24
+unclocked register pins, which sign-off's check of the constraints refuses; it
+stands in ``signoff/pending``. Clocking them from the nearest core clock leaf
+took setup to 17.7 ps after routing on a trial and left a hold buffer with no
+free site, so the clocks stay tied. The SLVT share counts them among the cells, which lowers it
 slightly. The clock-gating figure counts the 24 spare flops as flops outside
-any gate, and their clock pins add 24 loads to the core clock's leaves. They are on no scan chain, so a fix that uses one stitches it by
+any gate. They are on no scan chain, so a fix that uses one stitches it by
 metal.
 
 Checks of the ECO

@@ -504,32 +504,6 @@ proc off_macros {x y} {
   list $x $y
 }
 
-# Spare flops take the nearest leaf of the ungated core clock tree, since a
-# register with a tied clock leaves the timer an unclocked register pin
-set clock_leaves {}
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]]} {
-    lappend clock_leaves [list $net {*}[driver_centre $net]]
-  }
-}
-if {![llength $clock_leaves]} {
-  eco_error "no leaf of the core clock tree"
-}
-proc nearest_leaf {x y} {
-  global clock_leaves
-  set best ""
-  set best_distance 1e9
-  foreach leaf $clock_leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 set spare_cells {}
 set clusters 0
 set columns [expr {int(($core_x1 - $core_x0) / $spare_pitch_x)}]
@@ -551,10 +525,7 @@ for {set column 0} {$column < $columns} {incr column} {
         set inst [new_cell ${prefix}_[incr index] $master $x $y]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
-          if {[$mterm getName] eq "CLK"} {
-            $iterm connect [nearest_leaf $x $y]
-          } else {
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
             $iterm connect $low
           }
         }
