@@ -215,8 +215,10 @@ release 7, 8    on, off     STATE free never with BANKb_SEEN 1
 
 ``make eco-loop-bench`` runs the eight runs on the patched RTL, where each must pass, and on release
 1.1's RTL, where the four runs with the model must fail: there a read returns BUSY and READY both
-set, a pair that the core never held. Sign-off's coverage and mutants run the four runs without the
-model, since sign-off compiles the design's own ``sync_2ff``.
+set, a pair that the core never held. The bench stays out of sign-off's configurations: sign-off compiles
+the design's own ``sync_2ff`` in its place of the model, and its mutant runs read the RTL through
+Yosys, where the bound checkers find no ``apb_regs`` or ``seq_ctrl`` to attach to, so the bench fails
+there by its own rule that an unbound checker is a failure.
 
 The locked testbench runs unchanged on the patched RTL. Its ``banks`` run reads CORE_STATUS as 0 as
 soon as a release ends after the core clock restarts, and release 1.2 may still read READY from the

@@ -37,19 +37,3 @@ module = "seq_ctrl"
 text = ["default: begin"]
 reason = "the state register resets to IDLE and takes only next_state, which is always one of the eleven named states, so codes 11 to 15 never occur"
 
-# The status loop's bench on the patched RTL. Sign-off compiles the design's
-# own sync_2ff, so these runs keep the random synchronizer model off; the
-# runs with it on are the own check make eco-loop-bench.
-
-[[extra_bench]]
-top = "status_loop_tb"
-files = [
-  "build/eco/src/tb/status_loop_tb.sv",
-  "build/eco/src/tb/status_loop_checks.sv",
-]
-plusargs = [
-  "+test=coherence +seed=2",
-  "+test=core_reset +seed=4",
-  "+test=apb_reset +seed=6",
-  "+test=release +seed=8",
-]
