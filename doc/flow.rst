@@ -726,5 +726,6 @@ verification, section Status loop of release 1.2), so it stands in
 mutants, which need every run to pass, stand there too. Their measure comes
 from ``signoff/eldfell_ce_eco_stand_in.toml``, which runs coverage and mutants
 of the patched RTL without that run (``make eco-stand-in``). ``make
-eco-loop-bench`` runs the status loop's bench with its random synchronizer
-model, which sign-off's own build of the bench leaves out.
+eco-loop-bench`` runs the status loop's bench, with and without its random
+synchronizer model, outside sign-off (Eldfell-CE verification, section Status
+loop of release 1.2).

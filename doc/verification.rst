@@ -216,7 +216,7 @@ release 7, 8    on, off     STATE free never with BANKb_SEEN 1
 ``make eco-loop-bench`` runs the eight runs on the patched RTL, where each must pass, and on release
 1.1's RTL, where the four runs with the model must fail: there a read returns BUSY and READY both
 set, a pair that the core never held. The bench stays out of sign-off's configurations: sign-off compiles
-the design's own ``sync_2ff`` in its place of the model, and its mutant runs read the RTL through
+the design's own ``sync_2ff`` and not the model, and its mutant runs read the RTL through
 Yosys, where the bound checkers find no ``apb_regs`` or ``seq_ctrl`` to attach to, so the bench fails
 there by its own rule that an unbound checker is a failure.
 
