@@ -5,6 +5,81 @@ Eldfell-CE is an uplink channel estimator for 5G NR type-1 DMRS with successive 
 cancellation, laid out flat in ASAP7 with three estimator lanes and six SRAMs on a 1.125 GHz core
 clock. Each release is a commit from which ``make signoff`` rebuilds the layout and signs it off.
 
+Release 1.2
+-----------
+
+Release 1.2 makes a CORE_STATUS read return BUSY and READY as one pair that the core held in a single
+``clk`` cycle, no older than 8 ``apb_clk`` cycles, so driver software reads it once (Eldfell-CE
+integration, section Software). It is an ECO on release 1.1's layout: release 1.1's sources,
+constraints and scripts are unchanged, the change is the patch in ``eco/`` on a copy of them, and the
+ECO stage edits release 1.1's final database (run record Release 1.2: the status loop by ECO). Its
+layout is the one that ``make signoff`` built from a clean checkout of commit 93777a2 with an
+empty build folder, brought to 3f33ac5 (documents, pending list and sign-off configurations only)
+before its ECO stage and sign-off runs began.
+
+What changed
+~~~~~~~~~~~~
+
+- A request and acknowledge loop carries BUSY and READY across the clock domains (specification,
+  section Status loop). BANK0_SEEN and BANK1_SEEN stay the per-bit levels that end a bank's
+  release. A core reset only pauses the loop's core side, an APB reset clears it, and the APB side
+  settles for three cycles after its clear and discards its first round.
+- The ECO renames BUSY and READY's four synchronizer flops in place to the loop's acknowledge
+  synchronizer and read pair, adds 9 flops and 31 gates beside the APB registers, sweeps 12 cells
+  that fed only the old inputs, and repairs the new ends with 74 hold buffers. Chain 3 grows by 9
+  flops, with no new lockup latch.
+- 288 spare cells in 24 clusters across the core (gates, inverters, a buffer and a scan flop each,
+  inputs tied) let a later fix change metal only (Eldfell-CE layout flow, section Spare cells).
+- ``make signoff`` builds release 1.1's layout, applies the ECO and signs both off side by side, with
+  the own checks on both. ``make eco-loop-bench`` runs the status loop's bench.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is not signed off. When it landed, both sign-off runs of that ``make signoff`` had ended
+every check but the timing audit (sdc, clocks, constrained, exceptions). Release 1.1's layout, rebuilt
+byte for byte, had passed all 23 others. The ECO's layout had passed 20 (frozen, equiv, rtl,
+crossings, slack, corners, electrical, drc, lvs, ir among them) and left bench, coverage, mutants and
+gatesim open, each in ``signoff/pending``: the locked testbench's ``banks`` run reads READY from the
+first core cycle after a clock restart, which the release 1.2 specification allows, and coverage and
+mutants cannot start while a run fails. The 24 spare flops' tied clocks stand there too, for the
+audit's check of the constraints. Every own check passed on both layouts: scan shift of all eight
+chains, the reset check, SLVT share (6.02%), clock gating (99.01%), the routed power ratios (0.517,
+0.094), the hold-buffer census, the equivalence of the ECO's netlist with the patched RTL, the
+stand-in coverage and mutants, and the loop bench with its fault shown on release 1.1.
+
+Release 1.1 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns come from that ``make signoff`` run (run record Release 1.2: the status loop by ECO):
+
+==========================================  =====================  =====================
+Figure                                      release 1.1            release 1.2
+==========================================  =====================  =====================
+standard cells                              118,298                118,688
+hold buffers                                6,190                  6,255
+flops                                       20,150                 20,183
+sign-off setup / hold                       +22.8 / +4.9 ps        +22.8 / +4.9 ps
+flow setup / hold                           +20.8 / +8.4 ps        +20.8 / +8.4 ps
+power, full load                            30.457 mW              30.472 mW
+partial / idle ratio                        0.517 / 0.093          0.517 / 0.094
+static drop, VDD / VSS                      1.43% / 1.82%          1.43% / 1.82%
+==========================================  =====================  =====================
+
+Open items
+~~~~~~~~~~
+
+- The timing audit's outcome and both runs' records are not in this release, and the release bars
+  were not run.
+- The locked ``banks`` run, coverage, mutants and gatesim of the ECO, and the spare flops' unclocked
+  pins, stand open as above.
+- A core reset pauses the loop's core side rather than clearing it, against the plan, because a
+  cleared core side sends the APB side an answer before it sees a short reset.
+- The status loop's bench runs outside sign-off (``make eco-loop-bench``).
+- Release 1.1's open items stand. Its excepted endpoints are now traced (run record Excepted
+  endpoints of release 1.1), with four exceptions open, and ``make signoff`` ran again on the rebuilt
+  release 1.1 layout, with its hand-off comparison, though its audit had not ended at landing.
+
 Release 1.1
 -----------
 
