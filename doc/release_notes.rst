@@ -78,7 +78,8 @@ Open items
 - The status loop's bench runs outside sign-off (``make eco-loop-bench``).
 - Release 1.1's open items stand. Its excepted endpoints are now traced (run record Excepted
   endpoints of release 1.1), with four exceptions open, and ``make signoff`` ran again on the rebuilt
-  release 1.1 layout, with its hand-off comparison, though its audit had not ended at landing.
+  release 1.1 layout, though its audit, and with it the hand-off comparison against its sign-off
+  run, had not ended at landing.
 
 Release 1.1
 -----------
