@@ -43,10 +43,11 @@ crossings, slack, corners, electrical, drc, lvs, ir among them) and left bench, 
 gatesim open, each in ``signoff/pending``: the locked testbench's ``banks`` run reads READY from the
 first core cycle after a clock restart, which the release 1.2 specification allows, and coverage and
 mutants cannot start while a run fails. The 24 spare flops' tied clocks stand there too, for the
-audit's check of the constraints. Every own check passed on both layouts: scan shift of all eight
+audit's check of the constraints. Every own check that had run passed on both layouts: scan shift of all eight
 chains, the reset check, SLVT share (6.02%), clock gating (99.01%), the routed power ratios (0.517,
 0.094), the hold-buffer census, the equivalence of the ECO's netlist with the patched RTL, the
-stand-in coverage and mutants, and the loop bench with its fault shown on release 1.1.
+stand-in coverage and mutants, and the loop bench with its fault shown on release 1.1. The comparisons of the hand-off views
+with the sign-off runs come after the audit and had not run.
 
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

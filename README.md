@@ -18,7 +18,8 @@ the locked testbench's `banks` run, which reads READY from before a core clock r
 release 1.2 specification allows it, and with it coverage, mutants and its gate-level runs, and the
 24 spare flops' tied clock pins, which the check of the constraints reads as unclocked. Coverage and
 mutants of the patched RTL pass in a stand-in run without that one testbench run. Every own check
-of the project passed on both layouts. What remains open is listed under "Open items".
+that the run had made passed on both layouts; the comparisons of the hand-off views with the two
+sign-off runs come after the audit and had not run. What remains open is listed under "Open items".
 
 Release 1.2 makes a CORE_STATUS read return BUSY and READY as one pair that the core held in a single
 core cycle, so driver software reads it once (`doc/release_notes.rst`). It is an ECO on release
