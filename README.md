@@ -42,7 +42,7 @@ the ECO's final DEF (`make eco-picture`). Release 1.1's view is `runs/floorplan_
 ## Targets and measured results
 
 Every figure comes from the one `make signoff` run named above: the release 1.2 layout (the ECO), its
-sign-off run (`signoff/eldfell_ce_eco.toml`, recorded in `runs/signoff.csv`) and the own checks that
+sign-off run (`signoff/eldfell_ce_eco.toml`; not yet recorded, see Open items) and the own checks that
 the run made on it, unless the row names another run. Timing and power rest on the typical-only SRAM
 view, so they are estimates. "Met" means that the figure meets the target.
 
