@@ -220,23 +220,28 @@ Software
 --------
 
 Driver software polls CORE_STATUS (0x84) to learn whether the core would take the next job. From
-release 1.2 on, one read is enough: BUSY and READY come as a pair that the core held together in one
-core cycle, no older than 8 ``apb_clk`` cycles, so a read never returns one of them old and the other
-new. Release 1.1 synchronized them bit by bit, and software there had to read twice when the pair
-disagreed. A driver written for release 1.1 still works, since the second read only costs time.
+release 1.2 on, one read is enough: the four bits come as one word that the core held in one core
+cycle, so a read never returns some of them old and the others new, and READY never reads 1 while
+both BANKb_SEEN read 0. A word is at most 10 ``apb_clk`` cycles old with both clocks running.
+Release 1.1 synchronized the bits one by one, and software there had to read twice when BUSY and
+READY disagreed. A driver written for release 1.1 still works, since the second read only costs time.
 
-After a core or APB reset, BUSY and READY read 0 until the core's first pair after that reset
-arrives, within 12 ``apb_clk`` cycles of the reset pin's rise. Treat 0 and 0 as "not ready yet" and
-poll again. A CORE_STATUS read while the core is in reset completes with ``apb_slverr`` and reads 0, as
+After a core or APB reset, CORE_STATUS reads 0 until the core's current word arrives, within 10
+``apb_clk`` cycles of the end of the reset as the APB side sees it. Treat 0 as "not ready yet" and poll
+again. A CORE_STATUS read while the core is in reset completes with ``apb_slverr`` and reads 0, as
 before.
 
-The pair can be up to 8 ``apb_clk`` cycles old, so right after you release the last committed bank,
-or after the core clock restarts, READY can still read 1 for a few cycles while both BANKb_SEEN read
-0. Start a job only on a bank that you have committed.
+To reuse a bank, write RELEASE and poll its CTRL until STATE reads free, as in release 1.1. The
+release now ends on the word that the APB side has loaded, so once STATE reads free no read returns
+that bank's BANKb_SEEN 1, or READY 1 from before the core saw the release. With both clocks running a
+release takes six ``apb_clk`` cycles, or up to four more while the core's previous word is still in
+flight.
 
-BANK0_SEEN and BANK1_SEEN are not part of the pair. Each is the same synchronized level that ends its
-bank's release, so a poll that reads a bank's STATE as free never reads its BANKb_SEEN as 1 with it.
-To reuse a bank, write RELEASE and poll its CTRL until STATE reads free, as in release 1.1.
+If you stop the core clock, note the stop rule. A read returns a word that the core held, but a change
+that the core made within one round trip (10 ``apb_clk`` cycles) before the stop may arrive only after
+the clock runs again. A bank released while the core clock is stopped stays releasing until the clock
+runs and the core's word that shows the release arrives, so do not wait for STATE free with the core
+clock stopped.
 
 Timing models
 -------------

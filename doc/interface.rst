@@ -154,12 +154,14 @@ offset   register      bits    field
 0x88     PARAMS        3:0     LANES
 =======  ============  ======  ===============================================================
 
-STATUS, BANK0_SEEN and BANK1_SEEN are levels from the core, each through a two-stage synchronizer,
-so they lag the core by up to three ``apb_clk`` cycles. BUSY and READY are read as one pair that the
-core held in a single ``clk`` cycle, no older than 8 ``apb_clk`` cycles at the read's access phase
-while both clocks run (release 1.1 synchronized them one by one, up to 3 cycles old). After a core
-or APB reset BUSY and READY read 0 until the first pair sampled after that reset arrives, within
-12 ``apb_clk`` cycles of the reset pin's rise.
+STATUS is a level from the core through a two-stage synchronizer, so it lags the core by up to three
+``apb_clk`` cycles. CORE_STATUS bits 3:0 are read as one word that the core held in a single ``clk``
+cycle, and its bits change together, so READY never reads 1 with both BANKb_SEEN bits 0. Once the core
+has held a word for 10 ``apb_clk`` cycles with both clocks running, every read returns it, and no read
+returns a word that the core last held more than 10 cycles before (release 1.1 synchronized the four
+bits one by one, each up to 3 cycles old). While either reset is seen by the APB side, CORE_STATUS
+reads 0, and the core's current word arrives within 10 ``apb_clk`` cycles after that. With the core
+clock stopped a read returns a word that the core held before the stop, or 0 after a reset.
 
 Bank commit and release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,7 +182,10 @@ any         any other value, COMMIT when not free, or     unchanged   yes
 ==========  ============================================  ==========  =========
 
 A bank leaves releasing for free once it has been releasing for at least six ``apb_clk`` cycles and
-its ``BANKb_SEEN`` reads 0. The six cycles cover the round trip of a commit that the core saw only
+the CORE_STATUS word that the APB side has loaded shows its ``BANKb_SEEN`` 0. With both clocks running
+that takes six cycles, or up to four more when the core's previous word is still in flight. A bank
+released while the core clock is stopped stays releasing until the clock runs and the core's word that
+shows the release arrives. The six cycles cover the round trip of a commit that the core saw only
 briefly, so that no job can copy a bank after you may write it. A write to registers 0x00 to 0x1C of
 a committed or releasing bank is refused: it completes with ``apb_slverr`` and changes nothing. Reads
 are always allowed. When a job names a bank in the same cycle as that bank is released, the job
@@ -232,12 +237,13 @@ Requests that meet
 - A job on bank 0 and writes to bank 1: independent. Software programs the next slot's bank while jobs
   of the current slot run.
 - ``est_ready`` low with beats in flight: every beat is held in order.
-- A CORE_STATUS read while a job starts or ends: BUSY and READY change in the same core cycle, and
-  a read returns them as they were together in one core cycle, never one old and one new. A
-  single read is enough to decide whether the core would accept a job. In release 1.1 they were
-  synchronized one by one, so a read could return both set or both clear for one ``apb_clk``
-  cycle.
-- A CORE_STATUS read while a bank is released: BANKb_SEEN is the same per-bit level that ends the
-  release, so a poll never reads the bank's STATE as free and its BANKb_SEEN as 1 together.
+- A CORE_STATUS read while a job starts or ends: every bit of the word changes in the same core
+  cycle, and a read returns the four bits as they were together in one core cycle, never some old
+  and some new. A single read is enough to decide whether the core would accept a job. In release
+  1.1 they were synchronized one by one, so a read could return BUSY and READY both set or both clear
+  for one ``apb_clk`` cycle.
+- A CORE_STATUS read while a bank is released: the release ends on the word that the APB side has
+  loaded, so once a bank's STATE reads free no later read returns its BANKb_SEEN 1, or READY 1 from
+  before the core saw the release.
 - The SRAMs of a lane are single-port. The load, the passes and the drain of one job use them in
   separate phases, and jobs never overlap, so no two requests meet on an SRAM port.

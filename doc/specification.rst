@@ -358,8 +358,8 @@ Clocks, resets and test
 bank state and configuration (APB to core), the core status (core to APB), and the two resets. Bank
 configuration registers are static while their bank is committed, and the core copies them only
 while its synchronized copy of the commit level is high, so they cross as qualified data. Every
-single-bit level crosses through ``sync_2ff``. BUSY and READY cross as one pair through the status
-loop below, and BANK0_SEEN and BANK1_SEEN each through a ``sync_2ff`` of their own.
+single-bit level crosses through ``sync_2ff``. The CORE_STATUS word crosses whole through the status
+loop below.
 
 Each reset pin is synchronized into its own domain and also into the other, so each side knows when
 the other is in reset. Registers use the synchronized reset synchronously, because ASAP7's scan flop
@@ -370,61 +370,93 @@ levels, is held open, so that every register behind it sees its reset.
 Status loop
 ~~~~~~~~~~~
 
-Since release 1.2 a CORE_STATUS read returns BUSY and READY (``core_status[1:0]``) as one pair that
-``core_status`` held in a single ``clk`` cycle. The pair crosses by a request and acknowledge loop
-with one request in flight at a time.
+Since release 1.2 a CORE_STATUS read returns bits 3:0 (BUSY, READY, BANK0_SEEN, BANK1_SEEN) as one
+word that ``core_status`` held in a single ``clk`` cycle. The core forms the word so that its bits
+change in the same cycle: BANKb_SEEN is taken from ``commit_seen`` one cycle late, as READY is (READY
+comes through ``accept_allowed``, a register of ``commit_seen``), so READY is 1 only in a word with a
+BANKb_SEEN bit 1. The core sends the word across by a toggle and an acknowledge, with one send in
+flight at a time, and a bank's release ends on the word that the APB side has loaded.
 
-======================================  ======  ===========================================================
-register                                clock   next value
-======================================  ======  ===========================================================
-``u_apb_regs.status_req``               apb     inverted when the round is done
-``u_apb_regs.status_primed``            apb     1 once a round is done
-``u_apb_regs.status_pair[1:0]``         apb     ``status_held`` when a round is done and ``status_primed``
-                                                is 1
-``u_apb_regs.status_settle[1:0]``       apb     counts up to 3 and stays there
-``u_apb_regs.u_status_ack_sync``        apb     ``sync_2ff`` of ``status_ack``, giving ``status_ack_seen``
-``u_seq_ctrl.u_status_req_sync``        clk     ``sync_2ff`` of ``status_req``, giving ``status_req_seen``
-``u_seq_ctrl.status_ack``               clk     ``status_req_seen``, outside ``rst``
-``u_seq_ctrl.status_held[1:0]``         clk     ``core_status[1:0]`` when ``status_req_seen`` differs from
-                                                ``status_ack``, outside ``rst`` and ``apb_in_reset``
-======================================  ======  ===========================================================
+=========================================  ======  ========================================================
+register                                   clock   next value
+=========================================  ======  ========================================================
+``u_seq_ctrl.commit_seen_late[1:0]``       clk     ``commit_seen``
+``u_seq_ctrl.core_status[3:0]``            clk     {``commit_seen_late``, READY, BUSY}, READY and BUSY as in
+                                                   release 1.1
+``u_seq_ctrl.status_toggle``               clk     inverted at each send; 0 in ``apb_in_reset``
+``u_seq_ctrl.status_held[3:0]``            clk     ``core_status`` at each send; 0 in ``apb_in_reset``
+``u_seq_ctrl.status_refreshed``            clk     ``status_refresh_seen`` at each send; 0 in ``apb_in_reset``
+``u_seq_ctrl.u_status_taken_sync``         clk     ``sync_2ff`` of ``status_taken``, giving ``status_taken_seen``
+``u_seq_ctrl.u_status_refresh_sync``       clk     ``sync_2ff`` of ``status_refresh``, giving
+                                                   ``status_refresh_seen``
+``u_apb_regs.u_status_toggle_sync``        apb     ``sync_2ff`` of ``status_toggle``, giving
+                                                   ``status_toggle_seen``
+``u_apb_regs.status_taken``                apb     ``status_toggle_seen``, in every cycle
+``u_apb_regs.status_word[3:0]``            apb     0 in a clear; else ``status_held`` when
+                                                   ``status_toggle_seen`` differs from ``status_taken``
+``u_apb_regs.status_loaded``               apb     0 in a clear; else 1 at each load
+``u_apb_regs.status_cleared``              apb     the clear, one cycle late
+``u_apb_regs.status_refresh``              apb     0 in ``apb_rst``; else inverted in the first cycle after
+                                                   a clear
+=========================================  ======  ========================================================
 
-A round is done when ``status_ack_seen`` equals ``status_req`` and ``status_settle`` is 3. The core
-answers each request level once: it takes BUSY and READY into ``status_held`` and echoes the level in
-``status_ack``. The APB side changes ``status_req`` only when a round is done, so ``status_held`` is
-static from the answer until the APB side has loaded it, and ``status_pair`` is a qualified crossing
-behind ``u_status_ack_sync``. CORE_STATUS bits 1:0 read ``status_pair``.
+The clear is ``apb_rst | core_in_reset``, the APB side's view of either reset. A send happens in a
+``clk`` cycle, outside ``apb_in_reset``, in which ``status_taken_seen`` equals ``status_toggle`` (no send
+in flight) and either ``core_status`` differs from ``status_held`` or ``status_refresh_seen`` differs from
+``status_refreshed`` (a refresh to answer). The core changes ``status_held`` only at a send, and a send
+waits until the APB side has taken the previous toggle level, so ``status_held`` is static from a
+toggle's change until the APB side has loaded it: ``status_word`` is a qualified crossing behind
+``u_status_toggle_sync``. CORE_STATUS bits 3:0 read ``status_word``.
 
-With both clocks running, a round takes 3 ``apb_clk`` cycles: the request reaches ``status_held`` within
-3 ``clk`` cycles, well inside one ``apb_clk`` cycle, and the acknowledge takes two ``apb_clk`` edges to
-cross and a third to be used. A round with a synchronizer that needs one more edge takes 4. The
-pair loaded at the end of a round was sampled after that round began, and it is read until the
-end of the next round, so a read returns a pair no older than 8 ``apb_clk`` cycles at its access
-phase.
+Bank release. A bank counts as seen while ``core_in_reset`` is 0 and either ``status_loaded`` is 0 or
+``status_word`` shows its BANKb_SEEN 1. A releasing bank becomes free once it has been releasing for six
+``apb_clk`` cycles and is not seen, so STATE never reads free while a later read could still return the
+bank's BANKb_SEEN 1 or READY 1 from before the core saw the release. During a core reset a release ends
+after its six cycles, as in release 1.1.
 
-Resets act on the two sides differently, so that the loop never carries a second answer:
+Timing. Let ``P`` be the ``apb_clk`` period (5 ns) and ``p`` the ``clk`` period (0.889 ns). A toggle's
+change is loaded at the third ``apb_clk`` edge after it (two synchronizer stages and the load); the
+taken level reaches the core's send logic at the second ``clk`` edge after it and the next send goes at
+the third. One more edge at a synchronizer, as metastability can cost, adds one cycle of its clock.
 
-- While ``apb_rst`` or ``core_in_reset`` is asserted, the APB side clears ``status_req``,
-  ``status_primed``, ``status_settle`` and ``status_pair``, so BUSY and READY read 0. After the clear it
-  waits three cycles before a round can be done, which lets every answer still in flight settle,
-  and it discards the pair of its first round.
-- An APB reset clears ``status_ack``. The APB side is then in reset for far longer than the answer
-  takes to settle.
-- A core reset only pauses the core side, which keeps ``status_ack`` and ``status_held``. The core
-  learns of its reset two ``clk`` cycles after the pin, the APB side two or three ``apb_clk`` cycles
-  after it. Clearing the acknowledge in between would look like an answer to the APB side, which could
-  take it and load the held pair while the core, already out of a short reset, answers again.
+- Freshness: once ``core_status`` has held a word for F ``apb_clk`` cycles, measured from the ``clk`` edge
+  that set it to the edge that ends a read's access phase, every read returns it. A send already in
+  flight is loaded within 3P, its taken level starts the next send within 3p, and that send is loaded
+  within 3P, and the read samples the word one cycle after its load: 7P + 3p = 37.7 ns, so F = 8. With
+  one more edge at every synchronizer it is 9P + 4p = 48.6 ns, so F = 10.
+- Age: a read returns a word that the core held less than 7P + 3p (37.7 ns, 8 cycles) before the edge
+  that ends its access phase, or 9P + 4p (48.6 ns, 10 cycles) with one more edge at every
+  synchronizer. The word loaded by a send was held by the core at the send, and the next send starts
+  within 3p of the load (or when the word changes, if later), and is read within 4P of its start.
+- Release: with both clocks running the core's word shows a release within 6p of RELEASE, and it is
+  loaded within 3P more, or within 6P + 3p more while a send is in flight, against 2P after the core's
+  change in release 1.1. A release with both clocks running therefore still ends after its six
+  cycles unless a send is in flight, and then up to four cycles later than in release 1.1.
+- Core clock stopped: a read returns a word the core held, or 0 after a clear until the core's word
+  arrives once the clock runs again. A change that the core made less than one
+  round trip (F cycles) before the stop may arrive only after the restart. A bank released while the
+  core clock is stopped stays releasing until, after the restart, the word that shows its release
+  arrives.
 
-A read therefore never returns a pair from before a reset once the APB side has seen that reset:
-the APB side clears the pair, and the pair of the first round after the clear may be the answer to a
-request from before it, so it is discarded. A read between the pin and the APB side's view of the
-reset, two or three ``apb_clk`` cycles, still returns the older pair, as release 1.1's status did. The
-APB side always sees a core reset, since 8 ``clk`` cycles (7.1 ns) last longer than one ``apb_clk``
-cycle. The first pair after a reset arrives within 12 ``apb_clk`` cycles of the reset pin's rise.
+Resets:
 
-BANK0_SEEN and BANK1_SEEN are not part of the pair. They stay the per-bit synchronized levels that
-also end a bank's release, so a bank never reads free while its BANKb_SEEN reads 1 in the same
-poll.
+- While the clear is asserted, the APB side holds ``status_word`` and ``status_loaded`` at 0, so
+  CORE_STATUS reads 0, and it passes every toggle level on to ``status_taken`` without loading it, so a
+  send in flight completes. In the first cycle after the clear it inverts ``status_refresh``; the core
+  answers the refresh with its current word, and that and every later answer is loaded. No answer is
+  discarded. The first word arrives within 10 ``apb_clk`` cycles of the clear's end, which is two or three
+  ``apb_clk`` edges after the reset pin rises.
+- An APB reset also resets ``status_refresh``, and the core's view of it (``apb_in_reset``) clears the
+  core side's toggle, held word and refreshed level. The core sees the APB reset first and its end
+  first, and sends nothing while it lasts (at least 8 ``apb_clk`` cycles), so a toggle that it clears is
+  loaded, if at all, as a static word before the APB side's clear begins.
+- A core reset leaves the loop's core side running: the core goes on sending its word, which reads
+  BUSY 0 and READY 0 in the reset. The APB side sees a core reset two or three ``apb_clk`` edges after the
+  pin falls and ends its clear two or three edges after it rises, so a core reset of 8 ``clk`` cycles
+  (7.1 ns) can end in the core before the APB side sees it begin. The loop needs no order between the
+  two: every toggle level is passed or loaded, and the refresh after the clear brings the core's current
+  word. A CORE_STATUS read while ``core_in_reset`` is 1 completes with ``apb_slverr`` and reads 0, as in
+  release 1.1. A read between the pin's fall and the APB side's view of it returns the last word loaded.
 
 Clock gating has two levels. A lane gate stops a whole lane (its leaf gates' clock pins included)
 while the lane is masked or the block is idle, and a shared gate does the same for the shared units.
