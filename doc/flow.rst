@@ -610,16 +610,19 @@ scripts stay as they are, so ``make`` still builds its layout, and
 ==============================  ===========================================================
 Step                            Files
 ==============================  ===========================================================
-patched sources                 ``eco/status_loop.patch`` (RTL and bench) and
+patched sources                 ``eco/status_loop.patch`` (RTL),
+                                ``eco/status_loop_bench.patch`` (the loop's bench) and
                                 ``eco/constraints.patch`` on a copy in ``build/eco/src``
 synthesis of the copy           ``build/eco/flow/synth``, the reference of equivalence
+spare clusters' leaves          ``eco/spare_leaves.tcl``, giving
+                                ``build/eco/flow/spare_clusters.tsv``
 ECO on the final layout         ``eco/status_loop.tcl``, giving ``build/eco/flow/7_1_eco.odb``
 fill and final checks           ``eco/finish.tcl``, giving ``build/eco/flow/6_final.*``
 GDS, scan shift, views          the back end's own steps, on ``build/eco/flow``
 ==============================  ===========================================================
 
-``make eco-layout``, ``eco-gds``, ``eco-scan-shift``, ``eco-handoff`` and
-``eco-signoff`` run the steps alone.
+``make eco-layout``, ``eco-gds``, ``eco-scan-shift``, ``eco-unclocked``,
+``eco-handoff`` and ``eco-signoff`` run the steps alone.
 
 The patch
 ~~~~~~~~~
@@ -630,30 +633,37 @@ synthesized copy. Synthesis keeps every register in its own polarity, so each
 QN pin gives its register's complement and the reset synchronizers' QN pins
 give the asserted resets. The stage:
 
-- renames BUSY and READY's synchronizer flops, which keep their places and
-  chain positions, to the acknowledge synchronizer (READY's pair) and the read
-  pair (BUSY's pair), moves the read of bit 1 to the new pair flop, and
-  sweeps the inverters and hold buffers that fed only the old inputs;
-- adds the request, first-round and two settle flops beside the APB registers and the core side's
-  five flops beside ``core_status``, clocked from the nearest ungated leaf of each tree, with 31
-  gates between them (40 cells);
+- finds the two loads of BANK0_SEEN's and BANK1_SEEN's synchronizer outputs
+  whose cones reach a bank's ``releasing`` flop, and moves them to
+  ``~status_word[b] & status_loaded``, so that a release ends on the loaded
+  word. The read of CORE_STATUS keeps its loads on the same flops;
+- renames CORE_STATUS's eight synchronizer flops in their places and chain
+  positions to the APB side's registers (``u_status_toggle_sync``,
+  ``status_taken``, ``status_loaded`` and ``status_word[3:0]``), and sweeps
+  the 8 inverters and 18 hold buffers that fed only their old inputs;
+- adds ``status_cleared`` and ``status_refresh`` beside the APB registers and
+  the core side's twelve flops beside ``core_status``, with 51 gates between
+  them (65 cells). BANKb_SEEN's two ``core_status`` flops keep their places
+  and take their D from the new ``commit_seen_late`` flops;
 - takes each reset from the copy of its buffer tree with a pin nearest the new gate, never the
-  tree's root when another copy lies within 40 um, because a first try on the root of ``rst`` slowed
-  six ends of the core to 8.7 ps;
-- puts the four new APB flops into chain 3 behind the read pair, and the five core flops into the
-  nearest link between two core flops away from any synchronizer, so that no lockup latch is added.
-  Chain 3 grows from 2,647 to 2,656 flops (0.34%), the others not at all;
+  tree's root when another copy lies within 40 um, because a first try on the root of ``rst`` in the
+  first loop of this release slowed six ends of the core to 8.7 ps;
+- puts the two new APB flops into chain 3 behind ``status_word[0]``, and the twelve core flops into
+  the nearest link between two core flops away from any synchronizer, so that no lockup latch is
+  added. Chain 3 grows from 2,647 to 2,661 flops (0.53%), the others not at all;
 - takes the fill off around the new cells, legalizes them with every other cell locked, routes the
   changed nets, and repairs the new and changed ends on extracted wires to the recovery stage's
   guards (setup 20 ps, hold 6 ps) in all four scenes. The APB clock holds 150 ps of hold
-  uncertainty in both modes, so the new APB ends take hold buffers (74 on this layout). For the
-  repair the hold uncertainty of the 15 new and changed ends is raised by 2 ps: on the first build
-  the new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under release 1.1's
+  uncertainty in both modes, so the new APB ends take hold buffers. For the repair the hold
+  uncertainty of the 26 new and changed ends is raised by 2 ps, because on the first loop's first
+  build a new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under release 1.1's
   4.9 ps.
 
-The loop's first synchronizer stages and the read pair read the other clock
-at D. In shift every scan flop takes SI, so ``eco/constraints.patch`` drops
-their hold checks in that mode, as release 1.1 does for its synchronizers.
+The loop's first synchronizer stages into ``clk`` and the status word read
+the other clock at D. In shift every scan flop takes SI, so
+``eco/constraints.patch`` drops their hold checks in that mode, as release 1.1
+does for its synchronizers, and moves the APB synchronizer entry to the toggle
+synchronizer.
 
 Spare cells
 ~~~~~~~~~~~
@@ -685,16 +695,37 @@ six columns and four rows (42 um pitch), and a point on an SRAM moves
 sideways off it. That gives 24 clusters of 12 cells, 288 cells, about 0.25%
 of the block's cells. Each lane has six to eight clusters in reach, and the
 sequencer and the APB registers share three. The cells are RVT, the lowest
-leakage. Every input of a cluster, the flop's clock, D, SE and SI included,
-is tied to the cluster's TIELO, and the outputs stay open, so the spares
-never switch. The timer reports the spare flops' tied clock pins as 24
-unclocked register pins, which sign-off's check of the constraints refuses; it
-stands in ``signoff/pending``. Clocking them from the nearest core clock leaf
-took setup to 17.7 ps after routing on a trial and left a hold buffer with no
-free site, so the clocks stay tied. The SLVT share counts them among the cells, which lowers it
-slightly. The clock-gating figure counts the 24 spare flops as flops outside
-any gate. They are on no scan chain, so a fix that uses one stitches it by
-metal.
+leakage. Every input of a cluster but the flop's clock is tied to the
+cluster's TIELO, and the outputs stay open, so the spares never switch.
+
+The timer treats a tied clock pin, or a clock gate with its enable tied low,
+as unclocked, and a metal fix that used such a flop would need a clock route
+that no tree balances. The spare flops therefore hang from the clock trees.
+``eco/spare_leaves.tcl`` reads release 1.1's final layout with its
+parasitics and gives each cluster a leaf:
+
+- A cluster with an APB register within its 30 um reach takes ``apb_clk``,
+  the others ``clk``. Two clusters stand beside the APB registers.
+- The leaf is the nearest of that domain that drives flops alone (no clock
+  gate, SRAM or lockup latch), has fewer than 24 pins, carries no other
+  spare, and whose flops are at least 28 ps from setup as launch and 10 ps
+  from hold as capture in all four scenes. One more pin and a wire of up to
+  about 45 um delay a leaf by a few picoseconds, which keeps such a leaf above
+  release 1.1's sign-off margins (+22.8 ps and +4.9 ps). A spare flop hangs
+  from its leaf directly, without a spare clock gate.
+
+Most clusters find a leaf within 31 um; the list of clusters, leaves,
+distances and slacks is ``build/eco/flow/spare_clusters.tsv``.
+``make eco-unclocked`` counts the register clock pins that no clock reaches on
+the ECO's final layout in both modes and fails on any. On the first loop's
+layout, with its tied spare clocks, it counted 24 in each mode and failed.
+
+The spares count in the block's own figures as cells of the layout. The SLVT
+share counts them among the cells, which lowers it slightly. The
+clock-gating figure counts a spare flop on a gated leaf as a gated flop, as
+it would be once a fix uses it. The power run sees their clock pins switch
+on their leaves, and nothing else. They are on no scan chain, so a fix that
+uses one stitches it by metal.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -702,8 +733,8 @@ Checks of the ECO
 ``signoff/eldfell_ce_eco.toml`` has the same limits as release 1.1 under the
 ECO's name. Its ``[frozen]`` table starts from release 1.1's final DEF and
 keeps ports, placement, pins, pin order and outline. Its ``except`` list names
-the start cells that the ECO renames (BUSY and READY's four synchronizer flops)
-or removes (three inverters and nine hold buffers that fed only their old
+the start cells that the ECO renames (CORE_STATUS's eight synchronizer flops)
+or removes (eight inverters and 18 hold buffers that fed only their old
 inputs). Sign-off's frozen check counts no fill cell, so the fill that new
 cells replace needs no entry. The goals bound the frozen check's figures from
 the change:
@@ -711,21 +742,22 @@ the change:
 ==============  =====  ==========================================================
 Figure          Bound  From
 ==============  =====  ==========================================================
-cells_added     450    40 loop cells, 4 renamed flops, 288 spares, and up to 118
-                       hold buffers, about 8 for each of the 15 new and changed ends
-cells_removed   20     4 renamed flops and up to 16 cells of the old inputs' cones
+cells_added     480    65 loop cells, 8 renamed flops and 288 spares (361), and up
+                       to 119 hold buffers, about 4.5 for each of the 26 new and
+                       changed ends
+cells_removed   40     8 renamed flops and up to 32 cells of the eight old inputs'
+                       cones (an inverter and up to three hold buffers each)
 cells_resized   0      the repair resizes no start cell
 cells_moved     0      every start cell is locked
 nets_rerouted   300    the new cells' nets, the clock and scan-enable leaves they
-                       join, and two rounds of hold buffers
+                       join, the 24 leaves that the spare flops join, and two
+                       rounds of hold buffers
 ==============  =====  ==========================================================
 
-The locked testbench's ``banks`` run fails on the patched RTL (Eldfell-CE
-verification, section Status loop of release 1.2), so it stands in
-``signoff/pending`` for the ECO's bench and gate-level runs, and coverage and
-mutants, which need every run to pass, stand there too. Their measure comes
-from ``signoff/eldfell_ce_eco_stand_in.toml``, which runs coverage and mutants
-of the patched RTL without that run (``make eco-stand-in``). ``make
-eco-loop-bench`` runs the status loop's bench, with and without its random
-synchronizer model, outside sign-off (Eldfell-CE verification, section Status
-loop of release 1.2).
+The locked testbench runs unchanged on the patched RTL and on both gate-level
+netlists, so bench, coverage, mutants and gate-level runs are judged in the
+ECO's own configuration. The status loop's bench (Eldfell-CE verification,
+section Status loop of release 1.2) runs as ``make eco-loop-bench``, with and
+without its random synchronizer model, and reaches sign-off through the
+configuration's ``[[fault]]`` entries: each plants a loop fault in a copy of
+the patch, which the loop bench must catch.

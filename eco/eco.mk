@@ -38,14 +38,26 @@ $(ECO_FLOW)/synth/synth.v: $(ECO_FLOW)/synth.sig
 # The stages write into the ECO's folder, so FLOW names it there alone.
 ECO_COMMON := $(BACKEND_COMMON) $(ECO_SHIFT_SDC)
 
+# Spare clusters' places and clock leaves, from release 1.1's timing
+$(ECO_FLOW)/spare_clusters.sig: FORCE
+	$(call sign,$(BACKEND_COMMON) eco/spare_leaves.tcl,$(TOOL_VERSIONS))
+
+$(ECO_FLOW)/spare_clusters.tsv: private FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/spare_clusters.tsv: $(BASE_FLOW)/6_final.odb $(ECO_FLOW)/spare_clusters.sig
+	@echo "layout: spare clusters"
+	$(call layout,eco/spare_leaves.tcl,$(ECO_FLOW)/logs/spare_clusters.log,STAGE_INPUT=$(BASE_FLOW)/6_final.odb \
+	  STAGE_SPEF=$(BASE_FLOW)/6_final.spef SPARE_CLUSTERS=$@)
+	@grep -E '^spares: .* (on|clusters) ' $(ECO_FLOW)/logs/spare_clusters.log | tail -n 1
+
 $(ECO_FLOW)/7_1_eco.sig: $(ECO_SRC)/applied FORCE
 	$(call sign,$(ECO_COMMON) eco/status_loop.tcl,$(TOOL_VERSIONS))
 
 $(ECO_FLOW)/7_1_eco.odb: private FLOW := $(ECO_FLOW)
-$(ECO_FLOW)/7_1_eco.odb: $(BASE_FLOW)/6_final.odb $(BASE_FLOW)/scan_chains.tsv $(ECO_FLOW)/7_1_eco.sig
+$(ECO_FLOW)/7_1_eco.odb: $(BASE_FLOW)/6_final.odb $(BASE_FLOW)/scan_chains.tsv $(ECO_FLOW)/spare_clusters.tsv $(ECO_FLOW)/7_1_eco.sig
 	@echo "layout: 7_1_eco"
 	$(call layout,eco/status_loop.tcl,$(ECO_FLOW)/logs/7_1_eco.log,STAGE_INPUT=$(BASE_FLOW)/6_final.odb \
-	  ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) ECO_CHAINS_IN=$(BASE_FLOW)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_FLOW)/scan_chains.tsv)
+	  ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) ECO_CHAINS_IN=$(BASE_FLOW)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_FLOW)/scan_chains.tsv \
+	  ECO_SPARE_CLUSTERS=$(ECO_FLOW)/spare_clusters.tsv)
 	@grep -E '^(eco|timing): ' $(ECO_FLOW)/logs/7_1_eco.log | grep -v '^eco: removed '
 
 $(ECO_FLOW)/scan_chains.tsv: $(ECO_FLOW)/7_1_eco.odb ;
@@ -77,6 +89,13 @@ $(ECO_FLOW)/scan_shift/passed: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/scan_chains.t
 	  --work $(ECO_FLOW)/scan_shift
 	@touch $@
 
+# Register clock pins that no clock reaches, on the ECO's final layout
+$(ECO_FLOW)/unclocked.log: private FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/unclocked.log: $(ECO_FLOW)/6_final.odb eco/unclocked.tcl
+	@echo "unclocked: register clock pins of the ECO's layout"
+	$(call layout,eco/unclocked.tcl,$@.new,UNCLOCKED_INPUT=$(ECO_FLOW)/6_final.odb UNCLOCKED_SHIFT_SDC=$(ECO_SHIFT_SDC))
+	@mv $@.new $@ && grep '^unclocked: ' $@
+
 # Equivalence of the ECO's netlist with the patched RTL
 $(ECO_FLOW)/equivalence_final/passed: $(ECO_FLOW)/6_final.v $(ECO_FLOW)/synth/synth.v
 	@echo "equivalence: the ECO's netlist against the patched RTL"
@@ -87,7 +106,7 @@ $(ECO_FLOW)/equivalence_final/passed: $(ECO_FLOW)/6_final.v $(ECO_FLOW)/synth/sy
 $(ECO_FLOW)/6_floorplan_view.png: $(ECO_FLOW)/6_final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ | tee $(ECO_FLOW)/logs/6_floorplan_view.log
 
-.PHONY: eco-bench eco-stand-in eco-loop-bench eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
+.PHONY: eco-bench eco-loop-bench eco-unclocked eco-source eco-synth eco-layout eco-gds eco-scan-shift eco-equivalence eco-handoff eco-picture eco-own-checks eco-handoff-check-signoff eco-signoff
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_FLOW)/synth/synth.v
@@ -96,6 +115,7 @@ eco-gds: $(ECO_FLOW)/6_final.gds
 eco-scan-shift: $(ECO_FLOW)/scan_shift/passed
 eco-equivalence: $(ECO_FLOW)/equivalence_final/passed
 eco-picture: $(ECO_FLOW)/6_floorplan_view.png
+eco-unclocked: $(ECO_FLOW)/unclocked.log
 
 # Hand-off views of the ECO's layout, with the check against its sign-off run
 eco-handoff: $(ECO_FLOW)/6_final.gds
@@ -107,7 +127,7 @@ ECO_POWER := $(ECO)/power_routed
 
 eco-own-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-stand-in || status=1; \
+	$(MAKE) --no-print-directory eco-unclocked || status=1; \
 	$(MAKE) --no-print-directory eco-loop-bench || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	python3 scripts/slvt_share.py $(ECO_FLOW)/6_final.v || status=1; \
@@ -122,18 +142,10 @@ eco-handoff-check-signoff:
 	@$(MAKE) --no-print-directory handoff-check-signoff HANDOFF_FINAL=$(ECO_FLOW) HANDOFF=$(ECO)/handoff \
 	  HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
 
-# Bench, coverage and mutants of the patched RTL
-# The locked bench's banks run fails on the patched RTL (signoff/pending), and
-# coverage and mutants need every run to pass, so a stand-in run leaves that
-# one run out to measure them.
+# Bench, coverage and mutants of the patched RTL, and the loop's own bench
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function_eco
-	@$(MAKE) --no-print-directory eco-stand-in
 	@$(MAKE) --no-print-directory eco-loop-bench
-
-eco-stand-in: eco-source
-	signoff run signoff/$(TOP)_eco_stand_in.toml --only coverage,mutants -j $(THREADS) \
-	  --out build/signoff/function_eco_stand_in
 
 # The status loop's bench with the random synchronizer model in place of
 # sync_2ff: it passes on the patched RTL, and on release 1.1's RTL its runs

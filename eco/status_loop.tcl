@@ -86,6 +86,7 @@ proc gate {name master x y inputs} {
   set inst [new_cell eco_status_$name $master $x $y]
   set pins [dict get {
     NOR2x1 {A B} NAND2x1 {A B} AND2x2 {A B} XOR2x1 {A B} XNOR2x1 {A B} INVx1 {A} AOI22x1 {A1 A2 B1 B2}
+    NOR3x1 {A B C} AND3x1 {A B C} NAND3x1 {A B C} OR5x1 {A B C D E}
   } [lindex [split $master _] 0]]
   foreach pin $pins net $inputs {
     attach $inst $pin $net
@@ -182,23 +183,22 @@ proc check_free_clock {net} {
 # Flops of release 1.1 that the loop takes over
 # Synthesis keeps every register in its own polarity, so each QN pin gives the
 # complement of its register and the reset synchronizers' QN the asserted resets.
-set busy_stage1 [find_inst {u_apb_regs.g_status_sync[0].u_sync.stage1$_DFF_P_}]
-set busy_stage2 [find_inst {u_apb_regs.g_status_sync[0].u_sync.q$_DFF_P_}]
-set ready_stage1 [find_inst {u_apb_regs.g_status_sync[1].u_sync.stage1$_DFF_P_}]
-set ready_stage2 [find_inst {u_apb_regs.g_status_sync[1].u_sync.q$_DFF_P_}]
+set sync_stage1 {}
+set sync_stage2 {}
+foreach bit {0 1 2 3} {
+  lappend sync_stage1 [find_inst "u_apb_regs.g_status_sync\[$bit\].u_sync.stage1\$_DFF_P_"]
+  lappend sync_stage2 [find_inst "u_apb_regs.g_status_sync\[$bit\].u_sync.q\$_DFF_P_"]
+}
 set apb_rst [pin_net [find_inst {u_apb_reset_sync.q$_DFF_P_}] QN]
 set core_in_reset [pin_net [find_inst {u_core_reset_to_apb.q$_DFF_P_}] QN]
-set rst [pin_net [find_inst {u_core_reset_sync.q$_DFF_P_}] QN]
 set apb_in_reset [pin_net [find_inst {u_apb_reset_to_core.q$_DFF_P_}] QN]
-set busy_flop [find_inst {u_seq_ctrl.core_status[0]$_DFF_P_}]
-set ready_flop [find_inst {u_seq_ctrl.core_status[1]$_DFF_P_}]
-set status_n [list [pin_net $busy_flop QN] [pin_net $ready_flop QN]]
-set apb_clock [pin_net $busy_stage2 CLK]
-set core_clock [pin_net $busy_flop CLK]
+set status_flops [lmap bit {0 1 2 3} { find_inst "u_seq_ctrl.core_status\[$bit\]\$_DFF_P_" }]
+set apb_clock [pin_net [lindex $sync_stage2 0] CLK]
+set core_clock [pin_net [lindex $status_flops 0] CLK]
 check_free_clock $apb_clock
 check_free_clock $core_clock
-lassign [centre $busy_stage2] apb_x apb_y
-lassign [centre $busy_flop] core_x core_y
+lassign [centre [lindex $sync_stage2 0]] apb_x apb_y
+lassign [centre [lindex $status_flops 0]] core_x core_y
 puts [format "eco: APB cells about (%.1f, %.1f), core cells about (%.1f, %.1f) um" $apb_x $apb_y $core_x $core_y]
 
 # Read the chains that release 1.1 stitched
@@ -264,38 +264,85 @@ lassign [note_layout] cells_before pins_before
 global_route -start_incremental
 set chain_edits {}
 
-# Rename the four synchronizer flops that the loop replaces
-# BUSY and READY's synchronizers become the acknowledge synchronizer and the
-# read pair, in the same places and chain positions.
-set ready_link [successor_si [$ready_stage2 getName]]
-set busy_link [successor_si [$busy_stage2 getName]]
-set ready_read_net [pin_net $ready_stage2 QN]
-set ready_chain_loads [link_loads $ready_read_net $ready_link]
-set ready_read_loads [lmap iterm [$ready_read_net getITerms] {
-  if {![$iterm isInputSignal] || $iterm in $ready_chain_loads} continue
-  set iterm
-}]
-foreach {inst name} [list \
-    $ready_stage1 {u_apb_regs.u_status_ack_sync.stage1$_DFF_P_} \
-    $ready_stage2 {u_apb_regs.u_status_ack_sync.q$_DFF_P_} \
-    $busy_stage1 {u_apb_regs.status_pair[1]$_DFFE_PP_} \
-    $busy_stage2 {u_apb_regs.status_pair[0]$_DFFE_PP_}] {
+# Loads that a net's forward cone carries to a register matching pattern
+proc reaches_register {iterm pattern} {
+  set queue [list [$iterm getInst]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      if {[string match $pattern [$inst getName]]} {
+        return 1
+      }
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Split the release logic's loads off the BANKb_SEEN synchronizers
+# Release 1.1 ends a release on the synchronized level, which the read of
+# CORE_STATUS also takes. The renamed flops keep the read and their chain
+# links, and the release moves to the loaded word.
+set release_loads {}
+foreach bit {2 3} {
+  set flop [lindex $sync_stage2 $bit]
+  set link [successor_si [$flop getName]]
+  set net [pin_net $flop QN]
+  set chain_loads [link_loads $net $link]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm in $chain_loads} continue
+    if {[reaches_register $iterm {*g_bank*releasing*}]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    eco_error "no release load on [$net getName]"
+  }
+  lappend release_loads $loads
+}
+puts "eco: [llength [concat {*}$release_loads]] release loads found on BANK0_SEEN and BANK1_SEEN"
+
+# Note the layout before the edit, and track the edit in the global route
+set_wires
+keep_bus_layer
+lassign [note_layout] cells_before pins_before
+global_route -start_incremental
+set chain_edits {}
+
+# Rename the release 1.1 flops that the loop takes over
+# The eight CORE_STATUS synchronizer flops become the APB side's registers in
+# their places and chain positions.
+set old_inputs [lmap flop [concat $sync_stage1 $sync_stage2] { pin_net $flop D }]
+set apb_link [successor_si [[lindex $sync_stage2 0] getName]]
+set renames [list \
+  [lindex $sync_stage1 0] {u_apb_regs.u_status_toggle_sync.stage1$_DFF_P_} \
+  [lindex $sync_stage1 1] {u_apb_regs.u_status_toggle_sync.q$_DFF_P_} \
+  [lindex $sync_stage1 2] {u_apb_regs.status_taken$_DFF_P_} \
+  [lindex $sync_stage1 3] {u_apb_regs.status_loaded$_DFFE_PP_} \
+  [lindex $sync_stage2 0] {u_apb_regs.status_word[0]$_DFFE_PP_} \
+  [lindex $sync_stage2 1] {u_apb_regs.status_word[1]$_DFFE_PP_} \
+  [lindex $sync_stage2 2] {u_apb_regs.status_word[2]$_DFFE_PP_} \
+  [lindex $sync_stage2 3] {u_apb_regs.status_word[3]$_DFFE_PP_}]
+foreach {inst name} $renames {
   lappend chain_edits rename [$inst getName] [db_name $name]
   $inst rename [db_name $name]
 }
-set ack_stage1 $ready_stage1
-set old_inputs [list [pin_net $busy_stage1 D] [pin_net $busy_stage2 D] [pin_net $ready_stage1 D]]
-set ack_stage2 $ready_stage2
-set pair [list $busy_stage2 $busy_stage1]
-puts "eco: 4 synchronizer flops renamed to the loop's registers"
-
-# Give the read of bit 1 to the pair's flop
-set pair1_net [pin_net $busy_stage1 QN]
-foreach iterm $ready_read_loads {
-  $iterm disconnect
-  $iterm connect $pair1_net
-}
-puts "eco: [llength $ready_read_loads] read loads of READY moved to the pair"
+lassign $sync_stage1 toggle_stage1 toggle_stage2 taken loaded
+set word $sync_stage2
+puts "eco: [expr {[llength $renames] / 2}] flops renamed to the loop's registers"
 
 # New flops of the loop, beside the flops that they join
 proc new_flop {name clock x y} {
@@ -307,67 +354,112 @@ proc new_flop {name clock x y} {
   return $inst
 }
 
-set req [new_flop {u_apb_regs.status_req$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 0.54}]]
-set primed [new_flop {u_apb_regs.status_primed$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 0.81}]]
-set settle [list \
-  [new_flop {u_apb_regs.status_settle[0]$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 1.08}]] \
-  [new_flop {u_apb_regs.status_settle[1]$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 1.35}]]]
-set req_stage1 [new_flop {u_seq_ctrl.u_status_req_sync.stage1$_DFF_P_} $core_clock $core_x [expr {$core_y + 0.54}]]
-set req_stage2 [new_flop {u_seq_ctrl.u_status_req_sync.q$_DFF_P_} $core_clock $core_x [expr {$core_y + 0.81}]]
-set ack [new_flop {u_seq_ctrl.status_ack$_DFFE_PP_} $core_clock $core_x [expr {$core_y + 1.08}]]
-set held [list \
-  [new_flop {u_seq_ctrl.status_held[0]$_DFFE_PP_} $core_clock $core_x [expr {$core_y - 0.54}]] \
-  [new_flop {u_seq_ctrl.status_held[1]$_DFFE_PP_} $core_clock $core_x [expr {$core_y - 0.81}]]]
+set cleared [new_flop {u_apb_regs.status_cleared$_DFF_P_} $apb_clock $apb_x [expr {$apb_y + 0.54}]]
+set refresh [new_flop {u_apb_regs.status_refresh$_DFFE_PP_} $apb_clock $apb_x [expr {$apb_y + 0.81}]]
+set step 0.27
+set core_new {
+  late0 {u_seq_ctrl.commit_seen_late[0]$_DFF_P_}
+  late1 {u_seq_ctrl.commit_seen_late[1]$_DFF_P_}
+  toggle {u_seq_ctrl.status_toggle$_DFFE_PP_}
+  held0 {u_seq_ctrl.status_held[0]$_DFFE_PP_}
+  held1 {u_seq_ctrl.status_held[1]$_DFFE_PP_}
+  held2 {u_seq_ctrl.status_held[2]$_DFFE_PP_}
+  held3 {u_seq_ctrl.status_held[3]$_DFFE_PP_}
+  refreshed {u_seq_ctrl.status_refreshed$_DFFE_PP_}
+  taken_stage1 {u_seq_ctrl.u_status_taken_sync.stage1$_DFF_P_}
+  taken_stage2 {u_seq_ctrl.u_status_taken_sync.q$_DFF_P_}
+  refresh_stage1 {u_seq_ctrl.u_status_refresh_sync.stage1$_DFF_P_}
+  refresh_stage2 {u_seq_ctrl.u_status_refresh_sync.q$_DFF_P_}
+}
+set index 0
+set core_flops {}
+foreach {key name} $core_new {
+  set offset [expr {(($index % 2) ? -1 : 1) * (2 + $index / 2) * $step}]
+  set core($key) [new_flop $name $core_clock $core_x [expr {$core_y + $offset}]]
+  lappend core_flops $core($key)
+  incr index
+}
+set status $status_flops
+set seen_late [list $core(late0) $core(late1)]
+set held [list $core(held0) $core(held1) $core(held2) $core(held3)]
 
-set req_n [pin_net $req QN]
-set primed_n [pin_net $primed QN]
-set ack_seen_n [pin_net $ack_stage2 QN]
-set ack_n [pin_net $ack QN]
-set req_seen_n [pin_net $req_stage2 QN]
-set held_n [lmap flop $held { pin_net $flop QN }]
-set pair_n [lmap flop $pair { pin_net $flop QN }]
+# Complements of the loop's registers
+set n_toggle_stage1 [pin_net $toggle_stage1 QN]
+set n_toggle_seen [pin_net $toggle_stage2 QN]
+set n_taken [pin_net $taken QN]
+set n_loaded [pin_net $loaded QN]
+set n_word [lmap flop $word { pin_net $flop QN }]
+set n_cleared [pin_net $cleared QN]
+set n_refresh [pin_net $refresh QN]
+set n_toggle [pin_net $core(toggle) QN]
+set n_held [lmap flop $held { pin_net $flop QN }]
+set n_status [lmap flop $status { pin_net $flop QN }]
+set n_refreshed [pin_net $core(refreshed) QN]
+set n_taken_seen [pin_net $core(taken_stage2) QN]
+set n_refresh_seen [pin_net $core(refresh_stage2) QN]
 
-# APB side: settling after a clear, request, first round discarded, read pair
+# APB side: toggle synchronizer, taken level, load, clear and refresh
 set ax $apb_x
 set ay $apb_y
-set settle_n [lmap flop $settle { pin_net $flop QN }]
-set clear_apb_n [gate apb_clear_n NOR2x1_ASAP7_75t_R $ax $ay [list [nearest_copy $apb_rst $ax $ay] [nearest_copy $core_in_reset $ax $ay]]]
-set settled [gate settled NOR2x1_ASAP7_75t_R $ax $ay $settle_n]
-set settle0 [gate settle0 INVx1_ASAP7_75t_R $ax $ay [list [lindex $settle_n 0]]]
-set settle0_step [gate settle0_step NAND2x1_ASAP7_75t_R $ax $ay [list $settle0 [lindex $settle_n 1]]]
-attach [lindex $settle 0] D [gate settle0_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $settle0_step]]
-set settle1_step [gate settle1_step NAND2x1_ASAP7_75t_R $ax $ay $settle_n]
-attach [lindex $settle 1] D [gate settle1_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $settle1_step]]
-set equal [gate equal XNOR2x1_ASAP7_75t_R $ax $ay [list $req_n $ack_seen_n]]
-set not_done [gate not_done NAND2x1_ASAP7_75t_R $ax $ay [list $equal $settled]]
-set req_toggle [gate req_toggle XOR2x1_ASAP7_75t_R $ax $ay [list $req_n $not_done]]
-attach $req D [gate req_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $req_toggle]]
-set primed_or_done [gate primed_or_done NAND2x1_ASAP7_75t_R $ax $ay [list $primed_n $not_done]]
-attach $primed D [gate primed_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $primed_or_done]]
-set load [gate load NOR2x1_ASAP7_75t_R $ax $ay [list $not_done $primed_n]]
-set keep [gate keep INVx1_ASAP7_75t_R $ax $ay [list $load]]
-foreach bit {0 1} {
-  set chosen [gate pair_choice$bit AOI22x1_ASAP7_75t_R $ax $ay [list $load [lindex $held_n $bit] $keep [lindex $pair_n $bit]]]
-  attach [lindex $pair $bit] D [gate pair_next$bit AND2x2_ASAP7_75t_R $ax $ay [list $clear_apb_n $chosen]]
+set apb_rst_near [nearest_copy $apb_rst $ax $ay]
+set clear_n [gate apb_clear_n NOR2x1_ASAP7_75t_R $ax $ay [list $apb_rst_near [nearest_copy $core_in_reset $ax $ay]]]
+set clear [gate apb_clear INVx1_ASAP7_75t_R $ax $ay [list $clear_n]]
+attach $toggle_stage1 D [gate toggle_in INVx1_ASAP7_75t_R $ax $ay [list $n_toggle]]
+attach $toggle_stage2 D [gate toggle_stage INVx1_ASAP7_75t_R $ax $ay [list $n_toggle_stage1]]
+attach $taken D [gate taken_next INVx1_ASAP7_75t_R $ax $ay [list $n_toggle_seen]]
+set load [gate load XOR2x1_ASAP7_75t_R $ax $ay [list $n_toggle_seen $n_taken]]
+set keep [gate keep XNOR2x1_ASAP7_75t_R $ax $ay [list $n_toggle_seen $n_taken]]
+foreach bit {0 1 2 3} {
+  set chosen [gate word_choice$bit AOI22x1_ASAP7_75t_R $ax $ay [list $load [lindex $n_held $bit] $keep [lindex $n_word $bit]]]
+  attach [lindex $word $bit] D [gate word_next$bit AND2x2_ASAP7_75t_R $ax $ay [list $clear_n $chosen]]
 }
-attach $ack_stage1 D [gate ack_in INVx1_ASAP7_75t_R $ax $ay [list $ack_n]]
+set loaded_or_load [gate loaded_or_load NAND2x1_ASAP7_75t_R $ax $ay [list $keep $n_loaded]]
+attach $loaded D [gate loaded_next AND2x2_ASAP7_75t_R $ax $ay [list $clear_n $loaded_or_load]]
+attach $cleared D $clear
+set clear_ended [gate clear_ended NOR2x1_ASAP7_75t_R $ax $ay [list $n_cleared $clear]]
+set refresh_change [gate refresh_change XOR2x1_ASAP7_75t_R $ax $ay [list $n_refresh $clear_ended]]
+attach $refresh D [gate refresh_next NOR2x1_ASAP7_75t_R $ax $ay [list $apb_rst_near $refresh_change]]
 
-# Core side: answer each request level once, paused through a core reset
+# Move the release loads to the loaded word
+set is_loaded [gate is_loaded INVx1_ASAP7_75t_R $ax $ay [list $n_loaded]]
+foreach bit {2 3} loads $release_loads {
+  set free [gate release_free$bit AND2x2_ASAP7_75t_R $ax $ay [list [lindex $n_word $bit] $is_loaded]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $free
+  }
+}
+
+# Core side: aligned word, synchronizers, send and clear in the APB reset
 set cx $core_x
 set cy $core_y
-set apb_in_reset_near [nearest_copy $apb_in_reset $cx $cy]
-set clear_core_n [gate core_clear_n NOR2x1_ASAP7_75t_R $cx $cy [list [nearest_copy $rst $cx $cy] $apb_in_reset_near]]
-set apb_running [gate apb_running INVx1_ASAP7_75t_R $cx $cy [list $apb_in_reset_near]]
-attach $req_stage1 D [gate req_in INVx1_ASAP7_75t_R $cx $cy [list $req_n]]
-attach $req_stage2 D [gate req_stage INVx1_ASAP7_75t_R $cx $cy [list [pin_net $req_stage1 QN]]]
-set serve [gate serve XOR2x1_ASAP7_75t_R $cx $cy [list $req_seen_n $ack_n]]
-set take [gate take AND2x2_ASAP7_75t_R $cx $cy [list $serve $clear_core_n]]
-set keep_held [gate keep_held NAND2x1_ASAP7_75t_R $cx $cy [list $serve $clear_core_n]]
-set ack_toggle [gate ack_toggle XNOR2x1_ASAP7_75t_R $cx $cy [list $ack_n $take]]
-attach $ack D [gate ack_next AND2x2_ASAP7_75t_R $cx $cy [list $apb_running $ack_toggle]]
-foreach bit {0 1} {
-  attach [lindex $held $bit] D [gate held_next$bit AOI22x1_ASAP7_75t_R $cx $cy [list $take [lindex $status_n $bit] $keep_held [lindex $held_n $bit]]]
+# BANKb_SEEN's flops keep their places and take commit_seen one cycle late
+foreach bit {2 3} late $seen_late {
+  attach $late D [pin_net [lindex $status $bit] D]
+  attach [lindex $status $bit] D [gate status_in$bit INVx1_ASAP7_75t_R $cx $cy [list [pin_net $late QN]]]
 }
+attach $core(taken_stage1) D [gate taken_in INVx1_ASAP7_75t_R $cx $cy [list $n_taken]]
+attach $core(taken_stage2) D [gate taken_stage INVx1_ASAP7_75t_R $cx $cy [list [pin_net $core(taken_stage1) QN]]]
+attach $core(refresh_stage1) D [gate refresh_in INVx1_ASAP7_75t_R $cx $cy [list $n_refresh]]
+attach $core(refresh_stage2) D [gate refresh_stage INVx1_ASAP7_75t_R $cx $cy [list [pin_net $core(refresh_stage1) QN]]]
+set apb_running [gate apb_running INVx1_ASAP7_75t_R $cx $cy [list [nearest_copy $apb_in_reset $cx $cy]]]
+set differs {}
+foreach bit {0 1 2 3} {
+  lappend differs [gate differs$bit XOR2x1_ASAP7_75t_R $cx $cy [list [lindex $n_status $bit] [lindex $n_held $bit]]]
+}
+lappend differs [gate refresh_due XOR2x1_ASAP7_75t_R $cx $cy [list $n_refresh_seen $n_refreshed]]
+set wanted [gate wanted OR5x1_ASAP7_75t_R $cx $cy $differs]
+set free_to_send [gate free_to_send XNOR2x1_ASAP7_75t_R $cx $cy [list $n_taken_seen $n_toggle]]
+set send [gate send AND3x1_ASAP7_75t_R $cx $cy [list $free_to_send $wanted $apb_running]]
+set hold_word [gate hold_word NAND3x1_ASAP7_75t_R $cx $cy [list $free_to_send $wanted $apb_running]]
+set toggle_change [gate toggle_change XNOR2x1_ASAP7_75t_R $cx $cy [list $n_toggle $send]]
+attach $core(toggle) D [gate toggle_next AND2x2_ASAP7_75t_R $cx $cy [list $apb_running $toggle_change]]
+foreach bit {0 1 2 3} {
+  set chosen [gate held_choice$bit AOI22x1_ASAP7_75t_R $cx $cy [list $send [lindex $n_status $bit] $hold_word [lindex $n_held $bit]]]
+  attach [lindex $held $bit] D [gate held_next$bit AND2x2_ASAP7_75t_R $cx $cy [list $apb_running $chosen]]
+}
+set chosen [gate refreshed_choice AOI22x1_ASAP7_75t_R $cx $cy [list $send $n_refresh_seen $hold_word $n_refreshed]]
+attach $core(refreshed) D [gate refreshed_next AND2x2_ASAP7_75t_R $cx $cy [list $apb_running $chosen]]
 puts "eco: [llength $new_cells] cells of the loop added"
 
 # Scan enable from a nearby leaf with room for another load
@@ -403,17 +495,16 @@ proc insert_in_link {link_end flops} {
   $link_end connect $net
 }
 
-set apb_flops [list $req $primed {*}$settle]
+set apb_flops [list $cleared $refresh]
 foreach flop $apb_flops {
   lassign [centre $flop] x y
   attach $flop SE [scan_enable_near $x $y]
 }
-insert_in_link $busy_link $apb_flops
-lappend chain_edits insert [$busy_stage2 getName] [lmap flop $apb_flops { $flop getName }]
+insert_in_link $apb_link $apb_flops
+lappend chain_edits insert [[lindex $word 0] getName] [lmap flop $apb_flops { $flop getName }]
 
 # Core flops go into the nearest link between two core flops, away from
 # synchronizers, whose first stage may feed only its second
-set core_flops [list $req_stage1 $req_stage2 $ack {*}$held]
 set best ""
 set best_distance 1e9
 for {set index 0} {$index < [llength $chain_rows] - 1} {incr index} {
@@ -470,72 +561,50 @@ foreach {name master} $removed_cells {
   puts "eco: removed $name ($master)"
 }
 
-# Spare cells in clusters across the core, inputs tied low
-# The count, mix and pitch are derived in the flow document.
+# Spare cells in clusters across the core
+# The count, mix and places are derived in the flow document. Every input is
+# tied low but the flop's clock, which hangs from the leaf that the cluster
+# list names, so that a metal fix finds the flop on a balanced tree.
 set spare_mix {
   NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
   INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
 }
-set spare_pitch_x 42.0
-set spare_pitch_y 42.0
-set core_box [$block getCoreArea]
-set core_x0 [expr {[$core_box xMin] / double($dbu)}]
-set core_y0 [expr {[$core_box yMin] / double($dbu)}]
-set core_x1 [expr {[$core_box xMax] / double($dbu)}]
-set core_y1 [expr {[$core_box yMax] / double($dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
-}
-
-# Move a point off the macros, sideways to the nearer edge
-proc off_macros {x y} {
-  global macro_boxes
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 - 3 && $x < $x1 + 3 && $y > $y0 - 3 && $y < $y1 + 3} {
-      set x [expr {($x - $x0 < $x1 - $x) ? $x0 - 4 : $x1 + 4}]
-    }
-  }
-  list $x $y
-}
-
 set spare_cells {}
+set spare_flops {}
+set channel [open $::env(ECO_SPARE_CLUSTERS)]
+gets $channel cluster_header
 set clusters 0
-set columns [expr {int(($core_x1 - $core_x0) / $spare_pitch_x)}]
-set rows [expr {int(($core_y1 - $core_y0) / $spare_pitch_y)}]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / $columns}]
-    set y [expr {$core_y0 + ($row + 0.5) * ($core_y1 - $core_y0) / $rows}]
-    lassign [off_macros $x $y] x y
-    if {$x < $core_x0 + 3 || $x > $core_x1 - 3} continue
-    set prefix spare_${column}_${row}
-    set tie [new_cell ${prefix}_tie TIELOx1_ASAP7_75t_R $x $y]
-    set low [new_net ${prefix}_low]
-    attach $tie L $low
-    lappend spare_cells $tie
-    set index 0
-    foreach {master count} $spare_mix {
-      for {set copy 0} {$copy < $count} {incr copy} {
-        set inst [new_cell ${prefix}_[incr index] $master $x $y]
-        foreach iterm [$inst getITerms] {
-          set mterm [$iterm getMTerm]
-          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-            $iterm connect $low
-          }
-        }
-        lappend spare_cells $inst
-      }
-    }
-    incr clusters
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] prefix x y domain leaf
+  set leaf_net [$block findNet $leaf]
+  if {$leaf_net eq "NULL"} {
+    eco_error "no clock leaf $leaf for $prefix"
   }
+  set tie [new_cell ${prefix}_tie TIELOx1_ASAP7_75t_R $x $y]
+  set low [new_net ${prefix}_low]
+  attach $tie L $low
+  lappend spare_cells $tie
+  set index 0
+  foreach {master count} $spare_mix {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [new_cell ${prefix}_[incr index] $master $x $y]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getName] eq "CLK"} {
+          $iterm connect $leaf_net
+          lappend spare_flops $inst
+        } else {
+          $iterm connect $low
+        }
+      }
+      lappend spare_cells $inst
+    }
+  }
+  incr clusters
 }
-puts "eco: [llength $spare_cells] spare cells in $clusters clusters"
+close $channel
+puts "eco: [llength $spare_cells] spare cells in $clusters clusters, [llength $spare_flops] flops clocked"
 
 # Take the fill off around every new cell and legalize the new cells alone
 proc clear_fill {x y half_width half_height} {
@@ -612,8 +681,8 @@ set rerouted [lmap net $touched { $net getName }]
 # new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under
 # release 1.1's 4.9 ps. A pin's uncertainty takes the place of its clock's,
 # and it is taken off again before the stage's figures.
-set apb_end_flops [list {*}$pair $ack_stage1 $ack_stage2 {*}$apb_flops]
-set core_end_flops [list {*}$core_flops [$busy_link getInst] [$core_link getInst]]
+set apb_end_flops [list {*}$sync_stage1 {*}$word {*}$apb_flops]
+set core_end_flops [list {*}$core_flops {*}[lrange $status 2 3] [$apb_link getInst] [$core_link getInst]]
 set end_flops [concat $apb_end_flops $core_end_flops]
 set end_margin 2.0
 foreach mode {shift func} {

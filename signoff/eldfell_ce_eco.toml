@@ -78,24 +78,27 @@ reason = "each bank's commit level enters the core through a two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq_ctrl.core_status[2]", "u_seq_ctrl.core_status[3]"]
-reason = "BANK0_SEEN and BANK1_SEEN, each a level through its own two-flop synchronizer, the same that ends a bank's release"
+from = ["u_seq_ctrl.status_toggle"]
+to = ["u_apb_regs.u_status_toggle_sync.stage1"]
+reason = "the status loop's toggle, inverted at each send of the CORE_STATUS word and only once the previous send is taken"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.status_req"]
-reason = "the status loop's request level, which changes only once the previous request is acknowledged"
+from = ["u_apb_regs.status_taken"]
+to = ["u_seq_ctrl.u_status_taken_sync.stage1"]
+reason = "the toggle level that the APB side has taken, which frees the core for its next send"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq_ctrl.status_ack"]
-reason = "the status loop's acknowledge level, which echoes the request level that the core served"
+from = ["u_apb_regs.status_refresh"]
+to = ["u_seq_ctrl.u_status_refresh_sync.stage1"]
+reason = "the refresh that the APB side inverts once after each clear, which the core answers with its current word"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_seq_ctrl.status_held"]
-to = ["u_apb_regs.status_pair"]
-reason = "the held BUSY and READY pair is static from the core's answer until the APB side, on the synchronized acknowledge, has loaded it"
+to = ["u_apb_regs.status_word"]
+reason = "the held word is static from the toggle's change until the APB side has loaded it, on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -124,26 +127,32 @@ reason = "bank fields are static while the bank is committed, and the core copie
 start = "$base/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  # BUSY and READY's synchronizers, renamed to the loop's acknowledge synchronizer and read pair
+  # CORE_STATUS's eight synchronizer flops, renamed in place to the status loop's APB registers
   "u_apb_regs.g_status_sync[0].u_sync.stage1$_DFF_P_",
   "u_apb_regs.g_status_sync[0].u_sync.q$_DFF_P_",
   "u_apb_regs.g_status_sync[1].u_sync.stage1$_DFF_P_",
   "u_apb_regs.g_status_sync[1].u_sync.q$_DFF_P_",
-  # the inverters and hold buffers that fed only the replaced synchronizers' inputs
-  "_110630_", "_112365_", "_117979_",
-  "hold20073", "hold20074", "hold20075", "hold20076", "hold20077", "hold20078", "hold20079", "hold20080",
-  "hold22694",
+  "u_apb_regs.g_status_sync[2].u_sync.stage1$_DFF_P_",
+  "u_apb_regs.g_status_sync[2].u_sync.q$_DFF_P_",
+  "u_apb_regs.g_status_sync[3].u_sync.stage1$_DFF_P_",
+  "u_apb_regs.g_status_sync[3].u_sync.q$_DFF_P_",
+  # the inverters and hold buffers that fed only the old synchronizers' inputs
+  "_110630_", "_112365_", "_112464_", "_112575_",
+  "_117979_", "_118140_", "_118533_", "_119813_",
+  "hold20073", "hold20074", "hold20075", "hold20076", "hold20077", "hold20078",
+  "hold20079", "hold20080", "hold20081", "hold20082", "hold20083", "hold20084",
+  "hold20085", "hold20086", "hold20087", "hold20088", "hold22694", "hold22962",
 ]
-reason = "the start cells that the ECO renames (BUSY and READY's synchronizers, now the status loop's registers) or removes (the logic that fed only their old inputs), each named in the run record of the ECO"
+reason = "the start cells that the ECO renames (CORE_STATUS's synchronizers, now the status loop's APB registers) or removes (the logic that fed only their old inputs), each named in the run record of the ECO"
 
 # Bounds of the change, derived in the flow document (section ECO of release 1.2)
 [[goal]]
 figure = "cells_added"
-max = 450
+max = 480
 
 [[goal]]
 figure = "cells_removed"
-max = 20
+max = 40
 
 [[goal]]
 figure = "cells_resized"
