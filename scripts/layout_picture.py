@@ -166,7 +166,8 @@ def marked_class(name):
     name = name.replace("\\", "")
     if name.startswith("spare_"):
         return "spare"
-    if name.startswith("eco_status_") or re.match(r"u_(apb_regs|seq_ctrl)\.(u_)?status_(req|ack|primed|pair|held)", name):
+    loop_registers = r"u_(apb_regs|seq_ctrl)\.(u_)?(status_(toggle|taken|refresh|word|loaded|cleared|held)|commit_seen_late)"
+    if name.startswith("eco_status_") or re.match(loop_registers, name):
         return "loop"
     return None
 
