@@ -151,7 +151,8 @@ Eldfell-CE verification document.
 
 The plan of release 1.2 (a coherent CORE_STATUS by ECO) was reviewed in the same way against the
 release 1.1 RTL, interface, flow document, testbench and sign-off configuration. Loop bench runs are
-named as in ``make eco-loop-bench``.
+named as in ``make eco-loop-bench``. DR-23 to DR-26 come from the review of the plan's revision after
+the first ECO run, and DR-18 to DR-20 name the first loop where the revised one differs.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +180,9 @@ named as in ``make eco-loop-bench``.
      - A snapshot of the whole word would read BANKb_SEEN 1 for up to a round after the bank's
        release ended on the per-bit level.
      - high
-     - Only BUSY and READY are made coherent. BANK0_SEEN and BANK1_SEEN stay the per-bit levels.
-     - Loop bench ``release``, with the core clock stopped and restarted in one round of three.
+     - The first loop made only BUSY and READY coherent and kept BANK0_SEEN and BANK1_SEEN per bit,
+       which DR-23 showed wrong. The revised loop sends the whole word and ends the release on it.
+     - As DR-23.
    * - DR-20
      - An extra cycle on every synchronizer also delays the reset synchronizers, and the locked
        bench's three-cycle reset check fails at random on both releases.
@@ -203,3 +205,43 @@ named as in ``make eco-loop-bench``.
      - The new and changed ends are repaired to the recovery stage's guards in all four scenes,
        with 2 ps more at the new ends so that sign-off hold stays at release 1.1's.
      - The ECO's whole sign-off run at both corners in both modes.
+   * - DR-23
+     - Bank 1 is released with the core clock stopped, so its six cycles run out first. After the
+       restart the core's BANKb_SEEN falls, READY falls one ``clk`` later and a send follows, but the
+       per-bit level ends the release first, and a read in between returns 0x2 with STATE free.
+     - high
+     - The whole CORE_STATUS word crosses as one, formed so that its bits change in one core cycle,
+       and a bank leaves releasing on the loaded word (specification, section Status loop).
+     - The locked testbench's ``banks`` run, and loop bench ``release`` (every release, clock running
+       and stopped, model on and off): no read after STATE free returns READY 1 or that bank's
+       BANKb_SEEN 1. Fault ``release_on_level``.
+   * - DR-24
+     - A job ends and the core sends its word, the last bank is released and the next word waits for
+       the acknowledge, and the core clock stops before it arrives. With the per-bit release every
+       read of the stop returns READY 1 with STATE free.
+     - medium
+     - The release ends on the loaded word, so the bank stays releasing through the stop. The
+       specification and the integration notes state the stop rule.
+     - Loop bench ``clock_stop``, which stops the core clock at every phase of a send, model on and
+       off. Faults ``send_before_taken`` and ``held_changes_in_flight``.
+   * - DR-25
+     - An APB reset during a job: the core's one resend is the first answer after the APB side's
+       clear and is discarded, so BUSY reads 0 for the rest of the job. A cleared acknowledge against
+       a set toggle can leave the loop waiting for ever.
+     - medium
+     - When its clear ends the APB side takes the synchronized toggle as its own level and inverts a
+       refresh, which the core answers with its current word. No answer is discarded.
+     - Loop bench ``apb_reset`` and ``core_reset`` (APB resets, and core resets of 8 to 12 cycles, at
+       every phase of a send, model on and off), checking the word after each reset against the
+       core's. Faults ``no_refresh``, ``no_clear_apb_reset`` and ``no_clear_core_reset``.
+   * - DR-26
+     - The timer treats a clock gate with a constant-0 enable as a constant output, so spare flops
+       behind such a gate stay unclocked, as tied clock pins do, and the check of the constraints
+       stays open.
+     - high
+     - Spare flops hang from the nearest leaf of their domain's tree with room and slack, directly,
+       and the clusters beside the APB registers from the ``apb_clk`` tree (flow document, section
+       Spare cells).
+     - ``make eco-unclocked`` on the ECO's final layout (0 in both modes; 24 in each on the first
+       loop's layout), and the ECO's sign-off check of the constraints.
+

@@ -186,42 +186,99 @@ bits       field
 Status loop of release 1.2
 --------------------------
 
-Release 1.2's status loop (specification, section Status loop) has a bench of its own,
-``status_loop_tb``, in the release 1.2 patch. It runs jobs so that BUSY and READY change often, polls
-CORE_STATUS as a driver would, and watches ``core_status`` and the loop through two bound checkers
-(``status_loop_checks.sv``), so that the bench itself touches only ports. Its checks:
+Release 1.2's status loop (specification, section Status loop) has a testbench of its own,
+``status_loop_tb``, in ``eco/status_loop_bench.patch``. It runs jobs so that the CORE_STATUS word
+changes often, polls CORE_STATUS and the banks' CTRL as a driver would, stops the core clock, and
+resets either domain at chosen phases of a send. Bound checkers record every word that
+``core_status`` held and every send and load of the loop (``status_loop_checks.sv``), so that the
+bench itself drives and reads only ports. Each failure carries a tag, and each run ends with its
+failures by tag:
 
-- coherence and age: every read returns a BUSY and READY pair that ``core_status`` held in one
-  ``clk`` cycle no more than 8 ``apb_clk`` cycles before the read completes;
-- resets: core resets of 8 to 12 ``clk`` cycles and APB resets placed at six phases of the loop, no
-  pair from before a reset, BUSY 0 and READY 0 until a new pair within 12 ``apb_clk`` cycles of the
-  pin's rise, and ``apb_slverr`` with 0 in a core reset;
-- the held pair is static at every load from the acknowledge that the APB side uses until the load;
-- a bank's STATE never reads free in a poll whose CORE_STATUS reads its BANKb_SEEN as 1, with the
-  core clock stopped and restarted in one release of three.
+==============  ===================================================================================
+tag             check
+==============  ===================================================================================
+coherence       every read returns a word that ``core_status`` held in one ``clk`` cycle, and READY
+                1 never comes with both BANKb_SEEN 0
+age             the word read is no older than 7P + 3p (37.7 ns), or 9P + 4p (48.6 ns) with the model
+freshness       a word that the core has held for F cycles (8, or 10 with the model) is what every
+                read returns
+DR-23           after a bank's STATE reads free, no read returns READY 1 or that bank's BANKb_SEEN 1
+                until it is committed again, with the core clock running and stopped
+DR-24           a bank released during a clock stop stays releasing until, after the restart, a
+                word that shows its release has been loaded
+reset word      after every core and APB reset the word read comes to the core's within 10
+                ``apb_clk`` cycles of the clear's end (12 with the model), and no word from before
+                the reset is read after the clear
+reset read      a CORE_STATUS read during a core reset completes with ``apb_slverr`` and 0
+in-flight       ``status_held`` never changes between a toggle's change and the APB side's load or
+                pass of that level (outside an APB reset)
+deadlock        every release ends and every read completes within its poll limit
+jobs, apb       every job's estimates and every APB response, as the locked bench checks them
+==============  ===================================================================================
+
+Here P is the ``apb_clk`` period and p the ``clk`` period. The age and freshness bounds count only
+time with the core clock running. The first two cycles of an APB reset may read 0, which the
+specification allows, and the bench counts those reads.
 
 ``sync_2ff_random.sv`` replaces ``sync_2ff`` in this bench's build alone. With ``+model=1`` the
-loop's two synchronizers, and on release 1.1 the BUSY and READY synchronizers, take one more edge
-at random when their input changed just before it; every other synchronizer keeps its timing.
+loop's three synchronizers, and on release 1.1 the four CORE_STATUS synchronizers, take one more
+edge at random when their input changed just before it. Every other synchronizer keeps its timing,
+because the locked bench's reset checks rely on it.
 
-==============  ==========  =================================================
-run             model       on release 1.2
-==============  ==========  =================================================
-coherence 1, 2  on, off     every read coherent and within the age bound
-core_reset 3, 4 on, off     resets at every phase, held pair static at loads
-apb_reset 5, 6  on, off     the same for APB resets
-release 7, 8    on, off     STATE free never with BANKb_SEEN 1
-==============  ==========  =================================================
+``make eco-loop-bench`` builds the bench twice and runs ten runs on each build. On the patched RTL
+every run must pass. On release 1.1's RTL the five runs with the model must fail, which shows the
+fault that the loop removes. The figures below are from the runs of the bench's development, in
+``apb_clk`` cycles (largest age read, and largest time for which the core had held a word while a
+read still returned an older one):
 
-``make eco-loop-bench`` runs the eight runs on the patched RTL, where each must pass, and on release
-1.1's RTL, where the four runs with the model must fail: there a read returns BUSY and READY both
-set, a pair that the core never held. The bench stays out of sign-off's configurations: sign-off compiles
-the design's own ``sync_2ff`` and not the model, and its mutant runs read the RTL through
-Yosys, where the bound checkers find no ``apb_regs`` or ``seq_ctrl`` to attach to, so the bench fails
-there by its own rule that an unbound checker is a failure.
+==================  =====  ================  ===============  ========================================
+run                 model  release 1.2       age, stale time  release 1.1
+==================  =====  ================  ===============  ========================================
+coherence 1, 2      on     pass              7.59, 7.59       fail: coherence 74, age 68
+                    off    pass              5.68, 5.68       pass
+core_reset 3, 4     on     pass, 325 resets  7.79, 7.79       fail: coherence 91, age 61
+                    off    pass, 328 resets  5.62, 5.62       pass
+apb_reset 5, 6      on     pass, 129 resets  7.40, 7.40       fail: coherence 200, age 259
+                    off    pass, 133 resets  5.48, 5.48       pass
+release 7, 8        on     pass, 109         7.64, 7.09       fail: coherence 431, age 213
+                           releases, 54 with
+                           the clock stopped
+                    off    pass              5.88, 5.55       pass
+clock_stop 9, 10    on     pass, 124 stops   7.18, 7.18       fail: coherence 105, age 73
+                    off    pass, 120 stops   5.80, 5.80       pass
+==================  =====  ================  ===============  ========================================
 
-The locked testbench runs unchanged on the patched RTL. Its ``banks`` run reads CORE_STATUS as 0 as
-soon as a release ends after the core clock restarts, and release 1.2 may still read READY from the
-first core cycle after the restart, up to 8 ``apb_clk`` cycles old. The run stands open in
-``signoff/pending``, and coverage and mutants of the patched RTL run in
-``signoff/eldfell_ce_eco_stand_in.toml``, which leaves that run out.
+Four more seeds of each test with both models (40 runs) passed on release 1.2, with 7.96 cycles as
+the largest age and stale time. Resets and clock stops are placed by waiting for each phase of a
+send, and every phase was hit at least five times in each run. On release 1.1 the model's runs read
+words that the core never held. DR-23 never fails on release 1.1, with the model or without it,
+because release 1.1 ends a release on the same per-bit level that its reads return and this APB
+master polls CTRL and CORE_STATUS at least four edges apart. The locked testbench's ``banks`` run
+shows the revised loop's need instead: with the first loop of this release it read READY 1 after a
+release with the clock stopped, and with the revised loop it passes.
+
+The loop bench reaches sign-off through the ECO configuration's ``[[fault]]`` entries. Each plants
+one loop fault in a copy of ``eco/status_loop.patch``, and ``make eco-loop-bench`` must fail on it:
+
+======================  ==============================================================  ==========
+fault                   deliberate bug                                                  caught by
+======================  ==============================================================  ==========
+send_before_taken       the core sends before the APB side has taken its toggle level   in-flight
+held_changes_in_flight  the held word follows ``core_status`` while a send is in flight  in-flight
+no_refresh              no refresh after a clear                                        reset word
+no_clear_apb_reset      the word is not cleared in an APB reset                         reset word
+no_clear_core_reset     the word is not cleared in a core reset                         reset word
+release_on_level        a release ends on a per-bit BANKb_SEEN level, as in release 1.1  DR-23
+no_slverr_core_reset    a read in a core reset completes without ``apb_slverr``          reset read
+release_stuck           a bank counts as seen whenever a word is loaded                 deadlock
+======================  ==============================================================  ==========
+
+Known weaknesses of the bench: the reset-word check relies on the bound checkers' record of sends,
+and accepts the cleared word 0 for up to 11 cycles after a clear (13 with the model) and for three
+cycles after an APB reset pin falls, so a fault that loads a wrong 0 inside those windows would pass.
+The release's duration is not held to the specification's bound of four extra cycles, the STATUS
+register is not checked, and the ``apb`` and ``jobs`` checks were not seen to fail on a planted
+fault in this bench.
+
+The locked testbench runs unchanged on the patched RTL, and on the ECO's synthesized and final
+netlists in sign-off's gate-level runs, in ``signoff/eldfell_ce_eco.toml``.

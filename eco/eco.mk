@@ -6,7 +6,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
-ECO_PATCHES := eco/status_loop.patch eco/constraints.patch
+ECO_PATCHES := eco/status_loop.patch eco/status_loop_bench.patch eco/constraints.patch
 ECO_DESIGN := eco/design.json
 ECO_CONFIG := signoff/eldfell_ce_eco.toml
 ECO_SHIFT_SDC := $(ECO_SRC)/constraints/shift.sdc
@@ -152,7 +152,7 @@ eco-bench: eco-source
 # with the model on must fail, which shows the fault that the loop removes
 ECO_LOOP := $(ECO)/loop_bench
 ECO_LOOP_RUNS := coherence,1,1 coherence,2,0 core_reset,3,1 core_reset,4,0 apb_reset,5,1 apb_reset,6,0 \
-  release,7,1 release,8,0
+  release,7,1 release,8,0 clock_stop,9,1 clock_stop,10,0
 ECO_LOOP_MODELS := sim/models/fakeram_256x128.v sim/models/ICGx1_ASAP7_75t_R.v
 
 # Build and run the bench: $(1) folder, $(2) RTL files, $(3) check file, $(4) PASS or FAIL expected of the model's runs
@@ -167,7 +167,9 @@ define loop_bench
   log=$(1)/$$test-$$seed.log; \
   $(1)/obj/status_loop_tb +test=$$test +seed=$$seed +model=$$model +period_ns=0.889 > $$log 2>&1; \
   result=$$(grep -v '^- ' $$log | grep -oE 'BENCH (PASS|FAIL)' | tail -n 1); \
-  printf 'loop bench: %-10s seed %s, model %s: %s\n' $$test $$seed $$model "$${result:-no verdict}"; \
+  checks=$$(grep '^failures by check:' $$log | tail -n 1 | sed 's/^failures by check: *//'); \
+  printf 'loop bench: %-10s seed %2s, model %s: %s, failures: %s\n' $$test $$seed $$model \
+    "$${result:-no verdict}" "$${checks:-not reported}"; \
   expected=PASS; [ $$model = 1 ] && expected=$(4); \
   [ "$$result" = "BENCH $$expected" ] || status=1; \
 done; exit $$status
@@ -180,5 +182,8 @@ eco-loop-bench: eco-source
 	$(call loop_bench,$(ECO_LOOP)/release_1_1,$(RTL),$(ECO_SRC)/tb/status_loop_checks_r11.sv,FAIL)
 
 # The ECO's sign-off run alone, on its layout
+# ECO_SIGNOFF_OUT gives a release-bar run a folder apart from the recorded run's.
+ECO_SIGNOFF_OUT ?= $(ECO_SIGNOFF)
+
 eco-signoff: eco-gds eco-scan-shift eco-handoff eco-synth
-	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS)

@@ -123,6 +123,57 @@ from = [
 to = ["u_seq_ctrl.job_cfg"]
 reason = "bank fields are static while the bank is committed, and the core copies them only while its synchronized commit level is high"
 
+# Loop faults, each planted in a copy of the RTL patch; the status loop's
+# bench (make eco-loop-bench) must catch every one
+
+[[fault]]
+name = "send_before_taken"
+patch = "eco/faults/send_before_taken.patch"
+command = "make eco-loop-bench"
+says = "in-flight"
+
+[[fault]]
+name = "held_changes_in_flight"
+patch = "eco/faults/held_changes_in_flight.patch"
+command = "make eco-loop-bench"
+says = "in-flight"
+
+[[fault]]
+name = "no_refresh"
+patch = "eco/faults/no_refresh.patch"
+command = "make eco-loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "no_clear_apb_reset"
+patch = "eco/faults/no_clear_apb_reset.patch"
+command = "make eco-loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "no_clear_core_reset"
+patch = "eco/faults/no_clear_core_reset.patch"
+command = "make eco-loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "release_on_level"
+patch = "eco/faults/release_on_level.patch"
+command = "make eco-loop-bench"
+says = "DR-23"
+
+[[fault]]
+name = "no_slverr_core_reset"
+patch = "eco/faults/no_slverr_core_reset.patch"
+command = "make eco-loop-bench"
+says = "reset read"
+
+[[fault]]
+name = "release_stuck"
+patch = "eco/faults/release_stuck.patch"
+command = "make eco-loop-bench"
+says = "deadlock"
+
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
