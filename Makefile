@@ -139,14 +139,16 @@ include eco/eco.mk
 # the own checks run.
 ROUTED_POWER := build/power_routed
 
-# SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off runs, and
+# ECO_SIGNOFF_FLAGS to the ECO's alone when it differs.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
-	signoff run $(ECO_CONFIG) -j 3 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) \
+	signoff run $(ECO_CONFIG) -j 3 --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) \
 	  > build/signoff/$(TOP)_eco.log 2>&1 & eco_run=$$!; \
 	echo "signoff: release 1.1's layout and the ECO's running, logs in build/signoff"; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \

@@ -227,7 +227,8 @@ Release 1.1 synchronized the bits one by one, and software there had to read twi
 READY disagreed. A driver written for release 1.1 still works, since the second read only costs time.
 
 After a core or APB reset, CORE_STATUS reads 0 until the core's current word arrives, within 10
-``apb_clk`` cycles of the end of the reset as the APB side sees it. Treat 0 as "not ready yet" and poll
+``apb_clk`` cycles of the end of the reset as the APB side sees it (12 when a synchronizer takes an
+extra edge). Treat 0 as "not ready yet" and poll
 again. A CORE_STATUS read while the core is in reset completes with ``apb_slverr`` and reads 0, as
 before.
 

@@ -160,7 +160,9 @@ cycle, and its bits change together, so READY never reads 1 with both BANKb_SEEN
 has held a word for 10 ``apb_clk`` cycles with both clocks running, every read returns it, and no read
 returns a word that the core last held more than 10 cycles before (release 1.1 synchronized the four
 bits one by one, each up to 3 cycles old). While either reset is seen by the APB side, CORE_STATUS
-reads 0, and the core's current word arrives within 10 ``apb_clk`` cycles after that. With the core
+reads 0, and so can a read in the first two ``apb_clk`` cycles of an APB reset. The core's current
+word arrives within 10 ``apb_clk`` cycles after the reset as the APB side sees it, or 12 when a
+synchronizer takes an extra edge. With the core
 clock stopped a read returns a word that the core held before the stop, or 0 after a reset.
 
 Bank commit and release

@@ -403,10 +403,10 @@ register                                   clock   next value
 The clear is ``apb_rst | core_in_reset``, the APB side's view of either reset. A send happens in a
 ``clk`` cycle, outside ``apb_in_reset``, in which ``status_taken_seen`` equals ``status_toggle`` (no send
 in flight) and either ``core_status`` differs from ``status_held`` or ``status_refresh_seen`` differs from
-``status_refreshed`` (a refresh to answer). The core changes ``status_held`` only at a send, and a send
-waits until the APB side has taken the previous toggle level, so ``status_held`` is static from a
-toggle's change until the APB side has loaded it: ``status_word`` is a qualified crossing behind
-``u_status_toggle_sync``. CORE_STATUS bits 3:0 read ``status_word``.
+``status_refreshed`` (a refresh to answer). Outside an APB reset the core changes ``status_held`` only
+at a send, and a send waits until the APB side has taken the previous toggle level, so
+``status_held`` is static from a toggle's change until the APB side has loaded it: ``status_word`` is a
+qualified crossing behind ``u_status_toggle_sync``. CORE_STATUS bits 3:0 read ``status_word``.
 
 Bank release. A bank counts as seen while ``core_in_reset`` is 0 and either ``status_loaded`` is 0 or
 ``status_word`` shows its BANKb_SEEN 1. A releasing bank becomes free once it has been releasing for six
@@ -444,12 +444,16 @@ Resets:
   CORE_STATUS reads 0, and it passes every toggle level on to ``status_taken`` without loading it, so a
   send in flight completes. In the first cycle after the clear it inverts ``status_refresh``; the core
   answers the refresh with its current word, and that and every later answer is loaded. No answer is
-  discarded. The first word arrives within 10 ``apb_clk`` cycles of the clear's end, which is two or three
-  ``apb_clk`` edges after the reset pin rises.
+  discarded. The first word arrives within 10 ``apb_clk`` cycles of the clear's end, or 12 with one more
+  edge at every synchronizer, and the clear ends two or three ``apb_clk`` edges after the reset pin
+  rises.
 - An APB reset also resets ``status_refresh``, and the core's view of it (``apb_in_reset``) clears the
   core side's toggle, held word and refreshed level. The core sees the APB reset first and its end
-  first, and sends nothing while it lasts (at least 8 ``apb_clk`` cycles), so a toggle that it clears is
-  loaded, if at all, as a static word before the APB side's clear begins.
+  first, and sends nothing while it lasts (at least 8 ``apb_clk`` cycles). A toggle that the core
+  clears while a send is in flight can therefore be loaded, as a static word 0, before the APB side's
+  clear begins, so a read that completes in the two ``apb_clk`` edges after ``apb_rst_n`` falls can
+  return 0. The held word and toggle change in the same ``clk`` edge, and the load follows at least
+  two ``apb_clk`` edges later.
 - A core reset leaves the loop's core side running: the core goes on sending its word, which reads
   BUSY 0 and READY 0 in the reset. The APB side sees a core reset two or three ``apb_clk`` edges after the
   pin falls and ends its clear two or three edges after it rises, so a core reset of 8 ``clk`` cycles
