@@ -6,27 +6,19 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: release 1.2, not signed off.** One `make signoff`
-from a clean checkout of commit 3f33ac5 with an empty build folder rebuilt release 1.1's layout and
-signed it off, applied the release 1.2 ECO to it, and ran the ECO's sign-off. When this release
-landed, both sign-off runs had ended every check but the timing audit (sdc, clocks, constrained,
-exceptions), which was still running: release 1.1's layout had passed all 23 others, and the ECO's
-had passed 20 and left 4 open. The audit's outcome and the run's record (`--record`) are not in this
-release, so release 1.2 is not signed off. Every item that is not passed stands in
-`signoff/pending` with its reason:
-the locked testbench's `banks` run, which reads READY from before a core clock restart where the
-release 1.2 specification allows it, and with it coverage, mutants and its gate-level runs, and the
-24 spare flops' tied clock pins, which the check of the constraints reads as unclocked. Coverage and
-mutants of the patched RTL pass in a stand-in run without that one testbench run. Every own check
-that the run had made passed on both layouts; the comparisons of the hand-off views with the two
-sign-off runs come after the audit and had not run. What remains open is listed under "Open items".
+**Status: release 1.2 (revised status loop), not yet signed off.** The release run, one `make
+signoff` from a clean checkout of commit bf48a5c with an empty build folder, had not ended when
+this status was written. Before it, `signoff run --only` runs of `signoff/eldfell_ce_eco.toml` on
+the same ECO layout passed every check that had ended (see the targets table); the timing audit
+(sdc, clocks, constrained, exceptions) runs only in the release run. `signoff/pending` is empty.
 
-Release 1.2 makes a CORE_STATUS read return BUSY and READY as one pair that the core held in a single
-core cycle, so driver software reads it once (`doc/release_notes.rst`). It is an ECO on release
-1.1's routed layout: release 1.1's sources, constraints and scripts are unchanged, the RTL and test
-change is the patch in `eco/`, and the ECO stage adds 40 cells of the status loop, renames four
-synchronizer flops in place, and places 288 spare cells for later metal-only fixes (run record
-Release 1.2: the status loop by ECO).
+Release 1.2 makes a CORE_STATUS read return its four bits as one word that the core held in a single
+core cycle, and ends a bank's release on that word, so driver software reads it once
+(`doc/release_notes.rst`). It is an ECO on release 1.1's routed layout: release 1.1's sources,
+constraints and scripts are unchanged, the RTL and test changes are the patches in `eco/`, and the
+ECO stage renames CORE_STATUS's eight synchronizer flops in place, adds 65 cells of the status loop,
+and places 288 spare cells whose flops hang from the clock trees (run record Release 1.2: the status
+loop by ECO).
 
 ![Floorplan of the release 1.2 layout](runs/floorplan_view_eco.png)
 
