@@ -33,77 +33,58 @@ the ECO's final DEF (`make eco-picture`). Release 1.1's view is `runs/floorplan_
 
 ## Targets and measured results
 
-Every figure comes from the one `make signoff` run named above: the release 1.2 layout (the ECO), its
-sign-off run (`signoff/eldfell_ce_eco.toml`; not yet recorded, see Open items) and the own checks that
-the run made on it, unless the row names another run. Timing and power rest on the typical-only SRAM
-view, so they are estimates. "Met" means that the figure meets the target.
+Unless a row names another run, every figure comes from the release 1.2 layout (the ECO) as built
+at 4511dde, whose layout inputs equal those of the release commit bf48a5c: the `signoff run --only`
+runs of `signoff/eldfell_ce_eco.toml` on it (`build/signoff/only_logic_timing`, `only_function` and
+`only_layout`) and the own checks on it. Timing and power rest on the typical-only SRAM view, so
+they are estimates. "Met" means that the figure meets the target.
 
 | target | requirement | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | WNS +20.8 ps, TNS 0 (flow, extracted); sign-off +22.8 ps | flow: `make signoff` (3f33ac5); sign-off figure: its slack check passed, and the figure is from a run of that check alone on a byte-identical ECO layout (built at 6b629ed) | met |
-| hold at FF and SS, both modes | 8 ps uncertainty | +8.4 ps at FF, +23.2 ps at SS (flow); sign-off +4.9 ps (`pt_in_data[106]` at FF, as in release 1.1) | same | met |
-| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13; the timing audit (sdc, clocks, constrained, exceptions) had not ended when this release landed | same | open |
-| static IR drop | at most 3% per rail, 4 mW per SRAM | 1.43% VDD (10.0 mV), 1.82% VSS (12.7 mV) | same | met |
-| DRC, LVS | no class beyond a stock block's | DRC 3 of 3 items, no marker beyond a stock block's in the 98 windows checked; LVS 7 of 7 items | same | met |
-| function of the ECO | patched RTL equal to the ECO's netlist | sign-off's equiv against the synthesized copy 6 of 6; sign-off's RTL check against the patched RTL 7 of 7; equivalence checker: equivalent (`make eco-equivalence`) | same | met |
-| frozen release 1.1 layout | ports, placement, pins, pin order, outline kept | frozen 6 of 6 items: 406 cells added, 16 removed (listed), 0 resized, 0 moved, 202 nets routed again | same | met |
-| coherent CORE_STATUS | one pair held in one `clk` cycle, at most 8 `apb_clk` cycles old | loop bench 8 of 8 runs pass on release 1.2, and its 4 runs with the random model fail on release 1.1 (240 further seeded runs in the run record: oldest pair 7.71 cycles) | `make eco-loop-bench` in `make signoff` and CI | met |
-| locked testbench | passes on the patched RTL | 11 of 12 runs; `banks` open (see Open items) | sign-off's bench check | open |
-| SLVT share | at most 25% of cells | 6.02% (7,145 of 118,688) | `scripts/slvt_share.py` in `make signoff` | met |
-| clock gating | at least 90% of own flops | 99.01% (19,983 of 20,183, the 24 spare flops among the ungated) | `scripts/clock_gating.py` in `make signoff` | met |
-| idle power | at most 15% of full load | 0.094 (2.861 of 30.472 mW standard cells) | routed power runs in `make signoff` | met |
-| partial-load power | at most 55% of full load | 0.517 (15.751 of 30.472 mW standard cells) | routed power runs in `make signoff` | met |
+| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | sign-off +22.8 ps (22.816; release 1.1 22.793); flow +20.8 ps, TNS 0 | sign-off slack check, `--only` at 4511dde; flow: ECO stage | met |
+| hold at FF and SS, both modes | 8 ps uncertainty | sign-off +4.9 ps (4.922; release 1.1 4.899), `pt_in_data[106]` at FF as in release 1.1; flow +8.4 ps at FF | same | met |
+| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13, parasitics 3 of 3; the timing audit (sdc, clocks, constrained, exceptions) runs in the release run | same | audit open |
+| unclocked register pins | none | 0 in func and in shift (24 in each on the first loop's layout) | `make eco-unclocked` at 4511dde | met |
+| function of the ECO | patched RTL equal to the ECO's netlist | sign-off's equiv 6 of 6; equivalence checker: equivalent (`make eco-equivalence`) | `--only` and own check at 4511dde | met |
+| frozen release 1.1 layout | ports, placement, pins, pin order, outline kept | frozen 6 of 6 items: 430 cells added, 34 removed (listed), 0 resized, 0 moved, 281 nets routed again, within the goals | `--only` at 4511dde | met |
+| coherent CORE_STATUS | one word held in one `clk` cycle; F and the age bound of the specification | loop bench 10 of 10 runs pass on release 1.2 (oldest word 7.79 `apb_clk` cycles with the model, bound 9.71), its 5 runs with the random model fail on release 1.1; 8 of 8 planted loop faults caught | `make eco-loop-bench`; sign-off faults check | met |
+| locked testbench | passes on the patched RTL and both netlists | bench 16 of 16 items, gatesim 24 of 24 | `--only` at 4511dde | met |
+| coverage and mutants of the patched RTL | sign-off's bars | coverage 7 of 7 items, mutants 2 of 2 items | `--only` at 4511dde | met |
+| clock crossings | every crossing listed and of its scheme | crossings 10 of 10 items | `--only` at 4511dde | met |
+| SLVT share | at most 25% of cells | 6.02% (7,145 of 118,694) | `scripts/slvt_share.py` on the ECO's netlist | met |
+| clock gating | at least 90% of own flops | 99.09% (20,005 of 20,188) | `scripts/clock_gating.py` on the ECO's netlist | met |
+| idle and partial-load power | at most 15% and 55% of full load | from the release run's routed power runs | release run | pending |
+| static IR drop | at most 3% per rail | from the release run | release run | pending |
+| DRC, LVS | no class beyond a stock block's | LVS 7 of 7 items; DRC from the release run | `--only` at 4511dde | LVS met |
 | latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | sign-off's bench check | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 4,509 (first pilot RE of the first job to the last estimate beat of the second) | bench `workload` run, `FIGURE chunk_cycles` | met |
-| die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage, sign-off's goals | met |
+| die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage | met |
 | starting utilization | 54% | 54.0% (fixed outline of the RTL freeze) | floorplan stage | met |
-| scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 to 2,656 flops | `scripts/scan_shift` | met |
-| reset | no control output unknown after reset | 1,908 samples of six outputs known | `scripts/xprop_check` on the ECO's netlist | met |
-| coverage and mutants of the patched RTL | sign-off's bars | coverage 7 of 7 items, mutants 2 of 2 items, in the stand-in without the `banks` run | `make eco-stand-in` in `make signoff` | met (stand-in) |
-| size | about 50,000 placed cells | 118,688 final (104,006 synthesized copy) | `make signoff` | estimate, see RTL freeze |
+| scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 to 2,661 flops | `scripts/scan_shift` | met |
+| size | about 50,000 placed cells | 118,694 final (104,134 synthesized copy) | ECO layout | estimate, see RTL freeze |
 | SRAMs | eight | six (three lanes) | | see RTL freeze |
 
-Release 1.1's layout, rebuilt by the same run, came out byte for byte as the 918449f build. Its
-sign-off passed every check that had ended (23, the audit still running), with setup +22.8 ps and
-hold +4.9 ps, and its own checks gave the figures of release 1.1 (118,298 cells, 6,190 hold
-buffers, 30.457 mW at full load, partial 0.517, idle 0.093). Release 1.2 adds 390 cells and 65 hold
-buffers (6,255: pass-through inputs 651, scan links 1,250, between registers 3,547, other 807) and
-0.015 mW at full load.
+Release 1.2 against release 1.1 on the same flow: 396 more cells (118,298 to 118,694), 51 more hold
+buffers (6,190 to 6,241: pass-through inputs 651, scan links 1,237, between registers 3,546, other
+807), and the same flow and sign-off margins.
 
 ## Open items
 
-- The ECO's sign-off is not a pass. Its open items, each in `signoff/pending` with its reason:
-  - The locked testbench's `banks` run reads CORE_STATUS as 0 the moment bank 1's release ends after
-    the core clock restarts, and release 1.2 reads READY 1 there (`0x00000002`), a pair from the
-    first core cycle after the restart. The release 1.2 specification allows a pair up to 8
-    `apb_clk` cycles old, so the locked item misstates it. The same run fails at gate level, and
-    coverage and mutants, which need every run to pass, cannot start. They pass in a stand-in run
-    without it (`signoff/eldfell_ce_eco_stand_in.toml`); no mutant of the drawn set lies in the
-    loop's lines, and the survivors are 1, 2 and 12 of the whole set and 95 and 102 of the control
-    set, none in the new code.
-  - The 24 spare scan flops keep their clock pins tied low, which the timer reports as unclocked
-    register pins, so the check of the constraints cannot pass. Clocking them from the nearest core
-    clock leaf took setup to 17.7 ps after routing on a trial and left a hold buffer with no free
-    site.
-- The timing audit of both sign-off runs (sdc, clocks, constrained, exceptions) had not ended when
-  this release landed, so neither run's verdict nor record is in it, and `runs/signoff.csv` holds
-  release 1.1's record only. On release 1.1 the audit took about 100 minutes and passed.
-- The loop departs from the plan's "either reset clears both sides": a core reset clears the APB
-  side and only pauses the core side. The loop bench showed that a core side cleared by a short core
-  reset sends the APB side an answer before it learns of the reset (run record Release 1.2: the
-  status loop by ECO).
-- A read between a core reset's pin and the APB side's view of it, two or three `apb_clk` cycles,
-  returns the pair from before the reset, as release 1.1's status did. READY can read 1 for a few
-  cycles after the last committed bank is released.
-- The status loop's bench runs outside sign-off (`make eco-loop-bench`), because sign-off compiles
-  the design's own synchronizer for extra benches and reads the RTL through Yosys for mutants, where
-  the bench's bound checkers do not attach.
-- Release bars were not run on this release. The ECO's cannot pass while items stand open, and
-  release 1.1's layout is the one whose release-bar run passed at commit 6ba47ee.
-- `make signoff` started from a clean checkout of 93777a2. Before its ECO stage and its sign-off runs
-  began, the checkout was brought to 3f33ac5, whose changes from 93777a2 touch only documents, the
-  pending list and the sign-off configurations (the loop bench taken out); the layout's inputs are
-  the same.
+- The release run (one `make signoff` from bf48a5c) had not ended when this was written: the timing
+  audit, the ECO's record in `runs/signoff.csv`, and the release bars stand open until it does.
+  The run signs release 1.1's layout off with `--release` against release 1.1's record, which that
+  byte-identical layout already wrote, and the ECO's with `--record`, followed by the ECO's release
+  bars; `--release` refuses to record in the same run.
+- Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
+  locked testbench, which has no reset during which the core's word changes. The loop bench's
+  `core_reset` runs catch it (`reset word`), shown with the planted fault
+  `eco/faults/refresh_seen_stuck.patch`. Survivors 1, 2, 96 and 103 lie outside the loop, as
+  in release 1.1.
+- The loop bench's reset-word check accepts the cleared word 0 for a few cycles after each clear,
+  does not hold a release's duration to its bound, and rests on the bound checkers' record of sends
+  (Eldfell-CE verification, section Status loop of release 1.2).
+- A read in the first two `apb_clk` cycles of an APB reset can return 0, a word the core did not
+  hold; the specification states it.
 - Release 1.1's open items stand: sign-off hold of 4.9 ps on the pass-through inputs (a 15.5 ps guard
   was not built), the 6 ps register hold guard only just covering the spread, downsizing left out,
   unneeded hold buffers on the APB-to-core scan links, the FF model hold on `pt_in_data` and
@@ -153,7 +134,8 @@ netlist.
 | `make layout-picture` | the floorplan view of the final layout |
 | `make eco-layout`, `make eco-gds` | the release 1.2 ECO on release 1.1's final layout, into `build/eco/flow` |
 | `make eco-loop-bench` | the status loop's bench on the patched RTL, and its random synchronizer model's runs on release 1.1's RTL |
-| `make eco-bench`, `make eco-stand-in` | the ECO configuration's lock, design, bench, coverage and mutants, and the stand-in of coverage and mutants |
+| `make eco-bench` | the ECO configuration's lock, design, bench, coverage and mutants, and the loop bench |
+| `make eco-unclocked` | the count of register clock pins that no clock reaches on the ECO's layout |
 | `make eco-signoff` | the ECO's sign-off run alone |
 
 The tools that run each step, with their versions, are listed in `tools/README.rst`. Besides them the
