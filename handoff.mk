@@ -4,6 +4,8 @@
 
 HANDOFF_FINAL ?= $(FLOW)
 HANDOFF ?= build/handoff
+HANDOFF_SCRIPT ?= flow/handoff.tcl
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 2
@@ -19,18 +21,21 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_SHARED) $(HANDOFF_LIBS)
 $(HANDOFF_VIEWS): private THREADS := $(HANDOFF_THREADS)
 
 $(HANDOFF)/handoff.sig: FORCE
-	$(call sign,$(LAYOUT_COMMON) constraints/shift.sdc constraints/handoff.sdc flow/handoff.tcl,$(TOOL_VERSIONS))
+	$(call sign,$(LAYOUT_COMMON) $(HANDOFF_CONSTRAINTS)/func.sdc $(HANDOFF_CONSTRAINTS)/shift.sdc \
+	  constraints/handoff.sdc $(HANDOFF_SCRIPT),$(TOOL_VERSIONS))
 
 # Typical corner, with the views that are the same at every corner
 $(HANDOFF)/$(TOP)_tt.lib $(HANDOFF_SHARED) &: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/handoff.sig
 	@echo "handoff: typical corner, abstract, netlist, parasitics and constraints"
-	$(call layout,flow/handoff.tcl,$(HANDOFF)/logs/tt.log,HANDOFF_CORNER=tt HANDOFF_SHARED=1 HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_OUT=$(HANDOFF))
+	$(call layout,$(HANDOFF_SCRIPT),$(HANDOFF)/logs/tt.log,HANDOFF_CORNER=tt HANDOFF_SHARED=1 HANDOFF_FINAL=$(HANDOFF_FINAL) \
+	  HANDOFF_OUT=$(HANDOFF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS))
 	@grep -E '^handoff: ' $(HANDOFF)/logs/tt.log
 
 # Slow and fast corners, timed on the typical session's parasitics
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/handoff.sig
 	@echo "handoff: $* corner"
-	$(call layout,flow/handoff.tcl,$(HANDOFF)/logs/$*.log,HANDOFF_CORNER=$* HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_OUT=$(HANDOFF))
+	$(call layout,$(HANDOFF_SCRIPT),$(HANDOFF)/logs/$*.log,HANDOFF_CORNER=$* HANDOFF_FINAL=$(HANDOFF_FINAL) \
+	  HANDOFF_OUT=$(HANDOFF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS))
 	@grep -E '^handoff: ' $(HANDOFF)/logs/$*.log
 
 # The GDS as the back end merged it

@@ -6,7 +6,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
-ECO_PATCHES := eco/status_loop.patch eco/status_loop_bench.patch eco/constraints.patch
+ECO_PATCHES := eco/status_loop.patch eco/status_loop_bench.patch eco/constraints.patch eco/handoff.patch
 ECO_DESIGN := eco/design.json
 ECO_CONFIG := signoff/eldfell_ce_eco.toml
 ECO_SHIFT_SDC := $(ECO_SRC)/constraints/shift.sdc
@@ -15,16 +15,21 @@ BASE_FLOW := $(FLOW)
 
 # Copy of the sources with the patches applied
 $(ECO)/src.sig: FORCE
-	$(call sign,$(RTL) constraints/func.sdc constraints/shift.sdc $(ECO_PATCHES),)
+	$(call sign,$(RTL) constraints/func.sdc constraints/shift.sdc flow/handoff.tcl $(ECO_PATCHES),)
 
 $(ECO_SRC)/applied: $(ECO)/src.sig
 	@echo "eco: patching a copy of the sources"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/flow
 	@cp -r rtl constraints $(ECO_SRC)/
+	@cp flow/handoff.tcl $(ECO_SRC)/flow/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
 
-$(ECO_RTL) $(ECO_SHIFT_SDC): $(ECO_SRC)/applied ;
+# The hand-off views of the ECO write its own constraints
+ECO_HANDOFF_VARS := HANDOFF_FINAL=$(ECO_FLOW) HANDOFF=$(ECO)/handoff HANDOFF_SCRIPT=$(ECO_SRC)/flow/handoff.tcl \
+  HANDOFF_CONSTRAINTS=$(ECO_SRC)/constraints
+
+$(ECO_RTL) $(ECO_SHIFT_SDC) $(ECO_SRC)/flow/handoff.tcl: $(ECO_SRC)/applied ;
 
 # Synthesis of the patched copy, the reference of the equivalence checks
 $(ECO_FLOW)/synth.sig: $(ECO_SRC)/applied FORCE
@@ -118,8 +123,8 @@ eco-picture: $(ECO_FLOW)/6_floorplan_view.png
 eco-unclocked: $(ECO_FLOW)/unclocked.log
 
 # Hand-off views of the ECO's layout, with the check against its sign-off run
-eco-handoff: $(ECO_FLOW)/6_final.gds
-	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(ECO_FLOW) HANDOFF=$(ECO)/handoff
+eco-handoff: $(ECO_FLOW)/6_final.gds $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
 
 # Own checks of the ECO's layout, after its sign-off run
 ECO_SIGNOFF := build/signoff/$(TOP)_eco
@@ -139,8 +144,7 @@ eco-own-checks:
 	exit $$status
 
 eco-handoff-check-signoff:
-	@$(MAKE) --no-print-directory handoff-check-signoff HANDOFF_FINAL=$(ECO_FLOW) HANDOFF=$(ECO)/handoff \
-	  HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
+	@$(MAKE) --no-print-directory handoff-check-signoff $(ECO_HANDOFF_VARS) HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
 
 # Bench, coverage and mutants of the patched RTL, and the loop's own bench
 eco-bench: eco-source
