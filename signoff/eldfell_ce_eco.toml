@@ -174,6 +174,12 @@ patch = "eco/faults/release_stuck.patch"
 command = "make eco-loop-bench"
 says = "deadlock"
 
+[[fault]]
+name = "refresh_seen_stuck"
+patch = "eco/faults/refresh_seen_stuck.patch"
+command = "make eco-loop-bench"
+says = "reset word"
+
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
