@@ -8,79 +8,75 @@ clock. Each release is a commit from which ``make signoff`` rebuilds the layout 
 Release 1.2
 -----------
 
-Release 1.2 makes a CORE_STATUS read return BUSY and READY as one pair that the core held in a single
-``clk`` cycle, no older than 8 ``apb_clk`` cycles, so driver software reads it once (Eldfell-CE
+Release 1.2 makes a CORE_STATUS read return its four bits (BUSY, READY, BANK0_SEEN, BANK1_SEEN) as one
+word that the core held in a single ``clk`` cycle, and ends a bank's release on that word, so driver
+software reads it once and never sees READY 1 with STATE free after its last release (Eldfell-CE
 integration, section Software). It is an ECO on release 1.1's layout: release 1.1's sources,
-constraints and scripts are unchanged, the change is the patch in ``eco/`` on a copy of them, and the
-ECO stage edits release 1.1's final database (run record Release 1.2: the status loop by ECO). Its
-layout is the one that ``make signoff`` built from a clean checkout of commit 93777a2 with an
-empty build folder, brought to 3f33ac5 (documents, pending list and sign-off configurations only)
-before its ECO stage and sign-off runs began.
+constraints and scripts are unchanged, the change is the patches in ``eco/`` on a copy of them, and
+the ECO stage edits release 1.1's final database (run record Release 1.2: the status loop by ECO).
+The release commit is abf0122, from which ``make signoff`` ran on a clean checkout with an empty
+build folder.
 
 What changed
 ~~~~~~~~~~~~
 
-- A request and acknowledge loop carries BUSY and READY across the clock domains (specification,
-  section Status loop). BANK0_SEEN and BANK1_SEEN stay the per-bit levels that end a bank's
-  release. A core reset only pauses the loop's core side, an APB reset clears it, and the APB side
-  settles for three cycles after its clear and discards its first round.
-- The ECO renames BUSY and READY's four synchronizer flops in place to the loop's acknowledge
-  synchronizer and read pair, adds 9 flops and 31 gates beside the APB registers, sweeps 12 cells
-  that fed only the old inputs, and repairs the new ends with 74 hold buffers. Chain 3 grows by 9
-  flops, with no new lockup latch.
-- 288 spare cells in 24 clusters across the core (gates, inverters, a buffer and a scan flop each,
-  inputs tied) let a later fix change metal only (Eldfell-CE layout flow, section Spare cells).
-- ``make signoff`` builds release 1.1's layout, applies the ECO and signs both off side by side, with
-  the own checks on both. ``make eco-loop-bench`` runs the status loop's bench.
+- The core sends its CORE_STATUS word across whenever it changes, with one send in flight at a time
+  (a held word, a toggle into ``apb_clk``, the APB side's taken level back), and the APB side loads
+  it on the synchronized toggle (specification, section Status loop). BANKb_SEEN is taken one cycle
+  late so that every bit of the word changes in the same cycle. Either reset clears the APB side's
+  word, and a refresh after the clear brings the core's current word. A bank leaves releasing on the
+  loaded word.
+- Once the core has held a word for 10 ``apb_clk`` cycles, every read returns it, and no read returns
+  a word older than that (8 cycles without an extra synchronizer edge). A release with both clocks
+  running still takes six cycles unless a send is in flight, and then up to four more. A bank
+  released with the core clock stopped stays releasing until the clock runs again.
+- The ECO renames CORE_STATUS's eight synchronizer flops in place to the loop's APB registers, adds
+  14 flops and 51 gates, sweeps 26 cells that fed only the old inputs, and repairs the new ends with
+  69 hold buffers. Chain 3 grows by 14 flops, with no new lockup latch.
+- 288 spare cells in 24 clusters across the core (gates, inverters, a buffer and a scan flop each)
+  let a later fix change metal only. Their flops hang from clock leaves with slack, two of them on
+  ``apb_clk`` beside the APB registers, so no register clock pin is unclocked (Eldfell-CE layout
+  flow, section Spare cells).
+- The loop has its own testbench, and nine planted loop faults reach sign-off through the ECO
+  configuration's ``[[fault]]`` entries (Eldfell-CE verification, section Status loop of release
+  1.2). The ECO's hand-off constraints come from its own patched copy.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is not signed off. When it landed, both sign-off runs of that ``make signoff`` had ended
-every check but the timing audit (sdc, clocks, constrained, exceptions). Release 1.1's layout, rebuilt
-byte for byte, had passed all 23 others. The ECO's layout had passed 20 (frozen, equiv, rtl,
-crossings, slack, corners, electrical, drc, lvs, ir among them) and left bench, coverage, mutants and
-gatesim open, each in ``signoff/pending``: the locked testbench's ``banks`` run reads READY from the
-first core cycle after a clock restart, which the release 1.2 specification allows, and coverage and
-mutants cannot start while a run fails. The 24 spare flops' tied clocks stand there too, for the
-audit's check of the constraints. Every own check that had run passed on both layouts: scan shift of all eight
-chains, the reset check, SLVT share (6.02%), clock gating (99.01%), the routed power ratios (0.517,
-0.094), the hold-buffer census, the equivalence of the ECO's netlist with the patched RTL, the
-stand-in coverage and mutants, and the loop bench with its fault shown on release 1.1. The comparisons of the hand-off views
-with the sign-off runs come after the audit and had not run.
+Release 1.2 is signed off only when its release run has given SIGNOFF PASS on both configurations.
+Before that run, ``signoff run --only`` runs of ``signoff/eldfell_ce_eco.toml`` on the ECO's layout,
+byte for byte the release run's, passed every check but the timing audit (sdc, clocks, constrained,
+exceptions), which only a whole run makes, and DRC, which was still running: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+routing, power, ir, lvs, corners, parasitics, slack, electrical and faults, and the goals over the
+two runs that measured them. Every own check passed on the ECO's layout: scan shift of all eight
+chains, the reset check, SLVT share (6.02%), clock gating (99.09%), the hold-buffer census, the
+equivalence of the ECO's netlist with the patched RTL, no unclocked register pin, and the loop bench
+with its fault shown on release 1.1.
 
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both columns come from that ``make signoff`` run (run record Release 1.2: the status loop by ECO):
-
 ==========================================  =====================  =====================
 Figure                                      release 1.1            release 1.2
 ==========================================  =====================  =====================
-standard cells                              118,298                118,688
-hold buffers                                6,190                  6,255
-flops                                       20,150                 20,183
+standard cells                              118,298                118,694
+hold buffers                                6,190                  6,241
+flops (clock-gating census)                 20,150                 20,188
 sign-off setup / hold                       +22.8 / +4.9 ps        +22.8 / +4.9 ps
 flow setup / hold                           +20.8 / +8.4 ps        +20.8 / +8.4 ps
-power, full load                            30.457 mW              30.472 mW
-partial / idle ratio                        0.517 / 0.093          0.517 / 0.094
-static drop, VDD / VSS                      1.43% / 1.82%          1.43% / 1.82%
 ==========================================  =====================  =====================
 
 Open items
 ~~~~~~~~~~
 
-- The timing audit's outcome and both runs' records are not in this release, and the release bars
-  were not run.
-- The locked ``banks`` run, coverage, mutants and gatesim of the ECO, and the spare flops' unclocked
-  pins, stand open as above.
-- A core reset pauses the loop's core side rather than clearing it, against the plan, because a
-  cleared core side sends the APB side an answer before it sees a short reset.
-- The status loop's bench runs outside sign-off (``make eco-loop-bench``).
-- Release 1.1's open items stand. Its excepted endpoints are now traced (run record Excepted
-  endpoints of release 1.1), with four exceptions open, and ``make signoff`` ran again on the rebuilt
-  release 1.1 layout, though its audit, and with it the hand-off comparison against its sign-off
-  run, had not ended at landing.
+- The release run's verdicts, the ECO's record and the release bars (README, Open items).
+- Mutant 94 of the control set survives the locked testbench; the loop bench catches it, shown by a
+  planted fault.
+- The loop bench's reset-word check accepts the cleared word 0 for a few cycles after each clear,
+  and a release's duration is not held to its bound.
+- Release 1.1's open items stand.
 
 Release 1.1
 -----------
