@@ -7,10 +7,13 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
 **Status: release 1.2 (revised status loop), not yet signed off.** The release run, one `make
-signoff` from a clean checkout of commit bf48a5c with an empty build folder, had not ended when
-this status was written. Before it, `signoff run --only` runs of `signoff/eldfell_ce_eco.toml` on
-the same ECO layout passed every check that had ended (see the targets table); the timing audit
-(sdc, clocks, constrained, exceptions) runs only in the release run. `signoff/pending` is empty.
+signoff` from a clean checkout of commit abf0122 with an empty build folder, had not ended when
+this status was written. A first release run from bf48a5c stopped before its sign-offs, at the
+check of the ECO's hand-off views, whose shift constraints still named release 1.1's removed
+synchronizers; 92cdfcd writes them from the ECO's own copy. Before the release run,
+`signoff run --only` runs of `signoff/eldfell_ce_eco.toml` on the same ECO layout passed every
+check that had ended (see the targets table); the timing audit (sdc, clocks, constrained,
+exceptions) runs only in the release run. `signoff/pending` is empty.
 
 Release 1.2 makes a CORE_STATUS read return its four bits as one word that the core held in a single
 core cycle, and ends a bank's release on that word, so driver software reads it once
@@ -34,7 +37,7 @@ the ECO's final DEF (`make eco-picture`). Release 1.1's view is `runs/floorplan_
 ## Targets and measured results
 
 Unless a row names another run, every figure comes from the release 1.2 layout (the ECO) as built
-at 4511dde, whose layout inputs equal those of the release commit bf48a5c: the `signoff run --only`
+at 4511dde, whose layout is byte for byte that of the release run from bf48a5c: the `signoff run --only`
 runs of `signoff/eldfell_ce_eco.toml` on it (`build/signoff/only_logic_timing`, `only_function` and
 `only_layout`) and the own checks on it. Timing and power rest on the typical-only SRAM view, so
 they are estimates. "Met" means that the figure meets the target.
@@ -70,15 +73,15 @@ buffers (6,190 to 6,241: pass-through inputs 651, scan links 1,237, between regi
 
 ## Open items
 
-- The release run (one `make signoff` from bf48a5c) had not ended when this was written: the timing
+- The release run (one `make signoff` from abf0122) had not ended when this was written: the timing
   audit, the ECO's record in `runs/signoff.csv`, and the release bars stand open until it does.
   The run signs release 1.1's layout off with `--release` against release 1.1's record, which that
   byte-identical layout already wrote, and the ECO's with `--record`, followed by the ECO's release
   bars; `--release` refuses to record in the same run.
 - Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
   locked testbench, which has no reset during which the core's word changes. The loop bench's
-  `core_reset` runs catch it (`reset word`), shown with the planted fault
-  `eco/faults/refresh_seen_stuck.patch`. Survivors 1, 2, 96 and 103 lie outside the loop, as
+  `core_reset` runs catch it (`reset word`), and the ECO configuration plants it as the fault
+  `refresh_seen_stuck`. Survivors 1, 2, 96 and 103 lie outside the loop, as
   in release 1.1.
 - The loop bench's reset-word check accepts the cleared word 0 for a few cycles after each clear,
   does not hold a release's duration to its bound, and rests on the bound checkers' record of sends
