@@ -21,7 +21,8 @@ closing, 6 cuts        GDS         +20.1    0        +5.8     0         0      1
 1.1, first build       GDS         +18.9    0        +6.2     0         0      118.1    18,165   Area and power recovery
 1.1, fill allowance    GDS         +20.9    0        +6.2     0         0      118.1    n/a      Area and power recovery
 release 1.1            GDS         +20.8    0        +8.4     0         0      118.3    18,183   Area and power recovery
-release 1.2 (ECO)      GDS         +20.8    0        +8.4     0         0      118.7    n/a      Release 1.2: the status loop by ECO
+release 1.2, 1st loop  GDS         +20.8    0        +8.4     0         0      118.7    n/a      Release 1.2: the status loop by ECO
+release 1.2 (ECO)      GDS         +20.8    0        +8.4     0         0      118.7    18,232   Release 1.2: the status loop by ECO
 =====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 
 Hold is the worst of both modes at the fast corner. Overflow is the global
