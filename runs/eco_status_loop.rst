@@ -134,6 +134,48 @@ release 1.1's end, ``pt_in_data[106]`` at FF, and the new ends lie above it.
 The spare flops count as gated flops where their leaf is behind a gate, which
 is why the gating share moves little.
 
+Sign-off checks before the release run
+--------------------------------------
+
+Three ``signoff run --only`` runs of ``signoff/eldfell_ce_eco.toml``, each with
+its own ``--out``, judged the ECO's layout as built at 4511dde (byte for byte
+the release run's, see The run) with every check but the timing audit (sdc,
+clocks, constrained, exceptions), which only a whole run makes:
+
+==========================  =====================================================
+``--out`` folder            checks and items passed
+==========================  =====================================================
+``only_logic_timing``       size 2/2, placement 4/4, structure 7/7, crossings
+                            10/10, grid 7/7, frozen 6/6, equiv 6/6, electrical
+                            13/13, parasitics 3/3, slack 36/36, corners 11/11
+``only_function``           lock 3/3, design 14/14, bench 16/16, coverage 7/7,
+                            frozen 6/6, gatesim 24/24, mutants 2/2, faults 8/8
+``only_layout``             macros 7/7, lvs 7/7, routing 6/6, power 4/4, ir 2/2,
+                            rtl 7/7, drc 3/3
+==========================  =====================================================
+
+Each run's goals check lacked one figure that another run measures
+(``bench_chunk_cycles`` in the first, ``die_area_um2`` in the second), and
+passed the other six items; over the two runs all seven goals lie within their
+bounds. The faults run planted the first eight loop faults; the ninth,
+``refresh_seen_stuck``, was added after it for mutant 94 and caught by the loop
+bench in a run of its own. Lines from the reports::
+
+    PASS  crossings    10 of 10 items passed, 232 s
+    PASS  frozen       6 of 6 items passed, 343 s
+    PASS  slack        36 of 36 items passed, 936 s
+    figures: synth_cells=1.0413e+05 die_area_um2=45628 core_area_um2=43765 cell_area_um2=18232 period_ns=0.889 setup_slack_ns=0.022816 hold_slack_ns=0.004922
+    PASS  mutants      2 of 2 items passed, 1166 s
+    PASS  faults       8 of 8 items passed, 234 s
+    PASS  ir           2 of 2 items passed, 2480 s
+    PASS  drc          3 of 3 items passed, 4007 s
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+
+Coverage reached 100% of lines and branches, mutants 93.3% of the whole set
+and 85.0% of the control set (survivors 1, 2, 94, 96 and 103), the static
+drop 1.82% (12.7 mV) on the worse rail, and sign-off's power 70.789 mW with
+the SRAMs (41.745 mW of it the SRAMs' figure).
+
 What failed on the way
 ----------------------
 
