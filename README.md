@@ -57,8 +57,8 @@ they are estimates. "Met" means that the figure meets the target.
 | SLVT share | at most 25% of cells | 6.02% (7,145 of 118,694) | `scripts/slvt_share.py` on the ECO's netlist | met |
 | clock gating | at least 90% of own flops | 99.09% (20,005 of 20,188) | `scripts/clock_gating.py` on the ECO's netlist | met |
 | idle and partial-load power | at most 15% and 55% of full load | from the release run's routed power runs | release run | pending |
-| static IR drop | at most 3% per rail | from the release run | release run | pending |
-| DRC, LVS | no class beyond a stock block's | LVS 7 of 7 items; DRC from the release run | `--only` at 4511dde | LVS met |
+| static IR drop | at most 3% per rail | 1.82% (12.7 mV) on the worse rail | `--only` at 4511dde | met |
+| DRC, LVS | no class beyond a stock block's | DRC 3 of 3 items, no marker beyond a stock block's in the 98 windows checked; LVS 7 of 7 items | `--only` at 4511dde | met |
 | latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | sign-off's bench check | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 4,509 (first pilot RE of the first job to the last estimate beat of the second) | bench `workload` run, `FIGURE chunk_cycles` | met |
 | die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage | met |
