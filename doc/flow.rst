@@ -710,12 +710,13 @@ parasitics and gives each cluster a leaf:
   gate, SRAM or lockup latch), has fewer than 24 pins, carries no other
   spare, and whose flops are at least 28 ps from setup as launch and 10 ps
   from hold as capture in all four scenes. One more pin and a wire of up to
-  about 45 um delay a leaf by a few picoseconds, which keeps such a leaf above
+  about 40 um delay a leaf by a few picoseconds, which keeps such a leaf above
   release 1.1's sign-off margins (+22.8 ps and +4.9 ps). A spare flop hangs
   from its leaf directly, without a spare clock gate.
 
-Most clusters find a leaf within 31 um; the list of clusters, leaves,
-distances and slacks is ``build/eco/flow/spare_clusters.tsv``.
+22 of the 24 clusters find a leaf within 31 um and the farthest lies 38.4 um
+away; the list of clusters, leaves, distances and slacks is
+``build/eco/flow/spare_clusters.tsv``.
 ``make eco-unclocked`` counts the register clock pins that no clock reaches on
 the ECO's final layout in both modes and fails on any. On the first loop's
 layout, with its tied spare clocks, it counted 24 in each mode and failed.

@@ -99,12 +99,13 @@ one scan flop, every input but the flop's clock on the cluster's own TIELO
 (flow document, section Spare cells). ``eco/spare_leaves.tcl`` hung each
 spare flop from the nearest leaf of its domain with room and slack, read on
 release 1.1's parasitics. Two clusters beside the APB registers took
-``apb_clk`` leaves (12.3 and 17.5 um away), the others ``clk`` leaves, most
-within 31 um; the farthest wires are 38 to 46 um long. The first try, which
-took only ungated leaves, found none within 60 um for most clusters, and the
-first floor of 40 ps of setup left one cluster 90.8 um from its leaf; a floor
-of 28 ps, above release 1.1's 22.8 ps with room for the leaf's extra delay,
-brought it to a leaf with 28.8 ps. ``make eco-unclocked`` reads 0 unclocked
+``apb_clk`` leaves (12.3 and 17.5 um away), the others ``clk`` leaves, 22 of
+the 24 within 31 um and the farthest 34.6 and 38.4 um. The first try took
+ungated leaves only, which drive few flops, and left half the clusters 60 to
+180 um from their leaf. With gated leaves a floor of 40 ps of setup still left
+one cluster 90.8 um from its leaf; the floor of 28 ps, above release 1.1's
+22.8 ps with room for a leaf's extra delay, brought every cluster within
+38.4 um, the tightest leaf at 28.2 ps. ``make eco-unclocked`` reads 0 unclocked
 register clock pins in both modes on the ECO's layout, against 24 in each on
 the first loop's layout.
 
