@@ -724,7 +724,8 @@ layout, with its tied spare clocks, it counted 24 in each mode and failed.
 The spares count in the block's own figures as cells of the layout. The SLVT
 share counts them among the cells, which lowers it slightly. The
 clock-gating figure counts a spare flop on a gated leaf as a gated flop, as
-it would be once a fix uses it. The power run sees their clock pins switch
+it would be once a fix uses it: 22 of the 24 hang from gated leaves, and
+``spare_2_3`` and ``spare_5_0`` count among the ungated flops. The power run sees their clock pins switch
 on their leaves, and nothing else. They are on no scan chain, so a fix that
 uses one stitches it by metal.
 
