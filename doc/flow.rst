@@ -618,7 +618,9 @@ spare clusters' leaves          ``eco/spare_leaves.tcl``, giving
                                 ``build/eco/flow/spare_clusters.tsv``
 ECO on the final layout         ``eco/status_loop.tcl``, giving ``build/eco/flow/7_1_eco.odb``
 fill and final checks           ``eco/finish.tcl``, giving ``build/eco/flow/6_final.*``
-GDS, scan shift, views          the back end's own steps, on ``build/eco/flow``
+GDS, scan shift, views          the back end's own steps, on ``build/eco/flow``; the hand-off
+                                script is a copy patched by ``eco/handoff.patch``, so that
+                                the views carry the ECO's own constraints
 ==============================  ===========================================================
 
 ``make eco-layout``, ``eco-gds``, ``eco-scan-shift``, ``eco-unclocked``,
