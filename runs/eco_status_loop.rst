@@ -127,10 +127,14 @@ SLVT share                                  6.04%               6.02%
 flow setup / hold (extracted)               +20.8 / +8.4 ps     +20.8 / +8.4 ps
 sign-off setup / hold                       +22.8 / +4.9 ps     +22.8 / +4.9 ps
 scan chains                                 8 x 2,647           7 x 2,647, 2,661
+power, full load (TT, routed, bench)        30.457 mW           30.506 mW
+partial / idle ratio                        0.517 / 0.093       0.517 / 0.094
 ==========================================  ==================  ==================
 
 Sign-off setup on the ECO's layout is 22.816 ps and hold 4.922 ps (release
-1.1: 22.793 and 4.899), from the ``--only`` run above. Sign-off hold stays on
+1.1: 22.793 and 4.899), from the ``--only`` run below. Power comes from the
+own checks' routed power runs in the release run. The ECO adds 0.049 mW at
+full load, most of it the clock pins of the spare flops and the loop's flops. Sign-off hold stays on
 release 1.1's end, ``pt_in_data[106]`` at FF, and the new ends lie above it.
 The spare flops count as gated flops where their leaf is behind a gate, which
 is why the gating share moves little.
