@@ -134,7 +134,8 @@ partial / idle ratio                        0.517 / 0.093       0.517 / 0.094
 Sign-off setup on the ECO's layout is 22.816 ps and hold 4.922 ps (release
 1.1: 22.793 and 4.899), from the ``--only`` run below. Power comes from the
 own checks' routed power runs in the release run. The ECO adds 0.049 mW at
-full load, most of it the clock pins of the spare flops and the loop's flops. Sign-off hold stays on
+full load; its share among the loop, the spare flops' clock pins and the
+hold buffers was not broken down. Sign-off hold stays on
 release 1.1's end, ``pt_in_data[106]`` at FF, and the new ends lie above it.
 The spare flops count as gated flops where their leaf is behind a gate, which
 is why the gating share moves little.
