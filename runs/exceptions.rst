@@ -154,3 +154,26 @@ The counts of the sign-off run were read from its audit
 (``timing/func/SS/audit.tsv`` and ``timing/shift/SS/audit.tsv`` in its
 folder), and the way it counts from the audit script beside them and
 ``signoff help timing``.
+
+The shift hold cuts of release 1.2
+----------------------------------
+
+The ECO's shift constraints (``eco/constraints.patch``) keep the synchronizer
+cut at line 64 for the commit synchronizers and the status loop's toggle
+synchronizer, and add the cut at line 72 for the loop's two core-side
+synchronizers and ``u_apb_regs.status_word``. The audit of the ECO's release
+run counted 3 endpoints under line 64 and 6 under line 72. Its exceptions
+check passed and noted that line 72 needs the project's proof, because
+``status_word``'s D pins also take paths inside ``apb_clk`` (the word's own
+hold path through its load select, the clear and the load enable), so the cut
+is partly a false path inside one clock.
+
+The proof is by the mode's case analysis. In ``shift`` the constraints hold
+``scan_en`` at 1 (line 15), and every register of the block is a scan flop
+whose SE pin takes ``scan_en`` through the scan-enable tree, so each flop
+captures SI at every edge and never D. A hold miss at a D pin in this mode
+can change no register. The SI paths, which do carry state in shift, keep
+their hold checks, and the functional mode times every path into the cut pins
+in full (the ECO's functional hold at FF is +8.4 ps in the flow and met at
+sign-off). The scan shift of the ECO's netlist (``make eco-scan-shift``, 8 of
+8 chains) shows the chains shifting with ``scan_en`` high.
