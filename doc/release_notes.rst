@@ -44,16 +44,15 @@ What changed
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is signed off only when its release run has given SIGNOFF PASS on both configurations.
-Before that run, ``signoff run --only`` runs of ``signoff/eldfell_ce_eco.toml`` on the ECO's layout,
-byte for byte the release run's, passed every check but the timing audit (sdc, clocks, constrained,
-exceptions), which only a whole run makes, and DRC, which was still running: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
-routing, power, ir, lvs, corners, parasitics, slack, electrical and faults, and the goals over the
-two runs that measured them. Every own check passed on the ECO's layout: scan shift of all eight
-chains, the reset check, SLVT share (6.02%), clock gating (99.09%), the hold-buffer census, the
-equivalence of the ECO's netlist with the patched RTL, no unclocked register pin, and the loop bench
-with its fault shown on release 1.1.
+The release run, one ``make signoff`` from a clean checkout of abf0122 with an empty build folder,
+rebuilt release 1.1's layout, applied the ECO and ran both sign-offs side by side. The ECO's layout is
+signed off: ``signoff/eldfell_ce_eco.toml`` gave SIGNOFF PASS with ``--record``, 30 checks passed
+(the timing audit, frozen 6 of 6, faults 9 of 9, bench 16 of 16, gatesim 24 of 24, coverage and
+mutants among them), and its figures are in ``runs/signoff.csv``. Release 1.1's layout, rebuilt byte for byte, had passed every check of its configuration but the timing audit, run with ``--release``, when this release landed; the audit was still running. Every own check passed
+on both layouts: scan shift of all eight chains, the reset check, SLVT share (6.02%), clock gating
+(99.09%), the routed power ratios (0.517, 0.094), the hold-buffer census, the equivalence of the
+ECO's netlist with the patched RTL, no unclocked register pin, and the loop bench with its fault
+shown on release 1.1. The ECO's release bars were not run (Open items).
 
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -66,14 +65,18 @@ hold buffers                                6,190                  6,241
 flops (clock-gating census)                 20,150                 20,188
 sign-off setup / hold                       +22.8 / +4.9 ps        +22.8 / +4.9 ps
 flow setup / hold                           +20.8 / +8.4 ps        +20.8 / +8.4 ps
+power, full load                            30.457 mW              30.506 mW
+partial / idle ratio                        0.517 / 0.093          0.517 / 0.094
+static drop, worse rail                     1.82%                  1.82%
 ==========================================  =====================  =====================
 
 Open items
 ~~~~~~~~~~
 
-- The release run's verdicts, the ECO's record and the release bars (README, Open items).
-- Mutant 94 of the control set survives the locked testbench; the loop bench catches it, shown by a
-  planted fault.
+- The ECO's release bars were not run: ``--release`` refuses to record, so it must follow the
+  recorded run, and the two in turn did not fit before this release landed. Release 1.1's run with ``--release`` had not ended its timing audit at landing.
+- Mutant 94 of the control set survives the locked testbench; the loop bench catches it, and the ECO
+  configuration plants it as a fault.
 - The loop bench's reset-word check accepts the cleared word 0 for a few cycles after each clear,
   and a release's duration is not held to its bound.
 - Release 1.1's open items stand.

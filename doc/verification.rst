@@ -231,22 +231,22 @@ fault that the loop removes. The figures below are from the runs of the bench's 
 ``apb_clk`` cycles (largest age read, and largest time for which the core had held a word while a
 read still returned an older one):
 
-==================  =====  ================  ===============  ========================================
-run                 model  release 1.2       age, stale time  release 1.1
-==================  =====  ================  ===============  ========================================
-coherence 1, 2      on     pass              7.59, 7.59       fail: coherence 74, age 68
-                    off    pass              5.68, 5.68       pass
-core_reset 3, 4     on     pass, 325 resets  7.79, 7.79       fail: coherence 91, age 61
-                    off    pass, 328 resets  5.62, 5.62       pass
-apb_reset 5, 6      on     pass, 129 resets  7.40, 7.40       fail: coherence 200, age 259
-                    off    pass, 133 resets  5.48, 5.48       pass
-release 7, 8        on     pass, 109         7.64, 7.09       fail: coherence 431, age 213
-                           releases, 54 with
-                           the clock stopped
-                    off    pass              5.88, 5.55       pass
-clock_stop 9, 10    on     pass, 124 stops   7.18, 7.18       fail: coherence 105, age 73
-                    off    pass, 120 stops   5.80, 5.80       pass
-==================  =====  ================  ===============  ========================================
+==============  =====  =========================  ============  ==========================
+run, seed       model  release 1.2                age, stale    release 1.1
+==============  =====  =========================  ============  ==========================
+coherence 1     on     pass                       7.59, 7.59    fail: coherence 74, age 68
+coherence 2     off    pass                       5.68, 5.68    pass
+core_reset 3    on     pass, 325 resets           7.79, 7.79    fail: coherence 91, age 61
+core_reset 4    off    pass, 328 resets           5.62, 5.62    pass
+apb_reset 5     on     pass, 129 resets           7.40, 7.40    fail: coherence 200, age 259
+apb_reset 6     off    pass, 133 resets           5.48, 5.48    pass
+release 7       on     pass, 109 releases, 54     7.64, 7.09    fail: coherence 431, age 213
+                       with the clock stopped
+release 8       off    pass, 106 releases, 53     5.88, 5.55    pass
+                       with the clock stopped
+clock_stop 9    on     pass, 124 stops            7.18, 7.18    fail: coherence 105, age 73
+clock_stop 10   off    pass, 120 stops            5.80, 5.80    pass
+==============  =====  =========================  ============  ==========================
 
 Four more seeds of each test with both models (40 runs) passed on release 1.2, with 7.96 cycles as
 the largest age and stale time. Resets and clock stops are placed by waiting for each phase of a
@@ -258,20 +258,22 @@ shows the revised loop's need instead: with the first loop of this release it re
 release with the clock stopped, and with the revised loop it passes.
 
 The loop bench reaches sign-off through the ECO configuration's ``[[fault]]`` entries. Each plants
-one loop fault in a copy of ``eco/status_loop.patch``, and ``make eco-loop-bench`` must fail on it:
+one loop fault in a copy of ``eco/status_loop.patch``, and ``make eco-loop-bench`` must fail on it. The
+last stands for drawn mutant 94, which the locked testbench misses:
 
-======================  ==============================================================  ==========
-fault                   deliberate bug                                                  caught by
-======================  ==============================================================  ==========
-send_before_taken       the core sends before the APB side has taken its toggle level   in-flight
-held_changes_in_flight  the held word follows ``core_status`` while a send is in flight  in-flight
-no_refresh              no refresh after a clear                                        reset word
-no_clear_apb_reset      the word is not cleared in an APB reset                         reset word
-no_clear_core_reset     the word is not cleared in a core reset                         reset word
-release_on_level        a release ends on a per-bit BANKb_SEEN level, as in release 1.1  DR-23
-no_slverr_core_reset    a read in a core reset completes without ``apb_slverr``          reset read
-release_stuck           a bank counts as seen whenever a word is loaded                 deadlock
-======================  ==============================================================  ==========
+======================  ====================================================================  ==========
+fault                   deliberate bug                                                        caught by
+======================  ====================================================================  ==========
+send_before_taken       the core sends before the APB side has taken its toggle level         in-flight
+held_changes_in_flight  the held word follows ``core_status`` while a send is in flight       in-flight
+no_refresh              no refresh after a clear                                              reset word
+no_clear_apb_reset      the word is not cleared in an APB reset                               reset word
+no_clear_core_reset     the word is not cleared in a core reset                               reset word
+release_on_level        a release ends on a per-bit BANKb_SEEN level, as in release 1.1       DR-23
+no_slverr_core_reset    a read in a core reset completes without ``apb_slverr``               reset read
+release_stuck           a bank counts as seen whenever a word is loaded                       deadlock
+refresh_seen_stuck      the core's synchronized refresh reads 1, as drawn mutant 94 makes it  reset word
+======================  ====================================================================  ==========
 
 Known weaknesses of the bench: the reset-word check relies on the bound checkers' record of sends,
 and accepts the cleared word 0 for up to 11 cycles after a clear (13 with the model) and for three

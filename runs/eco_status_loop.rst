@@ -182,10 +182,72 @@ and 85.0% of the control set (survivors 1, 2, 94, 96 and 103), the static
 drop 1.82% (12.7 mV) on the worse rail, and sign-off's power 70.789 mW with
 the SRAMs (41.745 mW of it the SRAMs' figure).
 
+The run
+-------
+
+The release run was one ``make signoff SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--record`` from a clean checkout of abf0122 with an empty
+build folder, left alone until it ended. It rebuilt release 1.1's layout
+(byte for byte the DEF of the development build), applied the ECO (its DEF
+and netlist byte for byte those of the 4511dde build), and ran both sign-offs
+side by side with three jobs each, with the own checks on both layouts.
+Release 1.1's layout ran with ``--release`` against release 1.1's record in
+``runs/signoff.csv``, which its byte-identical layout wrote in release 1.1,
+and the ECO's with ``--record``, since ``signoff`` refuses to record in a
+release-bar run. A first release run from bf48a5c had stopped before its
+sign-offs, at the check of the ECO's hand-off views (see What failed on the
+way).
+
+==============================  ==========  ==========  ===========================
+Sign-off                        start       end         timing audit
+==============================  ==========  ==========  ===========================
+ECO, ``--record``               04:11:45    06:36:32    04:43 to 06:33, 110 of 145
+                                                        minutes
+release 1.1, ``--release``      04:11:45    running    04:53 to beyond landing
+==============================  ==========  ==========  ===========================
+
+Times are UTC on 2026-12-22, the build before them took 41 minutes (03:30
+to 04:11). The ECO's run ended::
+
+    PASS  frozen       6 of 6 items passed, 861 s
+    PASS  slack        36 of 36 items passed, 1904 s
+    PASS  crossings    10 of 10 items passed, 2320 s
+    PASS  bench        16 of 16 items passed, 2380 s
+    PASS  gatesim      24 of 24 items passed, 5381 s
+    PASS  mutants      2 of 2 items passed, 7340 s
+    PASS  exceptions   3 of 3 items passed, 8461 s
+    PASS  constrained  19 of 19 items passed, 8462 s
+    PASS  sdc          23 of 23 items passed, 8463 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 222 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_chunk_cycles=4509 synth_cells=1.0413e+05 die_area_um2=45628 core_area_um2=43765 cell_area_um2=18232 wire_length_um=9.5203e+05 power_mw=70.789 period_ns=0.889 setup_slack_ns=0.022816 hold_slack_ns=0.004922 timed_endpoints=88694 exceptions=12 excepted_endpoints=1753 max_delays_ns=0.889
+    SIGNOFF PASS eldfell_ce_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its 14 figures are in ``runs/signoff.csv``. The exceptions check noted the
+shift hold cut of the loop as partly inside one clock; its proof is in the
+record Excepted endpoints of release 1.1, section The shift hold cuts of
+release 1.2. Every own check of ``make signoff`` passed on both layouts: scan
+shift 8 of 8, the reset check, SLVT share (6.04% and 6.02%), clock gating
+(99.17% and 99.09%), the hold-buffer census, the routed power ratios, the
+equivalence checker on both final netlists, no unclocked register pin on the
+ECO's layout, and the loop bench (ten runs pass on the patched RTL, the five
+runs with the model fail on release 1.1).
+
+Release 1.1's run had passed every check but the timing audit (sdc, clocks, constrained, exceptions) when this record was written; the audit's shift half was still running, about three quarters of its ports through.
+
 What failed on the way
 ----------------------
 
 - The first loop failed the locked ``banks`` run (above).
+- The first release run, from bf48a5c, stopped at the check of the ECO's
+  hand-off views before any sign-off began. Release 1.1's hand-off script
+  writes each mode's constraints from ``constraints/``, so the ECO's shift
+  constraints named release 1.1's removed CORE_STATUS synchronizers (one fault
+  on reading them back) and lacked the loop's hold cuts (flat shift hold
+  -70.4 ps). The ECO's views now come from a copy of the script patched by
+  ``eco/handoff.patch``, which reads the ECO's constraints (0 failed, shift
+  hold +13.7 ps), and the release run started again from abf0122.
 - The first build of the revised ECO stage read the spare cluster list into
   the variable that held the chain file's header, so the chain file of the
   ECO started with the cluster list's header, and the scan shift refused it.
@@ -203,5 +265,7 @@ What went unchecked
   after each clear, and the release's duration is not held to its bound.
 - No mutant of the drawn set is known to lie in the loop's lines; the planted
   faults stand in for the loop.
-- The hand-off views of the ECO's layout are checked against its final
-  layout, and against its sign-off run only by the release run.
+- The ECO's release bars (``signoff run --release`` on its configuration)
+  need a run after its recorded run, about 80 minutes alone, and were not run
+  in this release.
+- No test of the hand-off views inside a top.

@@ -6,14 +6,14 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: release 1.2 (revised status loop), not yet signed off.** The release run, one `make
-signoff` from a clean checkout of commit abf0122 with an empty build folder, had not ended when
-this status was written. A first release run from bf48a5c stopped before its sign-offs, at the
-check of the ECO's hand-off views, whose shift constraints still named release 1.1's removed
-synchronizers; 92cdfcd writes them from the ECO's own copy. Before the release run,
-`signoff run --only` runs of `signoff/eldfell_ce_eco.toml` on the same ECO layout passed every
-check that had ended (see the targets table); the timing audit (sdc, clocks, constrained,
-exceptions) runs only in the release run. `signoff/pending` is empty.
+**Status: release 1.2, ECO configuration signed off; release bars and release 1.1's run in this
+release open.** The release run, one `make signoff` from a clean checkout of commit abf0122 with an
+empty build folder, signed off the ECO's layout: `signoff/eldfell_ce_eco.toml` gave SIGNOFF PASS
+with `--record`, 30 checks passed, the timing audit and nine planted loop faults among them, and its
+figures are in `runs/signoff.csv`. Release 1.1's layout, rebuilt byte for byte by the same run, had passed every check of `signoff/eldfell_ce.toml` but the timing audit (sdc, clocks, constrained, exceptions) with `--release` when this release landed, and the audit was still running; release 1.1's own release-bar run passed at 6ba47ee. The ECO's release bars (`--release`, which must follow
+its recorded run) were not run. `signoff/pending` is empty. A first release run from bf48a5c stopped
+before its sign-offs, at the check of the ECO's hand-off views, whose shift constraints still named
+release 1.1's removed synchronizers; 92cdfcd writes them from the ECO's own copy.
 
 Release 1.2 makes a CORE_STATUS read return its four bits as one word that the core held in a single
 core cycle, and ends a bank's release on that word, so driver software reads it once
@@ -36,48 +36,47 @@ the ECO's final DEF (`make eco-picture`). Release 1.1's view is `runs/floorplan_
 
 ## Targets and measured results
 
-Unless a row names another run, every figure comes from the release 1.2 layout (the ECO) as built
-at 4511dde, whose layout is byte for byte that of the release run from bf48a5c: the `signoff run --only`
-runs of `signoff/eldfell_ce_eco.toml` on it (`build/signoff/only_logic_timing`, `only_function` and
-`only_layout`) and the own checks on it. Timing and power rest on the typical-only SRAM view, so
-they are estimates. "Met" means that the figure meets the target.
+Unless a row names another run, every figure comes from the release run (`make signoff` from
+abf0122): the ECO's sign-off run (`signoff/eldfell_ce_eco.toml`, `--record`, SIGNOFF PASS) and the
+own checks that the run made on the ECO's layout. The same layout, byte for byte, was judged
+before by `signoff run --only` runs at 4511dde (run record Release 1.2: the status loop by ECO).
+Timing and power rest on the typical-only SRAM view, so they are estimates. "Met" means that the
+figure meets the target.
 
 | target | requirement | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | sign-off +22.8 ps (22.816; release 1.1 22.793); flow +20.8 ps, TNS 0 | sign-off slack check, `--only` at 4511dde; flow: ECO stage | met |
+| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | sign-off +22.8 ps (22.816; release 1.1 22.793); flow +20.8 ps, TNS 0 | release run, slack check; flow: ECO stage | met |
 | hold at FF and SS, both modes | 8 ps uncertainty | sign-off +4.9 ps (4.922; release 1.1 4.899), `pt_in_data[106]` at FF as in release 1.1; flow +8.4 ps at FF | same | met |
-| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13, parasitics 3 of 3; the timing audit (sdc, clocks, constrained, exceptions) runs in the release run | same | audit open |
-| unclocked register pins | none | 0 in func and in shift (24 in each on the first loop's layout) | `make eco-unclocked` at 4511dde | met |
-| function of the ECO | patched RTL equal to the ECO's netlist | sign-off's equiv 6 of 6; equivalence checker: equivalent (`make eco-equivalence`) | `--only` and own check at 4511dde | met |
-| frozen release 1.1 layout | ports, placement, pins, pin order, outline kept | frozen 6 of 6 items: 430 cells added, 34 removed (listed), 0 resized, 0 moved, 281 nets routed again, within the goals | `--only` at 4511dde | met |
-| coherent CORE_STATUS | one word held in one `clk` cycle; F and the age bound of the specification | loop bench 10 of 10 runs pass on release 1.2 (oldest word 7.79 `apb_clk` cycles with the model, bound 9.71), its 5 runs with the random model fail on release 1.1; 8 of 8 planted loop faults caught | `make eco-loop-bench`; sign-off faults check | met |
-| locked testbench | passes on the patched RTL and both netlists | bench 16 of 16 items, gatesim 24 of 24 | `--only` at 4511dde | met |
-| coverage and mutants of the patched RTL | sign-off's bars | coverage 7 of 7 items, mutants 2 of 2 items | `--only` at 4511dde | met |
-| clock crossings | every crossing listed and of its scheme | crossings 10 of 10 items | `--only` at 4511dde | met |
-| SLVT share | at most 25% of cells | 6.02% (7,145 of 118,694) | `scripts/slvt_share.py` on the ECO's netlist | met |
-| clock gating | at least 90% of own flops | 99.09% (20,005 of 20,188) | `scripts/clock_gating.py` on the ECO's netlist | met |
-| idle and partial-load power | at most 15% and 55% of full load | from the release run's routed power runs | release run | pending |
-| static IR drop | at most 3% per rail | 1.82% (12.7 mV) on the worse rail | `--only` at 4511dde | met |
-| DRC, LVS | no class beyond a stock block's | DRC 3 of 3 items, no marker beyond a stock block's in the 98 windows checked; LVS 7 of 7 items | `--only` at 4511dde | met |
+| sign-off timing | every mode and corner | slack 36 of 36 items, corners 11 of 11, electrical 13 of 13, parasitics 3 of 3, sdc 23 of 23, clocks 16 of 16, constrained 19 of 19, exceptions 3 of 3 | release run | met |
+| unclocked register pins | none | 0 in func and in shift (24 in each on the first loop's layout); sign-off's constrained check 19 of 19 | `make eco-unclocked` and the release run | met |
+| function of the ECO | patched RTL equal to the ECO's netlist | sign-off's equiv 6 of 6 and rtl 7 of 7; equivalence checker: equivalent (`make eco-equivalence`) | release run | met |
+| frozen release 1.1 layout | ports, placement, pins, pin order, outline kept | frozen 6 of 6 items: 430 cells added, 34 removed (listed), 0 resized, 0 moved, 281 nets routed again; goals 7 of 7 | release run | met |
+| coherent CORE_STATUS | one word held in one `clk` cycle; F and the age bound of the specification | loop bench 10 of 10 runs pass on release 1.2 (oldest word 7.79 `apb_clk` cycles with the model, bound 9.71), its 5 runs with the random model fail on release 1.1; faults 9 of 9 planted loop faults caught | `make eco-loop-bench` and sign-off's faults check, release run | met |
+| locked testbench | passes on the patched RTL and both netlists | bench 16 of 16 items, gatesim 24 of 24 | release run | met |
+| coverage and mutants of the patched RTL | sign-off's bars | coverage 7 of 7 items (100% of lines and branches), mutants 2 of 2 items (93.3% and 85.0%) | release run | met |
+| clock crossings | every crossing listed and of its scheme | crossings 10 of 10 items | release run | met |
+| SLVT share | at most 25% of cells | 6.02% (7,145 of 118,694) | `scripts/slvt_share.py` in the release run | met |
+| clock gating | at least 90% of own flops | 99.09% (20,005 of 20,188) | `scripts/clock_gating.py` in the release run | met |
+| idle power | at most 15% of full load | 0.094 (2.872 of 30.506 mW standard cells) | routed power runs in the release run | met |
+| partial-load power | at most 55% of full load | 0.517 (15.771 of 30.506 mW standard cells) | routed power runs in the release run | met |
+| static IR drop | at most 3% per rail | 1.82% (12.7 mV) on the worse rail | release run | met |
+| DRC, LVS | no class beyond a stock block's | DRC 3 of 3 items, no marker beyond a stock block's in the 98 windows checked; LVS 7 of 7 items | release run | met |
 | latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | sign-off's bench check | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 4,509 (first pilot RE of the first job to the last estimate beat of the second) | bench `workload` run, `FIGURE chunk_cycles` | met |
 | die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage | met |
 | starting utilization | 54% | 54.0% (fixed outline of the RTL freeze) | floorplan stage | met |
-| scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 to 2,661 flops | `scripts/scan_shift` | met |
+| scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,647 to 2,661 flops | `scripts/scan_shift` in the release run | met |
 | size | about 50,000 placed cells | 118,694 final (104,134 synthesized copy) | ECO layout | estimate, see RTL freeze |
 | SRAMs | eight | six (three lanes) | | see RTL freeze |
 
 Release 1.2 against release 1.1 on the same flow: 396 more cells (118,298 to 118,694), 51 more hold
 buffers (6,190 to 6,241: pass-through inputs 651, scan links 1,237, between registers 3,546, other
-807), and the same flow and sign-off margins.
+807), the same flow and sign-off margins, and 0.049 mW more at full load (30.457 to 30.506 mW).
 
 ## Open items
 
-- The release run (one `make signoff` from abf0122) had not ended when this was written: the timing
-  audit, the ECO's record in `runs/signoff.csv`, and the release bars stand open until it does.
-  The run signs release 1.1's layout off with `--release` against release 1.1's record, which that
-  byte-identical layout already wrote, and the ECO's with `--record`, followed by the ECO's release
-  bars; `--release` refuses to record in the same run.
+- The ECO's release bars were not run: `signoff run --release` refuses to record, so it must follow
+  the recorded run, and the two in turn did not fit before this release landed. Release 1.1's run with `--release` had not ended its timing audit when this release landed, so its verdict is not in it.
 - Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
   locked testbench, which has no reset during which the core's word changes. The loop bench's
   `core_reset` runs catch it (`reset word`), and the ECO configuration plants it as the fault
