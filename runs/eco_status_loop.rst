@@ -203,7 +203,8 @@ Sign-off                        start       end         timing audit
 ==============================  ==========  ==========  ===========================
 ECO, ``--record``               04:11:45    06:36:32    04:43 to 06:33, 110 of 145
                                                         minutes
-release 1.1, ``--release``      04:11:45    running    04:53 to beyond landing
+release 1.1, ``--release``      04:11:45    06:47:48    04:53 to 06:47, 114 of 156
+                                                        minutes
 ==============================  ==========  ==========  ===========================
 
 Times are UTC on 2026-12-22, the build before them took 41 minutes (03:30
@@ -234,7 +235,20 @@ equivalence checker on both final netlists, no unclocked register pin on the
 ECO's layout, and the loop bench (ten runs pass on the patched RTL, the five
 runs with the model fail on release 1.1).
 
-Release 1.1's run had passed every check but the timing audit (sdc, clocks, constrained, exceptions) when this record was written; the audit's shift half was still running, about three quarters of its ports through.
+Release 1.1's run ended::
+
+    PASS  sdc          23 of 23 items passed, 9361 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared its figures with release 1.1's rows in
+``runs/signoff.csv``, which the same layout wrote in release 1.1, so release
+1.1's release bars pass on this build. ``make signoff`` then checked the
+hand-off views of each layout against its sign-off run (0 failed for each)
+and ended at 06:48:42, 3 hours 18 minutes after it began. The two sign-offs
+side by side took 145 and 156 minutes, of which the timing audit, which runs
+the functional and the shift mode one after the other on one thread, took
+110 and 114.
 
 What failed on the way
 ----------------------

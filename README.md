@@ -6,11 +6,11 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: release 1.2, ECO configuration signed off; release bars and release 1.1's run in this
-release open.** The release run, one `make signoff` from a clean checkout of commit abf0122 with an
+**Status: release 1.2 signed off on both configurations (SIGNOFF PASS); the ECO's release bars
+were not run.** The release run, one `make signoff` from a clean checkout of commit abf0122 with an
 empty build folder, signed off the ECO's layout: `signoff/eldfell_ce_eco.toml` gave SIGNOFF PASS
 with `--record`, 30 checks passed, the timing audit and nine planted loop faults among them, and its
-figures are in `runs/signoff.csv`. Release 1.1's layout, rebuilt byte for byte by the same run, had passed every check of `signoff/eldfell_ce.toml` but the timing audit (sdc, clocks, constrained, exceptions) with `--release` when this release landed, and the audit was still running; release 1.1's own release-bar run passed at 6ba47ee. The ECO's release bars (`--release`, which must follow
+figures are in `runs/signoff.csv`. Release 1.1's layout, rebuilt byte for byte by the same run, gave SIGNOFF PASS with `--release` against its record (`signoff/eldfell_ce.toml`, 29 checks passed, record 16 of 16), so its release bars pass on this release's build. The hand-off views of both layouts matched their sign-off runs (0 failed each). The ECO's release bars (`--release`, which must follow
 its recorded run) were not run. `signoff/pending` is empty. A first release run from bf48a5c stopped
 before its sign-offs, at the check of the ECO's hand-off views, whose shift constraints still named
 release 1.1's removed synchronizers; 92cdfcd writes them from the ECO's own copy.
@@ -76,7 +76,7 @@ buffers (6,190 to 6,241: pass-through inputs 651, scan links 1,237, between regi
 ## Open items
 
 - The ECO's release bars were not run: `signoff run --release` refuses to record, so it must follow
-  the recorded run, and the two in turn did not fit before this release landed. Release 1.1's run with `--release` had not ended its timing audit when this release landed, so its verdict is not in it.
+  the recorded run, and the two in turn did not fit before this release landed. Release 1.1's configuration passed its release bars in the same run.
 - Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
   locked testbench, which has no reset during which the core's word changes. The loop bench's
   `core_reset` runs catch it (`reset word`), and the ECO configuration plants it as the fault
