@@ -10,6 +10,7 @@ DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/eldfell_ce.toml
 FLOW ?= build/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
+FUNC_SDC ?= constraints/func.sdc
 
 include tools/tools.mk
 
@@ -24,7 +25,7 @@ SLOW_LIBS := $(foreach threshold,RVT LVT SLVT,\
   $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(threshold)_SS_nldm_*.lib)) \
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib
 
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_INPUTS)
 
 # Refresh a signature only when the contents that it covers change
 # A step depends on signatures, never on the dates of the checkout.
@@ -40,11 +41,11 @@ FORCE:
 # Synthesis
 $(FLOW)/synth.sig: FORCE
 	@test -n "$(TOP)" -a -n "$(RTL)" || { echo "design: $(DESIGN_JSON) is missing or names no top and files"; exit 1; }
-	$(call sign,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(TOOL_VERSIONS))
+	$(call sign,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(TOP) $(TOOL_VERSIONS))
 
 $(FLOW)/synth/synth.v: $(FLOW)/synth.sig
 	@echo "synthesis: $(TOP) from $(words $(RTL)) files"
-	$(call synthesize,$(FLOW)/synth,$(TOP),$(RTL),constraints/func.sdc)
+	$(call synthesize,$(FLOW)/synth,$(TOP),$(RTL),$(FUNC_SDC))
 
 # Layout stages: name, script, input
 define stage
@@ -113,7 +114,8 @@ signoff-early: place
 
 # Floorplan and scan targets of the placed design
 check-floorplan: place
-	python3 scripts/check_floorplan.py --placed $(FLOW)/3_2_detail.def --start $(FLOW)/2_1_floorplan.def
+	python3 scripts/check_floorplan.py --placed $(FLOW)/3_2_detail.def --start $(FLOW)/2_1_floorplan.def \
+	  $(if $(LAYOUT_SETTINGS),--settings flow/settings.tcl --settings $(LAYOUT_SETTINGS))
 
 # Placement picture
 picture: place
@@ -131,6 +133,7 @@ include backend.mk
 include handoff.mk
 include power.mk
 include eco/eco.mk
+include ce4/ce4.mk
 
 # Whole sign-off: every stage to GDS, the hand-off views, release 1.1's layout
 # and its ECO each with their sign-off run, and the project's own checks on

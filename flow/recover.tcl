@@ -28,8 +28,12 @@ set recover_setup_floor [expr {$recover_setup_guard + $recover_fill_allowance}]
 # both; sign-off, which times one corner at a time, takes one nearer the fast
 # corner's mean, 4.9 ps earlier on the first build of this stage. With the
 # extraction's share, sign-off read the first-stage hold up to 13.2 ps below
-# this session there, so these ends are padded to 14 ps.
+# this session there, so these ends are padded to 14 ps unless the settings
+# size the guard otherwise.
 set recover_pass_hold_guard 14.0
+if {[info exists pass_hold_guard]} {
+  set recover_pass_hold_guard $pass_hold_guard
+}
 
 # Time the routed layout on extracted wires
 extract_and_read 5_3_before

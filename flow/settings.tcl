@@ -84,3 +84,8 @@ set place_density 0.55
 set scan_enable_port scan_en
 set scan_enable_leaf_pins 24
 set scan_flop_pattern {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
+
+# Settings of a derivative, over these
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

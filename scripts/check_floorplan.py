@@ -130,12 +130,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--start", required=True, help="floorplan DEF of the synthesized netlist")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings file, later ones over earlier ones")
     parser.add_argument("--tolerance", type=float, default=0.01, help="allowed deviation of the starting utilization")
     arguments = parser.parse_args()
 
     check = Checker()
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, f"asap7sc7p5t_28_{threshold}_1x_220121a.lef") for threshold in ("R", "L", "SL")]
     lefs.append(os.path.join(platform, settings["sram_master"] + ".lef"))
