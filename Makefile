@@ -84,7 +84,7 @@ $(FLOW)/equivalence_final/passed: $(FLOW)/6_final.v $(FLOW)/synth.sig
 	$(call equivalence,$(FLOW)/equivalence_final,$(FLOW)/6_final.v,$(TOP),$(RTL),$(FLOW)/synth/stages,$(SLOW_LIBS))
 	@touch $@
 
-.PHONY: synth floorplan place equivalence equivalence-final bench model-test unit-test own-checks signoff-early check-floorplan picture ci clean-flow
+.PHONY: synth floorplan place equivalence equivalence-final bench model-test unit-test own-checks signoff-early check-floorplan lane-paths picture ci clean-flow
 
 synth: $(FLOW)/synth/synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
@@ -116,6 +116,11 @@ signoff-early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --placed $(FLOW)/3_2_detail.def --start $(FLOW)/2_1_floorplan.def \
 	  $(if $(LAYOUT_SETTINGS),--settings flow/settings.tcl --settings $(LAYOUT_SETTINGS))
+
+# Long wires of each lane on the placed layout, as path groups
+lane-paths: place
+	$(call layout,flow/lane_paths.tcl,$(FLOW)/logs/lane_paths.log,REPORT_STAGE=3_2_detail)
+	@grep '^lanes: ' $(FLOW)/logs/lane_paths.log
 
 # Placement picture
 picture: place

@@ -6,7 +6,8 @@
 CE4 := build/ce4
 CE4_SRC := $(CE4)/src
 CE4_FLOW := $(CE4)/flow
-CE4_PATCHES :=
+# The top adds the level u_core, so names in the constraints take it too
+CE4_PATCHES := ce4/hierarchy.patch
 CE4_DESIGN := ce4/design.json
 CE4_CONFIG := signoff/eldfell_ce4.toml
 CE4_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CE4_DESIGN)"))["files"]))' 2>/dev/null)
@@ -33,7 +34,7 @@ CE4_MAKE := LAYOUT_SETTINGS=ce4/settings.tcl $(MAKE) --no-print-directory DESIGN
   THREADS=$(CE4_THREADS)
 
 CE4_STEPS := synth floorplan place equivalence signoff-early check-floorplan stitch cts groute droute recover eco final \
-  gds scan-shift backend equivalence-final final-picture layout-picture signoff-between
+  gds scan-shift backend equivalence-final final-picture layout-picture signoff-between lane-paths
 CE4_TARGETS := $(addprefix ce4-,$(CE4_STEPS))
 
 .PHONY: ce4-source $(CE4_TARGETS)
@@ -42,3 +43,23 @@ ce4-source: $(CE4_SRC)/applied
 
 $(CE4_TARGETS): ce4-source
 	@$(CE4_MAKE) $(patsubst ce4-%,%,$@)
+
+# Own checks of the derivative's routed layout
+ce4-own-checks: ce4-backend
+	@status=0; \
+	$(CE4_MAKE) equivalence-final || status=1; \
+	$(CE4_MAKE) check-floorplan || status=1; \
+	python3 scripts/slvt_share.py $(CE4_FLOW)/6_final.v || status=1; \
+	python3 scripts/clock_gating.py $(CE4_FLOW)/6_final.v --within u_core || status=1; \
+	scripts/xprop_check --netlist $(CE4_FLOW)/6_final.v --top eldfell_ce4 --lanes 4 --build $(CE4)/checks/xprop_netlist || status=1; \
+	python3 scripts/hold_buffers.py --netlist $(CE4_FLOW)/6_final.v --def $(CE4_FLOW)/6_final.def || status=1; \
+	exit $$status
+
+# The derivative's whole sign-off run
+CE4_SIGNOFF := build/signoff/eldfell_ce4
+CE4_SIGNOFF_FLAGS ?=
+
+ce4-signoff: ce4-backend ce4-synth
+	signoff run $(CE4_CONFIG) -j 4 --out $(CE4_SIGNOFF) $(CE4_SIGNOFF_FLAGS)
+
+.PHONY: ce4-own-checks ce4-signoff

@@ -106,7 +106,9 @@ def unit_of(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
+    parser.add_argument("--within", help="instance of the core under a wrapper top, left off every name")
     arguments = parser.parse_args()
+    within = arguments.within + "." if arguments.within else ""
 
     print("clock_gating: reading %s" % arguments.netlist, flush=True)
     try:
@@ -120,7 +122,10 @@ def main():
         for instance in top.instances:
             if not FLOP.match(instance.master):
                 continue
-            if hierarchy_prefix(instance.name) == EXCLUDED:
+            name = instance.name.lstrip("\\")
+            if within and name.startswith(within):
+                name = name[len(within):]
+            if hierarchy_prefix(name) == EXCLUDED:
                 excluded += 1
                 continue
             clock = instance.pins.get("CLK", [])
@@ -130,7 +135,7 @@ def main():
             if kind == "gate":
                 gated += 1
             else:
-                ungated[(unit_of(instance.name), kind, source)] += 1
+                ungated[(unit_of(name), kind, source)] += 1
     except NetlistError as error:
         print("clock_gating: FAIL, %s" % error)
         return 2
