@@ -11,12 +11,14 @@ import time
 import zlib
 
 LANES = 3
+WITHIN = ""
 CLASSES = ["lane 0", "lane 1", "lane 2", "pass-through", "shared", "other"]
 MARKED = ["loop", "spare"]
 COLOURS = {
     "lane 0": (31, 119, 180),
     "lane 1": (44, 160, 44),
     "lane 2": (148, 103, 189),
+    "lane 3": (23, 190, 207),
     "pass-through": (255, 127, 14),
     "shared": (214, 39, 40),
     "other": (150, 150, 150),
@@ -35,6 +37,7 @@ KEY_TEXT = {
     "lane 0": "standard cells of lane 0 (g_lane[0])",
     "lane 1": "standard cells of lane 1 (g_lane[1])",
     "lane 2": "standard cells of lane 2 (g_lane[2])",
+    "lane 3": "standard cells of lane 3 (g_lane[3])",
     "pass-through": "pass-through stages (u_pass_through) and their buffers",
     "shared": "shared control (sequencer, APB registers, pilot input, gold generator, est_out)",
     "other": "taps, end caps, clock tree, scan and port buffers, unattributed cells",
@@ -53,7 +56,7 @@ STRAP_LAYERS = ("M9", "M8")
 # 5x7 glyphs, seven rows of five bits each
 GLYPHS = {
     " ": "00000000000000", "-": "0000001f000000", "0": "0e11131519110e", "1": "040c040404040e",
-    "2": "0e11010204081f", "8": "0e11110e11110e", "9": "0e11110f01020c", "A": "0e1111111f1111",
+    "2": "0e11010204081f", "3": "1f02040201110e", "8": "0e11110e11110e", "9": "0e11110f01020c", "A": "0e1111111f1111",
     "M": "111b1515111111", "R": "1e11111e141211", "S": "0f10100e01011e", "a": "00000e010f110f",
     "d": "01010d1311110f", "e": "00000e111f100e", "g": "00000f110f010e", "h": "10101619111111",
     "l": "0c04040404040e", "n": "00001619111111", "o": "00000e1111110e", "p": "00001e111e1010",
@@ -150,6 +153,8 @@ def read_def(path):
 
 def seed_class(name):
     name = name.replace("\\", "")
+    if WITHIN and name.startswith(WITHIN):
+        name = name[len(WITHIN):]
     match = re.match(r"g_lane\[(\d+)\]\.", name)
     if match and int(match.group(1)) < LANES:
         return f"lane {match.group(1)}"
@@ -164,6 +169,8 @@ def seed_class(name):
 
 def marked_class(name):
     name = name.replace("\\", "")
+    if WITHIN and name.startswith(WITHIN):
+        name = name[len(WITHIN):]
     if name.startswith("spare_"):
         return "spare"
     loop_registers = r"u_(apb_regs|seq_ctrl)\.(u_)?(status_(toggle|taken|refresh|word|loaded|cleared|held)|commit_seen_late)"
@@ -379,7 +386,13 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF with cell sizes (repeatable), by default the ASAP7 "
                         "cell libraries and the SRAM of the platform")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--lanes", type=int, default=3, choices=(3, 4), help="lane count")
+    parser.add_argument("--within", help="instance of the core under a wrapper top, left off every name")
     arguments = parser.parse_args()
+    global LANES, WITHIN, CLASSES
+    LANES = arguments.lanes
+    WITHIN = arguments.within + "." if arguments.within else ""
+    CLASSES = [f"lane {lane}" for lane in range(LANES)] + ["pass-through", "shared", "other"]
     start = time.time()
 
     # Read cell sizes
