@@ -284,3 +284,163 @@ fault in this bench.
 
 The locked testbench runs unchanged on the patched RTL, and on the ECO's synthesized and final
 netlists in sign-off's gate-level runs, in ``signoff/eldfell_ce_eco.toml``.
+
+Four-lane bench
+---------------
+
+The testbench serves both the three-lane block and the four-lane derivative ``eldfell_ce4``. Two
+defines choose the variant, and their defaults give the three-lane bench with its runs, checks and
+printed lines as they were:
+
+=================  ==============  ===============  =============================================
+define             default         ``eldfell_ce4``  what follows from it
+=================  ==============  ===============  =============================================
+``ELDFELL_LANES``  3               4                ``LANES``, the width of ``pilot_data``, the
+                                                    PARAMS and LANE_MASK checks, the case folder,
+                                                    the jobs that the figure spans and the partial
+                                                    run's interval
+``ELDFELL_TOP``    ``eldfell_ce``  ``eldfell_ce4``  the module instantiated as ``dut``
+=================  ==============  ===============  =============================================
+
+The derivative's design description (``ce4/design.json``) passes both defines to sign-off's bench
+and names its case folder. The bench reads ``tests/cases`` at three lanes and ``tests/cases/lanesN``
+at any other lane count (``+cases=DIR`` still overrides it). You write the four-lane cases with::
+
+    python3 model/gen_cases.py --lanes 4
+
+which takes the same runs and seeds as the three-lane cases and leaves those as they are. Three of
+the runs end with jobs of their own at four lanes (section Mutants at four lanes).
+
+At four lanes one job carries four streams of one chunk, so ``FIGURE chunk_cycles`` runs from the
+first accepted pilot beat of the workload run's first job to that job's last accepted estimate
+beat. It measures 2,446 cycles against the 7,500 allowed. That is 193 cycles more than a
+three-lane job: the drain sends 768 beats instead of 576, and the ranking sums one more lane. The
+workload run still offers its three jobs back to back, 2,449 cycles apart. At three lanes the figure
+spans the first two jobs, as before (4,509 cycles).
+
+The partial run enables lanes 0 and 1 of the four and offers its jobs at the workload run's
+interval, which the bench takes as 1,677 cycles plus 193 for each lane (2,256 at three lanes and
+2,449 at four). All twelve runs pass at four lanes in sign-off's bench check (16 of 16 items), with
+about 2 s of simulation together.
+
+With the defines at their defaults, sign-off's bench check gives 16 of 16 items on release 1.1's
+and on release 1.2's RTL, and every run prints the same lines as with the bench before the defines,
+``FIGURE chunk_cycles 4509`` among them. Only the simulator's own report differs (the source line of
+``$finish`` and the wall time).
+
+Status loop bench at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ce4/loop_bench.patch`` takes ``status_loop_tb`` in the derivative's copy to the same two defines
+and adds three checks. ``make ce4-loop-bench`` builds it twice and runs the ten runs of the ECO's loop
+bench on each build: at four lanes on the derivative's copy, and at three lanes on release 1.2's
+RTL. Every run must pass. Release 1.1's RTL has no sends to record, so it is not run with this bench.
+
+===============  ==================================================================================
+tag              check
+===============  ==================================================================================
+release bound    a bank released with both clocks running reads free within 10 ``apb_clk`` cycles
+                 of its RELEASE write (six cycles, or up to four more while a send is in flight)
+sent word        every CORE_STATUS read outside a core reset returns the word that the loads due by
+                 then leave, from the bench's record of sends
+send rule        every send carries a word that differs from the held one or answers a refresh
+                 (specification, section Status loop)
+===============  ==================================================================================
+
+A release is timed only while both clocks run and no reset came in the ten ``apb_clk`` cycles
+before it (twelve with the model). With the core clock stopped a release lasts until the word that
+shows it arrives, and after a clear until the first word after it does, so those releases are
+counted but not timed.
+
+For the sent word, the APB side takes a send at the third ``apb_clk`` edge after the toggle changes,
+or at the fourth with the model. An edge at the same instant as the send may already see it. A send
+whose last possible edge is at or before the clear's last edge is passed on unloaded. A read returns
+the word of the last send that is surely loaded since the latest clear, or of a later send that may
+already be loaded. It returns 0 only while no send is surely loaded since the clear. A cleared word
+is therefore caught once the first word after the clear is due. A true word 0, as after an APB
+reset with the core idle and no bank committed, is a send like any other and passes. The one 0 that
+no send carries, a read within three cycles of ``apb_rst_n`` falling, keeps the exception that the
+reset-word check gives it.
+
+The ten runs at four lanes, and the same runs at three lanes on release 1.2's RTL:
+
+==============  =====  ===================================  ===================================
+run, seed       model  four lanes                           three lanes, release 1.2's RTL
+==============  =====  ===================================  ===================================
+coherence 1     on     pass, 3,864 reads, age 7.51          pass, 3,836 reads, age 7.59
+coherence 2     off    pass, 3,818 reads, age 5.68          pass, 3,818 reads, age 5.68
+core_reset 3    on     pass, 4,969 reads, age 7.62          pass, 5,035 reads, age 7.79
+core_reset 4    off    pass, 4,982 reads, age 5.62          pass, 4,982 reads, age 5.62
+apb_reset 5     on     pass, 4,431 reads (228 of 0), 7.05   pass, 4,474 reads (217 of 0), 7.40
+apb_reset 6     off    pass, 4,448 reads (232 of 0), 5.48   pass, 4,448 reads (232 of 0), 5.48
+release 7       on     pass, 53 releases timed, 7.0         pass, 55 releases timed, 7.0
+release 8       off    pass, 53 releases timed, 7.0         pass, 53 releases timed, 7.0
+clock_stop 9    on     pass, 5,248 reads, age 7.56          pass, 5,266 reads, age 7.18
+clock_stop 10   off    pass, 5,007 reads, age 5.80          pass, 5,007 reads, age 5.80
+==============  =====  ===================================  ===================================
+
+Reads are those checked against the record of sends, "of 0" those that returned a word 0 that the
+core sent, and age the largest age read in ``apb_clk`` cycles. In the release runs the figure is the
+latest STATE read that still found the bank releasing, in cycles after RELEASE (limit 10). Every
+three-lane run reproduces the largest age of release 1.2's runs (section Status loop of release
+1.2), so the generalized bench drives the same traffic. Four more seeds of each test with both
+models (40 runs at four lanes) also passed.
+
+Each new check fails on a deliberate bug, planted by a ``[[fault]]`` entry of
+``signoff/eldfell_ce4.toml`` in the derivative's patched copy. Sign-off's faults check passed with
+all three caught:
+
+==================  ==================================================  ===============
+fault               deliberate bug                                      caught by
+==================  ==================================================  ===============
+release_count_seen  a release counts its six cycles only while the      release bound,
+                    bank is not seen                                    release runs
+first_load_dropped  the APB side passes on, unloaded, a toggle level    sent word,
+                    that arrives in the first cycle after a clear       core_reset runs
+resend_unchanged    the core sends whenever no send is in flight, as    send rule,
+                    drawn mutant 97 makes it                            every run
+==================  ==================================================  ===============
+
+No other check of the loop bench fails on any of them. The first stretches releases by up to six
+cycles (17 and 10 failures in the two release runs). The second leaves the cleared word for a few
+cycles until the refresh answer arrives, which the reset-word check allows (33 and 51 failures in
+the two core_reset runs). The third only sends the held word again, which keeps every read and
+release within the interface's bounds (2,558 to 4,204 failures a run).
+
+A STATE read comes about every four ``apb_clk`` cycles in a release, so a release that overruns its
+bound by less than that can pass unseen once. The sent-word check rests on the bound checkers'
+record of sends, as the reset-word check does.
+
+Mutants at four lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's mutant check draws its own mutants from the four-lane RTL. Its first run left six
+survivors. Three of them changed an output that no four-lane job reached, and the four-lane cases
+now end with jobs that catch them (Four-lane testbench cases). The three-lane cases are locked,
+so those jobs are written at the other lane counts only. With them the check catches 30 of 30 of
+the whole set and 17 of 20 of the control set, and coverage passes 7 of 7 items with the four
+exclusions that the configuration already had.
+
+==========================================  ===================================================================
+mutant                                      answer
+==========================================  ===================================================================
+whole set 0, lane 1 power total of layer    Caught by the ranking run's last job, whose layer 15 total is
+15, bit 0 inverted                          exactly the threshold product with lane 1's share odd, so the
+                                            layer drops out.
+whole set 2, lane 3 smoother, bit 9 of the  Caught by the extremes run's window 160, -161, 209. Every other
+operand of an upper digit of C0 stuck at 1  window of the runs has upper digits of 0 or +-2 only in C0.
+control set 91, ``job_empty_reg`` never     Caught by the length run's one-beat empty job, which reads
+set                                         ``est_error`` 0. The runs' other empty jobs all carry a length
+                                            error as well, which sets ``est_error`` by itself.
+control set 95, the generator's slot term   No output changes. The term follows ``job_cfg``, which changes only
+loaded at every edge                        at a job's first beat, and the generator's clock runs only from
+                                            that job's start to its ``gen_done`` and in a reset, so every value
+                                            used equals the one loaded at start.
+control set 97, the core sends whenever no  The locked testbench cannot tell: the word is sent again
+send is in flight                           unchanged, so every read and every release stays within the
+                                            interface's bounds. The loop bench's send rule catches it, and the
+                                            configuration plants it as the fault ``resend_unchanged``.
+control set 104, ``est_out``'s gate open    No output changes. Outside a drain nothing is issued or buffered,
+in every cycle                              so every register of ``est_out`` either holds by its own enable or
+                                            shifts a side pipeline that no valid beat reads.
+==========================================  ===================================================================

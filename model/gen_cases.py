@@ -217,7 +217,17 @@ def run_length(rng, lanes):
     longer = set_threshold_fraction(realistic_job(rng, lanes, 0, 1, 7, bank), lanes, 0.5)
     extra = rng.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, (2, lanes, 2))
     longer.beats = np.concatenate([longer.beats, extra])
-    return [short, long, seventeen, eighteen, uncommitted, after, longer]
+    jobs = [short, long, seventeen, eighteen, uncommitted, after, longer]
+
+    # An empty job of one beat with no lane enabled, and one of exactly 12 P S beats on an
+    # uncommitted bank, whose est_error comes from the emptiness alone. The three-lane cases are
+    # locked, so jobs added since go into the other lane counts only, after the locked list.
+    if lanes > model.LANES:
+        no_lanes = bank_with(prbs=52, slot=3, two_rounds=0, lane_mask=0)
+        jobs.append(model.Job(0, 3, 8, no_lanes, rng.integers(-2000, 2000, (1, lanes, 2))))
+        jobs.append(model.Job(1, 3, 9, bank_with(prbs=52, slot=4), rng.integers(-2000, 2000, (96, lanes, 2)),
+                              event=3))
+    return jobs
 
 
 def run_short_chunk(rng, lanes):
@@ -321,7 +331,37 @@ def run_ranking(rng, lanes):
     at_limit.bank = dataclasses.replace(limit_bank, threshold=threshold)
     assert outputs(at_limit, lanes) != outputs(at_limit, lanes, threshold=threshold + 1), "layer 13 not observable"
     jobs.append(at_limit)
+
+    # layer 15 at the threshold step, decided by lane 1's share
+    if lanes > model.LANES:
+        jobs.append(lane_share_at_threshold(rng, lanes))
     return jobs
+
+
+def lane_share_at_threshold(rng, lanes, layer=15, lane=1):
+    """A job whose layer sits at the threshold step with the lane's share of its total set so that
+    a share one off flips the layer: exactly at the product with an odd share, or one below it with
+    an even share. Only that layer lies in the step, so the flip changes the output."""
+    bank = bank_with(prbs=20, crb0=0, slot=8, two_rounds=1, nid=((51, 52), (653, 654)))
+    scale = 3 * model.chunk_prbs(bank, 1) * len(model.active_lanes(bank, lanes))
+    for attempt in range(2000):
+        amplitudes = {index: rng.uniform(0.3, 1.0) for index in range(16)}
+        job = realistic_job(rng, lanes, 0, 1, 6, bank, amplitudes)
+        totals = measure_totals(job, lanes)
+        total = totals[layer]
+        alone = dataclasses.replace(job, bank=dataclasses.replace(bank, lane_mask=1 << lane))
+        share = measure_totals(alone, lanes)[layer]
+        if total % scale == 0 and share % 2 == 1:
+            threshold, step = total // scale, total // scale
+        elif total % scale == scale - 1 and share % 2 == 0:
+            threshold, step = total // scale + 1, total // scale
+        else:
+            continue
+        band = [index for index in range(16) if step * scale <= totals[index] < (step + 1) * scale]
+        if band == [layer] and outputs(job, lanes, threshold=step) != outputs(job, lanes, threshold=step + 1):
+            job.bank = dataclasses.replace(bank, threshold=threshold)
+            return job
+    raise RuntimeError(f"no job with layer {layer} at the threshold step")
 
 
 def run_low_papr(rng, lanes):
@@ -356,6 +396,14 @@ def run_extremes(rng, lanes):
     job = realistic_job(rng, lanes, 1, 2, 4, bank)
     job.beats = np.clip(job.beats * 2, model.SAMPLE_MIN, model.SAMPLE_MAX)
     jobs.append(job)
+
+    # a window whose upper radix-4 digits are +1 or -1 in all three coefficients, at a
+    # quarter of the traffic's scale so that few taps clip
+    if lanes > model.LANES:
+        bank = bank_with(prbs=40, slot=12, coef=(160, -161, 209), two_rounds=1)
+        job = realistic_job(rng, lanes, 0, 2, 5, bank)
+        job.beats = job.beats // 4
+        jobs.append(set_threshold_fraction(job, lanes, 0.5))
     return jobs
 
 
@@ -408,17 +456,24 @@ def write_run(name, jobs, lanes, folder):
     return len(jobs), len(in_lines), len(out_lines)
 
 
+def case_folder(lanes):
+    """The built lane count's cases stand in tests/cases, any other's in tests/cases/lanesN."""
+    folder = ROOT / "tests" / "cases"
+    return folder if lanes == model.LANES else folder / f"lanes{lanes}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files from the model.")
     parser.add_argument("--lanes", type=int, default=model.LANES, choices=range(3, 6))
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--out", type=Path, help="case folder (default: the lane count's own)")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     options = parser.parse_args()
+    folder = options.out or case_folder(options.lanes)
 
     for name in options.runs:
         build, seed = RUNS[name]
         jobs = build(np.random.default_rng(seed), options.lanes)
-        count, in_count, out_count = write_run(name, jobs, options.lanes, options.out)
+        count, in_count, out_count = write_run(name, jobs, options.lanes, folder)
         print(f"{name:12s} {count} jobs, {in_count} pilot beats, {out_count} estimate beats")
 
 

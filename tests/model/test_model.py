@@ -379,11 +379,63 @@ def test_hex_line_formats():
 
 # Generated cases
 
-def test_committed_cases_match_the_generator(tmp_path):
+@pytest.mark.parametrize("lanes", [model.LANES, 4])
+def test_committed_cases_match_the_generator(tmp_path, lanes):
+    folder = gen_cases.case_folder(lanes)
     for name, (build, seed) in gen_cases.RUNS.items():
-        print(f"regenerating {name}")
-        jobs = build(np.random.default_rng(seed), model.LANES)
-        gen_cases.write_run(name, jobs, model.LANES, tmp_path)
+        print(f"regenerating {name} at {lanes} lanes")
+        jobs = build(np.random.default_rng(seed), lanes)
+        gen_cases.write_run(name, jobs, lanes, tmp_path)
         for file_name in ("jobs.txt", "in.hex", "out.hex"):
-            committed = (ROOT / "tests" / "cases" / name / file_name).read_text()
+            committed = (folder / name / file_name).read_text()
             assert (tmp_path / name / file_name).read_text() == committed, f"{name}/{file_name}"
+
+
+def test_case_folders():
+    assert gen_cases.case_folder(model.LANES) == ROOT / "tests" / "cases"
+    assert gen_cases.case_folder(4) == ROOT / "tests" / "cases" / "lanes4"
+
+
+def test_four_lane_workload_takes_four_streams_in_one_job():
+    jobs = gen_cases.run_workload(np.random.default_rng(gen_cases.RUNS["workload"][1]), 4)
+    first = jobs[0]
+    assert first.beats.shape[1] == 4 and first.bank.lane_mask & 0xF == 0xF
+    result = model.process(first.bank, first.chunk, first.tag, first.beats, lanes=4)
+    assert sorted({beat["lane"] for beat in result.beats}) == [0, 1, 2, 3]
+    assert len(result.beats) == 48 * 4 * 2 * 2
+
+
+def test_four_lane_length_run_ends_with_exact_empty_jobs():
+    jobs = gen_cases.run_length(np.random.default_rng(gen_cases.RUNS["length"][1]), 4)
+    no_lanes, uncommitted = jobs[-2:]
+    assert no_lanes.beats.shape[0] == 1 and model.active_lanes(no_lanes.bank, 4) == []
+    assert uncommitted.event == 3 and uncommitted.beats.shape[0] == 12 * 4 * 2
+    for job in (no_lanes, uncommitted):
+        result = model.process(job.bank, job.chunk, job.tag, job.beats, committed=job.event != 3, lanes=4)
+        assert [beat["error"] for beat in result.beats] == [1]
+
+
+def test_four_lane_ranking_run_puts_layer_15_at_the_threshold_product():
+    job = gen_cases.run_ranking(np.random.default_rng(gen_cases.RUNS["ranking"][1]), 4)[-1]
+    scale = 3 * model.chunk_prbs(job.bank, job.chunk) * 4
+    total = gen_cases.measure_totals(job, 4)[15]
+    alone = dataclasses.replace(job, bank=dataclasses.replace(job.bank, lane_mask=0b0010))
+    share = gen_cases.measure_totals(alone, 4)[15]
+    assert (total == job.bank.threshold * scale and share % 2 == 1) or \
+        (total == job.bank.threshold * scale - 1 and share % 2 == 0)
+
+
+def test_four_lane_extremes_run_uses_every_upper_digit():
+    job = gen_cases.run_extremes(np.random.default_rng(gen_cases.RUNS["extremes"][1]), 4)[-1]
+    assert job.bank.coef[0] + 2 * job.bank.coef[1] + 2 * job.bank.coef[2] == 256
+    for value in job.bank.coef:
+        code = value & 0x3FF
+        for digit in (3, 4):
+            assert (code >> (2 * digit - 1) ^ code >> (2 * digit)) & 1, f"{value} digit {digit}"
+
+
+def test_four_lane_partial_run_enables_two_lanes():
+    jobs = gen_cases.run_partial(np.random.default_rng(gen_cases.RUNS["partial"][1]), 4)
+    for job in jobs:
+        assert model.active_lanes(job.bank, 4) == [0, 1]
+        assert not job.beats[:, 2:].any()
