@@ -7,7 +7,7 @@ CE4 := build/ce4
 CE4_SRC := $(CE4)/src
 CE4_FLOW := $(CE4)/flow
 # The top adds the level u_core, so names in the constraints take it too
-CE4_PATCHES := ce4/hierarchy.patch
+CE4_PATCHES := ce4/hierarchy.patch ce4/loop_bench.patch
 CE4_DESIGN := ce4/design.json
 CE4_CONFIG := signoff/eldfell_ce4.toml
 CE4_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CE4_DESIGN)"))["files"]))' 2>/dev/null)
@@ -44,6 +44,10 @@ ce4-source: $(CE4_SRC)/applied
 $(CE4_TARGETS): ce4-source
 	@$(CE4_MAKE) $(patsubst ce4-%,%,$@)
 
+# Power runs of the routed netlist, with the four-lane cases
+CE4_POWER_VARS := POWER_BUILD=$(CE4)/power_routed POWER_NETLIST=$(CE4_FLOW)/6_final.v POWER_SPEF=$(CE4_FLOW)/6_final.spef \
+  POWER_SDC=$(CE4_SRC)/constraints/func.sdc POWER_CASES=tests/cases/lanes4 POWER_DEFINES="ELDFELL_LANES=4 ELDFELL_TOP=eldfell_ce4"
+
 # Own checks of the derivative's routed layout
 ce4-own-checks: ce4-backend
 	@status=0; \
@@ -53,6 +57,7 @@ ce4-own-checks: ce4-backend
 	python3 scripts/clock_gating.py $(CE4_FLOW)/6_final.v --within u_core || status=1; \
 	scripts/xprop_check --netlist $(CE4_FLOW)/6_final.v --top eldfell_ce4 --lanes 4 --build $(CE4)/checks/xprop_netlist || status=1; \
 	python3 scripts/hold_buffers.py --netlist $(CE4_FLOW)/6_final.v --def $(CE4_FLOW)/6_final.def || status=1; \
+	$(CE4_MAKE) -j 2 power $(CE4_POWER_VARS) || status=1; \
 	exit $$status
 
 # The derivative's whole sign-off run
@@ -63,3 +68,5 @@ ce4-signoff: ce4-backend ce4-synth
 	signoff run $(CE4_CONFIG) -j 4 --out $(CE4_SIGNOFF) $(CE4_SIGNOFF_FLAGS)
 
 .PHONY: ce4-own-checks ce4-signoff
+
+include ce4/bench.mk
