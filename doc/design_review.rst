@@ -245,3 +245,53 @@ the first ECO run, and DR-18 to DR-20 name the first loop where the revised one 
      - ``make eco-unclocked`` on the ECO's final layout (0 in both modes; 24 in each on the first
        loop's layout), and the ECO's sign-off check of the constraints.
 
+DR-27 to DR-30 come from the review of the four-lane derivative ``eldfell_ce4`` (specification,
+section Four-lane derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-27
+     - Generalizing the testbench to a lane count changes a file against which release 1.2's patches
+       are made. Generalizing the floorplan, grid, scan and clock tree scripts can move release 1.1's
+       database, which is where the ECO starts.
+     - high
+     - The ECO's patches are brought to the generalized testbench only if they no longer apply, and
+       the ECO's bench results stay the same. A script that cannot take the lane count without moving
+       the three-lane results is left as it is, and the derivative gets a separate file for that step.
+     - The three-lane testbench's runs and ``FIGURE`` lines equal to release 1.2's, and the rebuild
+       comparison of DR-29.
+   * - DR-28
+     - At four lanes the core is about 36 um wider and 24 um taller, and lane 0's tap SRAM moves
+       west. The tap read from lane 0 to ``est_out`` grows by about 72 um (314 to 386 um) and the
+       sequencer's enables to lane 0 by about 48 um. The only four-lane placement measured before had
+       a worst setup slack of -24.7 ps.
+     - high
+     - The derivative's first placement reports these path groups. A long path is fixed at its
+       cause, for example by a register stage on each lane's tap-read word before ``est_out`` or by
+       enables registered beside each lane, as a patch of the derivative together with the report
+       that calls for it. The latency of 12 cycles is not touched.
+     - Placed timing within 5% of the period, then the whole sign-off run.
+   * - DR-29
+     - A GDS stream carries the time at which it was written, so two builds from unchanged scripts
+       differ in bytes.
+     - medium
+     - "Unchanged" means that the final DEF and netlist are equal byte for byte, and the GDS equal in
+       geometry (a layout XOR with no difference), against the release 1.2 run.
+     - That comparison, in the derivative's run record and in the release run.
+   * - DR-30
+     - With the core clock stopped a release lasts until the word that shows it arrives, so a fixed
+       bound on a release's duration fails a correct design in the clock-stop runs. After an APB
+       reset with the core idle and no bank committed, the core's true word is 0, so a check that
+       rejects a word 0 once the refresh is due rejects a correct answer.
+     - medium
+     - The bound on a release's duration applies only while both clocks run. Each read is checked
+       against the word that the core held, from the bench's record of sends, and not against 0.
+     - The status loop bench at four lanes, with each new check seen to fail once on a deliberate
+       bug.

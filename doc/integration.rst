@@ -5,7 +5,8 @@ Eldfell-CE reaches you as one hard macro, ``eldfell_ce``, laid out flat in the A
 estimator lanes (``LANES = 3``). The die is 260.388 um wide and 175.230 um tall. Six SRAMs
 (``fakeram_256x128``, two a lane) stand in one row along the south edge, with the lane logic above
 them. The core runs on ``clk`` at 1.125 GHz and the register file on ``apb_clk`` at 200 MHz. This guide
-tells you what each view holds and what you must do at your top to use it.
+tells you what each view holds and what you must do at your top to use it. The four-lane derivative
+``eldfell_ce4`` is a macro of its own (section Four-lane macro).
 
 Views
 -----
@@ -405,3 +406,75 @@ The following has not been checked:
 - Whether the models, which were written with the kit's clock gate Liberty as given, lost an arc
   through a gate. The check finds an arc on every port, not on every path.
 - Scan capture, which has no constraints of its own.
+
+Four-lane macro
+---------------
+
+``eldfell_ce4`` is the estimator built with four lanes and eight SRAMs. It has release 1.2's
+function and the same clocks, resets, modes, port names and port budgets as ``eldfell_ce``. Each of
+the SoC's four instances then serves 16 receive streams, four to a job, where ``eldfell_ce`` serves
+12. The derivative is not signed off yet, and its first release will be release 2.0. Its hand-off
+views have not been written, so every figure of the sections above belongs to ``eldfell_ce``, and the
+figures below come from the derivative's first synthesis and floorplan (Eldfell-CE specification,
+section Four-lane derivative).
+
+=================================  ========================  ========================
+item                               ``eldfell_ce``            ``eldfell_ce4``
+=================================  ========================  ========================
+macro, GDS top cell, netlist and   ``eldfell_ce``            ``eldfell_ce4``
+Liberty name
+die                                260.388 x 175.230 um      296.352 x 199.260 um
+core                               256.068 x 170.910 um      292.032 x 194.940 um
+SRAMs                              6                         8
+streams in one job                 3                         4
+streams an instance                12                        16
+``pilot_data``                     96 bits                   128 bits
+signal pins                        1,389                     1,421
+M4 pins                            109 in, 152 out           141 in, 152 out
+M9 strap pairs                     14                        18
+scan chain length                  2,647                     about 3,324
+=================================  ========================  ========================
+
+Every view carries the macro's name (``eldfell_ce4.lef``, ``eldfell_ce4.gds``, ``eldfell_ce4.v``,
+``eldfell_ce4_ss.lib`` and so on), so you can keep both macros in one library. The top module of the
+derivative holds the core as ``u_core``, and every instance and register name inside its netlist
+begins with ``u_core.``. A script of yours that names registers inside ``eldfell_ce`` must add that
+prefix to serve ``eldfell_ce4``, as in ``u_core.g_lane[2].u_lane.u_smoother.low_part[223]$_DFF_P_``.
+
+The floorplan is that of ``eldfell_ce`` at four lanes. The eight SRAMs stand in one row along the
+south edge, and the four lane gaps are 36.45 um wide. The pins keep their edges, layers and span
+rules, and only the ``pilot_data`` pins are added. The derivative's floorplan places them here:
+
+=====  =====  ===============================================================  ====  =================
+Edge   Layer  Ports                                                            Pins  Position (um)
+=====  =====  ===============================================================  ====  =================
+west   M6     ``pt_in_valid``, ``pt_in_data[511:0]``                           513   6.224 to 82.064
+west   M4     ``pilot_valid``, ``pilot_ready``, ``pilot_last``,                141   90.540 to 192.732
+              ``pilot_chunk[4:0]``, ``pilot_bank``, ``pilot_tag[3:0]``,
+              ``pilot_data[127:0]``
+east   M6     ``pt_out_valid``, ``pt_out_data[511:0]``                         513   6.224 to 82.064
+east   M4     ``est_*`` as on ``eldfell_ce``                                   152   90.540 to 192.732
+north  M5     ``apb_*`` as on ``eldfell_ce``                                   83    46.476 to 133.068
+north  M5     ``clk``, ``rst_n``                                               2     148.188, 156.972
+north  M5     ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                 17    179.100 to 234.060
+=====  =====  ===============================================================  ====  =================
+
+The pass-through bus enters and leaves at the same heights as on ``eldfell_ce``, because the margin
+and the SRAM row are the same. The other groups move with the larger die.
+
+Note the following for the supplies, the clocks and scan:
+
+- You connect both supplies on M9 as on ``eldfell_ce``. The block has 18 strap pairs (two in the
+  strips, eight over the SRAMs, two in each lane gap), and its grid is sized for 3% of 0.7 V. The
+  estimate of the specification gives 1.8% on VDD and 1.9% on VSS with each SRAM at 4 mW.
+- The clock insertion and the hold times that you must cover at the inputs will come from the
+  derivative's models. Inside the block the pass-through inputs are padded to a hold guard of
+  15.2 ps, sized from the spread between the flow and sign-off at the fast corner, where
+  ``eldfell_ce`` kept 4.9 ps at sign-off.
+- Each scan chain holds about 3,324 flops, so ``scan_out[i]`` gives the complement of ``scan_in[i]``
+  about 3,324 shift cycles later (33.2 us at 100 MHz). The exact lengths will be in
+  ``build/ce4/flow/scan_chains.tsv``. The 353 lockup latches add no cycle.
+
+For driver software, PARAMS reads 4, LANE_MASK has bits 19:16, ``est_lane`` runs from 0 to 3, and
+one job carries four streams of a chunk. CORE_STATUS, the bank release and the reset behaviour are
+those of section Software.

@@ -3,7 +3,8 @@ Eldfell-CE interface
 
 This document specifies what you see at the ports and registers of ``eldfell_ce``, with
 ``LANES = 3`` as built. The arithmetic behind the estimates is in the Eldfell-CE specification
-(sections Pilot sequence, Estimation, Power measure and ranking, Cancellation).
+(sections Pilot sequence, Estimation, Power measure and ranking, Cancellation). The four-lane
+derivative ``eldfell_ce4`` differs only as section Four-lane derivative gives.
 
 Ports
 -----
@@ -249,3 +250,27 @@ Requests that meet
   before the core saw the release.
 - The SRAMs of a lane are single-port. The load, the passes and the drain of one job use them in
   separate phases, and jobs never overlap, so no two requests meet on an SRAM port.
+
+Four-lane derivative
+--------------------
+
+``eldfell_ce4`` is the block built with four lanes, as a top module and macro of that name. It has
+release 1.2's function, so CORE_STATUS and the bank release behave as this document gives them. Its
+ports and registers differ from those of ``eldfell_ce`` in the following:
+
+=======================  ==========================  ==================================================
+item                     ``eldfell_ce``              ``eldfell_ce4``
+=======================  ==========================  ==================================================
+top module and macro     ``eldfell_ce``              ``eldfell_ce4``
+``LANES``                3                           4
+``pilot_data``           ``[95:0]``                  ``[127:0]``, lane ``i`` in bits ``[32i+31:32i]``
+PARAMS (0x88)            reads 3                     reads 4
+LANE_MASK (0x14)         bits 18:16 (lanes 0 to 2)   bits 19:16 (lanes 0 to 3)
+``est_lane``             0 to 2                      0 to 3
+streams in one job       3                           4
+=======================  ==========================  ==================================================
+
+The last three rows follow from ``LANES`` as the sections above give them, and nothing else changes
+at the ports or registers. Clocks, resets, the functional and scan modes, the port names and the
+port budgets are those of ``eldfell_ce``. At full configuration (``N = 48``, four lanes, two identities) a job
+sends 768 estimate beats, a complete channel matrix every 16 beats.

@@ -4,14 +4,16 @@ Eldfell-CE specification
 Eldfell-CE estimates uplink channels from type-1 DMRS (TS 38.211 section 6.4.1.1) for up to 16 layers
 on two scrambling identities, one chunk of at most 16 PRBs at a time, and cancels the pilot
 interference between the two identities. It is hardened as one flat ASAP7 macro on a 1.125 GHz core
-clock and is configured over APB. The block has ``LANES`` estimator lanes (3 to 5, 3 as built). A lane
-processes one receive stream of the current chunk, so one job covers ``LANES`` streams. All lanes run
-in lockstep under one sequencer and share one pilot sequence and one layer ranking.
+clock and is configured over APB. The block has ``LANES`` estimator lanes (3 to 5). It is built with
+3 as ``eldfell_ce`` and with 4 as the derivative ``eldfell_ce4``. A lane processes one receive stream
+of the current chunk, so one job covers ``LANES`` streams. All lanes run in lockstep under one
+sequencer and share one pilot sequence and one layer ranking.
 
 The ports, registers and every behaviour seen at them are specified in the interface specification
 (Eldfell-CE interface). This document gives the arithmetic, the processing schedule, the
 microarchitecture, clocking and test. The floorplan of the six SRAMs (two a lane) and the outline
-are derived in the Eldfell-CE layout flow (section Floorplan).
+are derived in the Eldfell-CE layout flow (section Floorplan). Section Four-lane derivative gives what
+differs in ``eldfell_ce4`` and derives its outline and budgets.
 
 Notation
 --------
@@ -179,7 +181,8 @@ of a chunk take two jobs at three lanes, and the workload run measures 4,509 cyc
 pilot RE of the first job to the last estimate beat of the second, against the 7,500 that the
 requirements allow.
 The margin covers sequencing gaps and output back-pressure. A job is finished, drain included, before the next
-job's first RE is accepted.
+job's first RE is accepted. At four lanes one job carries all four streams (section Four-lane
+derivative).
 
 Microarchitecture
 -----------------
@@ -479,3 +482,206 @@ The RTL carries ``scan_en``, ``scan_in`` and ``scan_out`` with the outputs tied 
 
 The SRAM inputs need 50 ps of hold in their typical-only view (55 ps with the 10% derate). Their clock
 pins are clocked about 20 ps ahead of the registers that launch into them, on a branch of their own.
+
+Four-lane derivative
+--------------------
+
+The SoC carries four instances of the estimator. Release 1.2 (``eldfell_ce``, three lanes) serves 12
+receive streams an instance, with a 96-bit pilot input and six SRAMs. At the planned size of four
+lanes an instance serves 16 streams, four to a job. ``eldfell_ce4`` is that four-lane block. It has
+release 1.2's function, the coherent CORE_STATUS word and the release that ends on it, and everything
+that this section does not name is as in release 1.2. The three-lane block stays a product.
+
+=============================  =====================  ===================================================
+item                           ``eldfell_ce``         ``eldfell_ce4``
+=============================  =====================  ===================================================
+top module and macro           ``eldfell_ce``         ``eldfell_ce4``, which holds ``eldfell_ce`` as
+                                                      ``u_core``
+``LANES``                      3                      4
+streams in one job             3                      4
+streams an instance            12                     16
+pilot input                    ``pilot_data[95:0]``   ``pilot_data[127:0]``, lane ``i`` in bits
+                                                      ``[32i+31:32i]``
+PARAMS                         3                      4
+SRAMs (``fakeram_256x128``)    6                      8, two a lane
+=============================  =====================  ===================================================
+
+Nothing else changes at the ports or registers (Eldfell-CE interface, section Four-lane derivative).
+Clocks, resets, the two modes, the port prefixes and the port budgets are those of ``eldfell_ce``.
+
+The top ``eldfell_ce4`` is a file of its own that sets ``LANES = 4`` on ``eldfell_ce`` and holds no
+logic. The core is its instance ``u_core``, so every name inside the derivative's netlist begins with
+``u_core.``. Because the top is a separate module, the LEF macro, the GDS top cell, the netlist and
+the Liberty models are all named ``eldfell_ce4``, and both variants can stand in one library. The
+RTL is release 1.2's patched copy with this top added. The constraints are release 1.2's, with their
+instance names under ``u_core``. The derivative's sign-off configuration is
+``signoff/eldfell_ce4.toml``.
+
+Outline
+~~~~~~~
+
+The outline is derived as the three-lane one is (Eldfell-CE layout flow, section Floorplan), from the
+derivative's first synthesis at the slow corner with registers kept. That synthesis gave 133,283
+cells, 26,592 of them registers, and reported 30,515.4 um2 with the eight SRAMs. As for three lanes,
+the standard cells count by their footprint, as the floorplan stage measures them:
+
+=====================================  ================================================
+figure                                 value
+=====================================  ================================================
+standard-cell area                     19,507.9 um2 by cell footprint
+                                       (19,279.5 um2 by Liberty area)
+SRAM area (8 x 16.72 x 84 um)          11,235.8 um2
+sum                                    30,743.7 um2 (30,515.4 um2 by Liberty area)
+core area at 54%                       56,932.8 um2
+core height                            194.82 um, rounded up to 722 rows, 194.940 um
+core width                             56,932.8 / 194.940 = 292.05 um, taken as 5,408
+                                       sites, 292.032 um
+core                                   292.032 x 194.940 um (56,928.7 um2, 54.0%)
+die, with the 2.16 um margin           296.352 x 199.260 um (59,051.1 um2)
+=====================================  ================================================
+
+The outline is a 3:2 rectangle with its long side east-west and release 1.1's margin of 2.16 um on
+every side. The core is 36.0 um wider and 24.0 um taller than the three-lane core.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the three-lane one at four lanes. The eight SRAMs stand in one row flush with the
+south edge of the core. In each lane the residual SRAM is mirrored (MY) with its pins east and the
+tap SRAM is unrotated (R0) with its pins west, and neighbouring lanes stand back to back. From west
+to east::
+
+   PTA | R0 | L0 | T0 R1 | L1 | T1 R2 | L2 | T2 R3 | L3 | T3 | PTB
+
+The pass-through strips keep their width of 6.156 um, since they hold the same 513 flops and
+buffers over the same 311 rows. The four lane gaps share the rest:
+
+.. math::
+
+   w_{gap} = \frac{292.032 - 2 \times 6.156 - 8 \times 16.72}{4} = 36.49\ \mathrm{um}
+
+which is 36.450 um in whole sites (47.79 um at three lanes), and the east strip takes 6.316 um. The
+pass-through stages are fenced in their strips at the west and east edges, and the bus runs on M6
+over the SRAM row. The shared control and the APB registers lie along the north edge, with the
+sequencer near the middle. Every port group keeps its edge, layer and span rule.
+
+Long wires
+~~~~~~~~~~
+
+Lane 0's tap SRAM stands 11.3 um further west than at three lanes (61.486 um from the die's west
+edge, against 72.826 um), and ``est_out`` stays at the east edge of a die 36 um wider. The longest
+new wires are:
+
+=============================================  =============================
+wire                                           at four lanes
+=============================================  =============================
+each lane's tap read to ``est_out``            lane 0 about 386 um, 72 um more
+                                               than at three lanes (314 um)
+the sequencer's enables to the outer lanes     about 48 um more than at three
+                                               lanes
+=============================================  =============================
+
+The only four-lane placement measured before had a worst setup slack of -24.7 ps (run record Lane
+count from the first synthesis). The derivative's placement therefore reports the tap reads, the drain reads and the enables
+of each lane as separate path groups. A path that misses is fixed at its cause, for example by a
+register stage on each lane's tap-read word before ``est_out`` or by enables registered beside each
+lane. The fix is a patch of the derivative and names the report that calls for it. The latency of 12
+cycles (section Latency) is not touched.
+
+Scan
+~~~~
+
+The chains follow the three-lane rule: eight chains of near-equal length, cut by location into
+slices of equal flop count, each starting and ending on ``clk`` flops, with a lockup latch in front
+of each APB flop or APB synchronizer.
+
+================================  =======================  =======================
+figure                            release 1.1              ``eldfell_ce4``
+================================  =======================  =======================
+scan flops                        21,176                   26,592
+flops a chain                     2,647                    about 3,324
+``apb_clk`` flops                 352                      356
+lockup latches                    346                      353
+shift cycles of one load          2,647                    about 3,324 (33.2 us at
+                                                           100 MHz)
+================================  =======================  =======================
+
+A chain holds 26,592 / 8 = 3,324 flops, give or take a synchronizer that a slice boundary does not
+split. The APB side has release 1.2's registers (354 at three lanes) and one more LANE_MASK bit in
+each bank. Its three synchronizers (the status toggle and the two reset synchronizers into
+``apb_clk``) each count as one unit, so 356 flops need 353 latches. The latches add no shift cycle.
+The status loop's 14 flops are part of the synthesized netlist, so no chain grows after stitching as
+chain 3 of release 1.2 does.
+
+Static drop
+~~~~~~~~~~~
+
+The grid is the three-lane one (Eldfell-CE layout flow, section Power grid), and the drop is held to
+the same 3% of 0.7 V (21 mV) on each supply. The lane gaps of 36.45 um are wider than 24 um, so each
+takes two M9 pairs a quarter of its width in from each end. That gives 18 pairs: two in the strips,
+eight over the SRAMs and two in each gap. No two pairs stand more than 18.2 um apart.
+
+The cells are counted at the current density of the first four-lane placement, 7.5 uA/um2, whose
+netlist (133,306 cells) is the size of this one. Over the 45,693 um2 of the core outside the SRAMs
+they draw about 343 mA. The eight SRAMs are counted at 4 mW each (5.7 mA, 32 mW together). With the
+rail drop of the layout flow, :math:`J \times 0.54\,\mathrm{um} \times 28\,\Omega/\mathrm{um} \times
+L^2 / 8` between two pairs and four times that on an end fed from one side:
+
+======================================  =====================  =====================
+part                                    three lanes            four lanes
+======================================  =====================  =====================
+rail between the two pairs of a gap     23.9 um, 8.1 mV        18.2 um, 4.7 mV
+rail end at an SRAM, fed from one side  12.0 um, 8.1 mV        9.1 um, 4.7 mV
+each SRAM alone at 4 mW, VDD / VSS      7.8 / 8.8 mV           7.8 / 8.8 mV
+sum, VDD / VSS                          15.9 / 16.9 mV         12.5 / 13.5 mV
+share of 0.7 V, VDD / VSS               2.3% / 2.4%            1.8% / 1.9%
+======================================  =====================  =====================
+
+Every SRAM has its M5 straps, M8 straps and M9 pair to itself, so its drop does not grow with the
+number of SRAMs in the row. The sum adds the rail and the SRAM as if both peaked at one place, and leaves
+7.5 mV of the worse rail to the vias and the M9 straps, which are 24 um longer than at three lanes.
+The same estimate gave 15.9 and 16.9 mV at three lanes, where sign-off read 10.0 and 12.7 mV.
+
+Cycle budget at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four streams of one chunk, with 16 layers, two symbols and two rounds (``N = 48``), take one job:
+
+============  ============================  =========
+phase         cycles                        total
+============  ============================  =========
+load          2 x 192 REs                   384
+passes        6 x (2 x 96 reads + lead 8 +  about 1,300
+              pipeline tail)
+rank          sum over four lanes and       5
+              compare
+drain         48 x 16 beats                 768
+============  ============================  =========
+
+That is about 2,460 cycles against the 7,500 allowed, where three lanes need two jobs (4,509 cycles
+measured). Only the rank and the drain grow with the lane count. The first four-lane run measured
+2,446 cycles for one job (run record Lane count from the first synthesis).
+
+Release 1.1's open items
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative fixes two of release 1.1's open items at their cause:
+
+- Every timing exception covers only the endpoints that its written reason names. In release 1.1 the
+  four functional clock-crossing exceptions also cover 692 scan links and 165 inputs of
+  ``u_seq_ctrl.job_cfg`` (run record Excepted endpoints of release 1.1).
+- The pass-through inputs get a hold guard sized from the spread at the fast corner, instead of
+  release 1.1's 4.9 ps margin at sign-off. On release 1.1's final layout sign-off read their hold
+  9.2 ps below the flow's, so the guard is the 6 ps register guard plus that spread, 15.2 ps.
+
+The status loop bench also runs at four lanes, and there it holds a release's duration to the bound
+of section Status loop while both clocks run, and checks each CORE_STATUS read against the word that
+the core held (Eldfell-CE design review, DR-30).
+
+Build and release
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds and signs off three configurations from one clean checkout:
+``eldfell_ce`` (release 1.1's layout), ``eldfell_ce_eco`` (the release 1.2 ECO) and ``eldfell_ce4``.
+The three-lane layouts must come out unchanged (Eldfell-CE design review, DR-27 and DR-29). The
+derivative's first release will be release 2.0. It is not signed off yet.
