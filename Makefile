@@ -84,7 +84,7 @@ $(FLOW)/equivalence_final/passed: $(FLOW)/6_final.v $(FLOW)/synth.sig
 	$(call equivalence,$(FLOW)/equivalence_final,$(FLOW)/6_final.v,$(TOP),$(RTL),$(FLOW)/synth/stages,$(SLOW_LIBS))
 	@touch $@
 
-.PHONY: synth floorplan place equivalence equivalence-final bench model-test unit-test own-checks signoff-early check-floorplan lane-paths picture ci clean-flow
+.PHONY: synth floorplan place equivalence equivalence-final bench model-test unit-test own-checks signoff-early check-floorplan lane-paths compare-builds picture ci ci-three ci-four clean-flow
 
 synth: $(FLOW)/synth/synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
@@ -122,13 +122,32 @@ lane-paths: place
 	$(call layout,flow/lane_paths.tcl,$(FLOW)/logs/lane_paths.log,REPORT_STAGE=3_2_detail)
 	@grep '^lanes: ' $(FLOW)/logs/lane_paths.log
 
+# Release 1.1's and the ECO's final layouts against another build's (REFERENCE,
+# its build folder): DEF and netlist byte for byte, GDS in geometry, since a
+# stream carries its write time
+compare-builds:
+	@test -n "$(REFERENCE)" || { echo "compare: give REFERENCE, another build folder"; exit 2; }
+	@status=0; for layout in flow eco/flow; do \
+	  for file in 6_final.def 6_final.v; do \
+	    if cmp -s build/$$layout/$$file $(REFERENCE)/$$layout/$$file; then echo "compare: $$layout/$$file equal byte for byte"; \
+	    else echo "compare: $$layout/$$file differs"; status=1; fi; \
+	  done; \
+	  $(PYTHON_EXE) scripts/gds_compare.py build/$$layout/6_final.gds $(REFERENCE)/$$layout/6_final.gds | tail -n 1 || status=1; \
+	done; exit $$status
+
 # Placement picture
 picture: place
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_2_detail.def PICTURE_PNG=runs/placement.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
 
-ci: model-test unit-test bench eco-bench place equivalence signoff-early check-floorplan own-checks
+# The test command: both variants side by side
+ci:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-three ci-four
+
+ci-three: model-test unit-test bench eco-bench place equivalence signoff-early check-floorplan own-checks
+
+ci-four: ce4-function ce4-loop-bench ce4-place ce4-equivalence ce4-signoff-early ce4-check-floorplan ce4-lane-paths ce4-placed-checks
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -44,6 +44,16 @@ ce4-source: $(CE4_SRC)/applied
 $(CE4_TARGETS): ce4-source
 	@$(CE4_MAKE) $(patsubst ce4-%,%,$@)
 
+# Lock, design and bench of the derivative
+ce4-function: ce4-source
+	signoff run $(CE4_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/function_ce4
+
+# Targets that sign-off does not measure, on the placed netlist and the RTL
+ce4-placed-checks: ce4-place
+	python3 scripts/slvt_share.py $(CE4_FLOW)/place.v
+	python3 scripts/clock_gating.py $(CE4_FLOW)/place.v --within u_core
+	scripts/xprop_check --design $(CE4_DESIGN) --top eldfell_ce4 --lanes 4 --build $(CE4)/checks/xprop_rtl
+
 # Power runs of the routed netlist, with the four-lane cases
 CE4_POWER_VARS := POWER_BUILD=$(CE4)/power_routed POWER_NETLIST=$(CE4_FLOW)/6_final.v POWER_SPEF=$(CE4_FLOW)/6_final.spef \
   POWER_SDC=$(CE4_SRC)/constraints/func.sdc POWER_CASES=tests/cases/lanes4 POWER_DEFINES="ELDFELL_LANES=4 ELDFELL_TOP=eldfell_ce4"
@@ -67,6 +77,6 @@ CE4_SIGNOFF_FLAGS ?=
 ce4-signoff: ce4-backend ce4-synth
 	signoff run $(CE4_CONFIG) -j 4 --out $(CE4_SIGNOFF) $(CE4_SIGNOFF_FLAGS)
 
-.PHONY: ce4-own-checks ce4-signoff
+.PHONY: ce4-function ce4-placed-checks ce4-own-checks ce4-signoff
 
 include ce4/bench.mk

@@ -32,7 +32,7 @@ puts "power: [llength [get_cells *]] instances of $::env(POWER_TOP)"
 # Only its flops keep the module's name. The buffers are found as the fan-in of
 # the flops' data pins and of the pt_out ports, and are told apart by the names
 # that the repairs gave them.
-set bus_flops [get_cells -quiet u_pass_through.*]
+set bus_flops [get_cells -quiet {u_pass_through.* u_core.u_pass_through.*}]
 if {![llength $bus_flops]} {
   error "power: no pass-through flops in $::env(POWER_NETLIST)"
 }
