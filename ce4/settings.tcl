@@ -14,6 +14,6 @@ set core_height 194.940
 
 # Recovery
 # Sign-off read the pass-through inputs' hold 9.2 ps below the flow at the
-# fast corner on release 1.1's final layout (14.0 against 4.9 ps), so their
-# guard is the 6 ps register guard plus that spread.
+# fast corner on release 1.1's final layout, so their guard is the 6 ps
+# register guard plus that spread.
 set pass_hold_guard 15.2
