@@ -6,8 +6,9 @@
 CE4 := build/ce4
 CE4_SRC := $(CE4)/src
 CE4_FLOW := $(CE4)/flow
-# The top adds the level u_core, so names in the constraints take it too
-CE4_PATCHES := ce4/hierarchy.patch ce4/loop_bench.patch
+# The top adds the level u_core, so names in the constraints take it too.
+# The derivative's exceptions each name their own endpoints.
+CE4_PATCHES := ce4/hierarchy.patch ce4/constraints.patch ce4/loop_bench.patch
 CE4_DESIGN := ce4/design.json
 CE4_CONFIG := signoff/eldfell_ce4.toml
 CE4_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CE4_DESIGN)"))["files"]))' 2>/dev/null)
