@@ -52,7 +52,17 @@ mutants among them), and its figures are in ``runs/signoff.csv``. Release 1.1's 
 on both layouts: scan shift of all eight chains, the reset check, SLVT share (6.02%), clock gating
 (99.09%), the routed power ratios (0.517, 0.094), the hold-buffer census, the equivalence of the
 ECO's netlist with the patched RTL, no unclocked register pin, and the loop bench with its fault
-shown on release 1.1. The ECO's release bars were not run (Open items).
+shown on release 1.1.
+
+Both configurations then passed their release bars from one clean checkout of commit e306a1f:
+``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for the
+ECO (31 checks passed, record 16 of 16 against its recorded run) and for release 1.1's layout (29
+checks passed, record 16 of 16), with every own check and both hand-off checks passing. The release
+commit stays abf0122. e306a1f differs from it only in documents, the ECO's record rows in
+``runs/signoff.csv`` and an equal copy of the four-lane derivative's locked limits, without which
+sign-off's lock check now fails. Its build equals abf0122's: the final DEF and netlist of both
+layouts byte for byte and their GDS in geometry (run record Release 1.2: the status loop by ECO,
+section Release bars of both configurations).
 
 Release 1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,12 +83,12 @@ static drop, worse rail                     1.82%                  1.82%
 Open items
 ~~~~~~~~~~
 
-- The ECO's release bars were not run: ``--release`` refuses to record, so it must follow the
-  recorded run, and the two in turn did not fit before this release landed. Release 1.1's configuration passed its release bars in the same run.
 - Mutant 94 of the control set survives the locked testbench; the loop bench catches it, and the ECO
   configuration plants it as a fault.
 - The loop bench's reset-word check accepts the cleared word 0 for a few cycles after each clear,
-  and a release's duration is not held to its bound.
+  and a release's duration is not held to its bound. The four-lane derivative's loop bench, which
+  also runs at three lanes on release 1.2's RTL, holds both (Eldfell-CE verification, section
+  Four-lane bench).
 - Release 1.1's open items stand.
 
 Release 1.1

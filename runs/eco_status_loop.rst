@@ -250,6 +250,103 @@ side by side took 145 and 156 minutes, of which the timing audit, which runs
 the functional and the shift mode one after the other on one thread, took
 110 and 114.
 
+Release bars of both configurations
+-----------------------------------
+
+The ECO's release bars need its record rows, which the release run wrote
+into ``runs/signoff.csv``, so they followed in a run of their own. Since then
+the specification's lock also holds the four-lane derivative's limits, and a
+checkout without an equal copy fails sign-off's lock check, so abf0122 itself
+can no longer pass. Commit e306a1f adds that copy and changes nothing else
+that the build or sign-off reads. ``git diff --stat abf0122 e306a1f``::
+
+    README.md                       |  68 ++++++++++---------
+    doc/flow.rst                    |  14 ++--
+    doc/release_notes.rst           |  97 ++++++++++++++-------------
+    doc/verification.rst            |  62 ++++++++---------
+    runs/eco_status_loop.rst        | 144 +++++++++++++++++++++++++++++++++++++---
+    runs/exceptions.rst             |  23 +++++++
+    runs/runs.rst                   |   3 +-
+    runs/signoff.csv                |  14 ++++
+    signoff/eldfell_ce4.limits.toml | 113 +++++++++++++++++++++++++++++++
+    tools/README.rst                |   4 ++
+    10 files changed, 415 insertions(+), 127 deletions(-)
+
+Nothing under ``rtl/``, ``tb/``, ``tests/``, ``constraints/``, ``eco/``,
+``flow/``, ``scripts/`` or ``signoff/`` (the new limits aside), the Makefile or
+its includes differs. ``runs/signoff.csv`` gained the ECO's record rows.
+
+The run was one ``make signoff SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--release`` from a clean checkout of e306a1f with an empty
+build folder, started at 15:32:52 on 2026-12-22 and left alone until it
+ended at 18:41:02 (exit 0). The build took 30 minutes on this machine, and
+both sign-offs ran side by side with three jobs each:
+
+==============================  ==========  ==========  ===========================
+Sign-off                        start       end         timing audit
+==============================  ==========  ==========  ===========================
+ECO, ``--release``              16:02:51    18:36:30    16:39 to 18:30, 112 of 154
+                                                        minutes
+release 1.1, ``--release``      16:02:51    18:40:18    16:49 to 18:40, 111 of 157
+                                                        minutes
+==============================  ==========  ==========  ===========================
+
+The ECO's run ended::
+
+    PASS  exceptions   3 of 3 items passed, 8878 s
+    PASS  constrained  19 of 19 items passed, 8880 s
+    PASS  clocks       16 of 16 items passed, 8880 s
+    PASS  sdc          23 of 23 items passed, 8882 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 336 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_chunk_cycles=4509 synth_cells=1.0413e+05 die_area_um2=45628 core_area_um2=43765 cell_area_um2=18232 wire_length_um=9.5203e+05 power_mw=70.789 period_ns=0.889 setup_slack_ns=0.022816 hold_slack_ns=0.004922 timed_endpoints=88694 exceptions=12 excepted_endpoints=1753 max_delays_ns=0.889
+    SIGNOFF PASS eldfell_ce_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+and release 1.1's::
+
+    PASS  exceptions   3 of 3 items passed, 9443 s
+    PASS  constrained  19 of 19 items passed, 9444 s
+    PASS  sdc          23 of 23 items passed, 9446 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_chunk_cycles=4509 synth_cells=1.0381e+05 die_area_um2=45628 core_area_um2=43765 cell_area_um2=18183 wire_length_um=9.5085e+05 power_mw=70.744 period_ns=0.889 setup_slack_ns=0.022793 hold_slack_ns=0.004899 timed_endpoints=88638 exceptions=11 excepted_endpoints=1744 max_delays_ns=0.889
+    SIGNOFF PASS eldfell_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's figures equal those of its recorded run digit for digit, and its
+record check compared all 16 with the rows that run wrote. Both
+configurations therefore pass their release bars from one clean checkout.
+
+The machine of the abf0122 release run had been replaced, and its build was
+not kept. To show that this run built what that one did, abf0122 was checked
+out clean again and built to GDS on this machine (``make backend eco-gds``,
+build only) and compared with the release run's build (sha256, first 16
+digits):
+
+=============================  ================  ================  ==============
+File                           abf0122           e306a1f           Result
+=============================  ================  ================  ==============
+release 1.1 ``6_final.def``    0f841f261e3659aa  0f841f261e3659aa  equal
+release 1.1 ``6_final.v``      7e78f83c023684e2  7e78f83c023684e2  equal
+release 1.1 ``6_final.gds``    4635d442d3373720  272819651148420f  geometry equal
+ECO ``6_final.def``            d094de91cd4e5626  d094de91cd4e5626  equal
+ECO ``6_final.v``              e5a2f4490b141837  e5a2f4490b141837  equal
+ECO ``6_final.gds``            3ba82c7d3bdb9ee6  7c144a04dd721102  geometry equal
+=============================  ================  ================  ==============
+
+A GDS stream carries its write time, so the GDS files differ in bytes.
+``scripts/gds_compare.py`` compares them cell by cell, shapes, instances and
+layers, and found both pairs equal (it fails on a copy with one shape moved
+by one unit). The figures of the abf0122 release run quoted above (setup
++22.816 ps, hold +4.922 ps, 118,694 cells and the rest) are those of this
+run. Every own check of ``make signoff`` passed on both layouts: scan shift 8
+of 8 on each, the reset check, SLVT share (6.04% and 6.02%), clock gating
+(99.17% and 99.09%), the hold-buffer census, the routed power ratios (partial
+0.517, idle 0.094 and 0.093), the equivalence checker on both final
+netlists, no unclocked register pin on the ECO's layout, the loop bench (ten
+runs pass on the patched RTL, the five runs with the model fail on release
+1.1), and the hand-off views of each layout against its sign-off run (0
+failed each).
+
 What failed on the way
 ----------------------
 
@@ -279,7 +376,7 @@ What went unchecked
   after each clear, and the release's duration is not held to its bound.
 - No mutant of the drawn set is known to lie in the loop's lines; the planted
   faults stand in for the loop.
-- The ECO's release bars (``signoff run --release`` on its configuration)
-  need a run after its recorded run, about 80 minutes alone, and were not run
-  in this release.
+- The ECO's release bars were not run in the release run itself. They
+  passed in the later run from e306a1f (section Release bars of both
+  configurations).
 - No test of the hand-off views inside a top.

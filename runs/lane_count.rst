@@ -29,3 +29,26 @@ Placed figures are at the slow corner in the functional mode with ideal clocks a
 before the clock tree and with the typical-only SRAM view, so they are estimates. The four-lane
 column is the run of the record First placement of the full RTL. The three-lane column is ``make place`` at commit
 65ca684.
+
+Four-lane derivative
+--------------------
+
+The derivative ``eldfell_ce4`` builds the planned four lanes from release
+1.2's RTL, so its first synthesis (commit 10df7f1, ``make ce4-synth``) fixes
+its outline:
+
+==========================  ======================================
+Figure                      First synthesis of ``eldfell_ce4``
+==========================  ======================================
+synthesized cells           133,283
+registers                   26,592
+area, Liberty               30,515.4 um2 with the eight SRAMs
+area, cell footprints       19,507.9 um2 cells, 11,235.8 um2 SRAMs
+core at 54%, 3:2            292.032 x 194.940 um
+die (2.16 um margin)        296.352 x 199.260 um, 59,051.1 um2
+==========================  ======================================
+
+The outline stands in ``ce4/settings.tcl`` as ``core_width`` and
+``core_height``. With the narrowed exceptions of the derivative's
+constraints, synthesis maps the same RTL to 136,715 cells (30,826.1 um2), and
+the outline starts at 54.5% (run record Eldfell-CE4: first pass to GDS).

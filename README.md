@@ -6,14 +6,22 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: release 1.2 signed off on both configurations (SIGNOFF PASS); the ECO's release bars
-were not run.** The release run, one `make signoff` from a clean checkout of commit abf0122 with an
-empty build folder, signed off the ECO's layout: `signoff/eldfell_ce_eco.toml` gave SIGNOFF PASS
-with `--record`, 30 checks passed, the timing audit and nine planted loop faults among them, and its
-figures are in `runs/signoff.csv`. Release 1.1's layout, rebuilt byte for byte by the same run, gave SIGNOFF PASS with `--release` against its record (`signoff/eldfell_ce.toml`, 29 checks passed, record 16 of 16), so its release bars pass on this release's build. The hand-off views of both layouts matched their sign-off runs (0 failed each). The ECO's release bars (`--release`, which must follow
-its recorded run) were not run. `signoff/pending` is empty. A first release run from bf48a5c stopped
-before its sign-offs, at the check of the ECO's hand-off views, whose shift constraints still named
-release 1.1's removed synchronizers; 92cdfcd writes them from the ECO's own copy.
+**Status: release 1.2 signed off on both configurations, release bars included (SIGNOFF PASS with
+`--release` on each).** The release commit is abf0122. Its release run signed off the ECO's layout
+with `--record` (30 checks passed) and release 1.1's with `--release`. A later run, one
+`make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release` from a clean checkout of e306a1f
+with an empty build folder, gave SIGNOFF PASS with `--release` for `signoff/eldfell_ce_eco.toml` (31
+checks passed, record 16 of 16) and for `signoff/eldfell_ce.toml` (29 checks passed, record 16 of
+16), and every own check and both hand-off checks passed. e306a1f differs from abf0122 only in
+documents, the ECO's record rows and an equal copy of the four-lane derivative's locked limits, and
+its build equals abf0122's (final DEF and netlist byte for byte, GDS equal in geometry; run record
+Release 1.2: the status loop by ECO, section Release bars of both configurations).
+`signoff/pending` is empty.
+
+**The four-lane derivative `eldfell_ce4` is not signed off.** It has been laid out to GDS from its
+first synthesis (154,325 cells, eight SRAMs, 296.4 x 199.3 um) and its own checks pass; its first
+whole sign-off run is described in section Eldfell-CE4 below and in the run record Eldfell-CE4:
+first pass to GDS. Its first release will be release 2.0.
 
 Release 1.2 makes a CORE_STATUS read return its four bits as one word that the core held in a single
 core cycle, and ends a bank's release on that word, so driver software reads it once
@@ -73,10 +81,41 @@ Release 1.2 against release 1.1 on the same flow: 396 more cells (118,298 to 118
 buffers (6,190 to 6,241: pass-through inputs 651, scan links 1,237, between registers 3,546, other
 807), the same flow and sign-off margins, and 0.049 mW more at full load (30.457 to 30.506 mW).
 
+## Eldfell-CE4, the four-lane derivative
+
+`eldfell_ce4` is the planned four-lane block: eight SRAMs, a 128-bit pilot input and four streams
+of a chunk in one job, with release 1.2's function (Eldfell-CE specification, section Four-lane
+derivative). Its top `ce4/eldfell_ce4.sv` sets `LANES = 4` on `eldfell_ce` and holds no logic, its
+RTL is release 1.2's patched copy, its constraints release 1.2's with the patches in `ce4/`, and
+release 1.1's scripts build it with `ce4/settings.tcl` in `build/ce4`. **It is not signed off.**
+
+![Floorplan of the four-lane derivative](runs/floorplan_view_ce4.png)
+
+The picture shows the derivative's second build (296.4 x 199.3 um): lanes 0 to 3 blue, green,
+purple and cyan, the pass-through strips orange, shared control red along the north edge and in the
+middle, the eight SRAMs along the south edge (`make ce4-layout-picture` draws it into its build
+folder; this copy was drawn with `scripts/layout_picture.py --lanes 4 --within u_core`).
+
+| target | requirement | measured (`eldfell_ce4`) | run | status |
+| --- | --- | --- | --- | --- |
+| four streams, 16 layers, two rounds | at most 7,500 cycles | 2,446 in one job | bench `workload` run at four lanes, CI at 4ece189 | met |
+| testbench | 12 runs at four lanes | lock 3 of 3, design 14 of 14, bench 16 of 16 | CI dry run at 4ece189 | met |
+| coverage and mutants | sign-off's bars | coverage 7 of 7; mutants 30 of 30 and 17 of 20 | `--only` run of the bench's changes at e1fcf68 | met |
+| loop bench at four lanes | every run passes; each new check fails once on a bug | 20 of 20 runs (four lanes and three); 3 of 3 faults caught | `make ce4-loop-bench`, `--only faults` at d23d3a5 | met |
+| placed setup | within 5% of the period (44.4 ps) | -33.9 ps (second build); -47.3 ps on the first | `make ce4-place` at 4ece189 | met on the second build |
+| long wires (DR-28) | reported as path groups | tap reads +126.0 ps, enables +103.3 ps, drain reads +327.2 ps at worst | `make ce4-lane-paths` at 4ece189 | no register stage needed |
+| flow setup / hold at SS / FF | 889 ps, both modes | +20.2 / +6.3 ps | second build, final stage, at 4ece189 | flow only |
+| sign-off | SIGNOFF PASS | whole run started on the second build, see below | `signoff run signoff/eldfell_ce4.toml` | open |
+| die area | outline from the first synthesis | 59,051.1 um2 (296.352 x 199.260 um), 54.0% at the first synthesis, 54.5% now | floorplan stage | fixed |
+| scan | eight chains shift | 8 of 8 chains of 3,324 flops | `scripts/scan_shift`, second build | met |
+| SLVT share | at most 25% | 5.53% (8,537 of 154,325) | second build | met |
+| clock gating | at least 90% | 99.28% (25,381 of 25,566) | second build | met |
+| routed power ratios | partial at most 0.55, idle at most 0.15 | 0.457 and 0.078 (first build) | routed power runs with the four-lane cases | met on the first build |
+| size | about 50,000 placed cells | 154,325 final, 136,715 synthesized | second build | estimate |
+| SRAMs | eight | eight | | met |
+
 ## Open items
 
-- The ECO's release bars were not run: `signoff run --release` refuses to record, so it must follow
-  the recorded run, and the two in turn did not fit before this release landed. Release 1.1's configuration passed its release bars in the same run.
 - Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
   locked testbench, which has no reset during which the core's word changes. The loop bench's
   `core_reset` runs catch it (`reset word`), and the ECO configuration plants it as the fault
