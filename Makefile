@@ -160,10 +160,12 @@ include eco/eco.mk
 include ce4/ce4.mk
 
 # Whole sign-off: every stage to GDS, the hand-off views, release 1.1's layout
-# and its ECO each with their sign-off run, and the project's own checks on
-# both routed designs. Every step runs, and the target fails if any of them
-# failed. The two sign-off runs go side by side, each in its own folder, while
-# the own checks run.
+# and its ECO each with their sign-off run, the four-lane derivative with its
+# own, and the project's own checks on the three routed designs. Every step
+# runs, and the target fails if any of them failed. The two three-lane
+# sign-off runs go side by side, each in its own folder, while the own checks
+# run. The derivative's follows them alone, since all three together would not
+# fit the machine's memory.
 ROUTED_POWER := build/power_routed
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off runs, and
@@ -171,7 +173,7 @@ ROUTED_POWER := build/power_routed
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth
+signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth ce4-backend ce4-synth
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
@@ -186,12 +188,16 @@ signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth
 	$(MAKE) --no-print-directory -j 2 power POWER_BUILD=$(ROUTED_POWER) POWER_NETLIST=$(FLOW)/6_final.v \
 	  POWER_SPEF=$(FLOW)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory ce4-own-checks || status=1; \
 	wait $$base_run || status=1; \
 	tail -n 3 build/signoff/$(TOP).log; \
 	wait $$eco_run || status=1; \
 	tail -n 3 build/signoff/$(TOP)_eco.log; \
 	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-handoff-check-signoff || status=1; \
+	echo "signoff: the four-lane derivative's run, log in build/signoff"; \
+	signoff run $(CE4_CONFIG) -j 6 --out $(CE4_SIGNOFF) $(CE4_SIGNOFF_FLAGS) > build/signoff/eldfell_ce4.log 2>&1 || status=1; \
+	tail -n 3 build/signoff/eldfell_ce4.log; \
 	exit $$status
 
 .PHONY: signoff
