@@ -765,3 +765,34 @@ section Status loop of release 1.2) runs as ``make eco-loop-bench``, with and
 without its random synchronizer model, and reaches sign-off through the
 configuration's ``[[fault]]`` entries: each plants a loop fault in a copy of
 the patch, which the loop bench must catch.
+
+Four-lane derivative
+--------------------
+
+The derivative ``eldfell_ce4`` runs every stage of this flow in its own build
+folder, ``build/ce4``. Its make steps (``ce4/ce4.mk``) carry the step's name
+with ``ce4-`` in front (``make ce4-place``, ``make ce4-backend``,
+``make ce4-signoff``) and call the same targets with the derivative's design
+description, constraints and settings. ``flow/settings.tcl`` ends by reading
+the file that ``LAYOUT_SETTINGS`` names, and ``ce4/settings.tcl`` sets over
+release 1.1's values only the top, the constraints, the outline, the thread
+count of eight and the pass-through hold guard. Unset, the variable leaves
+release 1.1's stages as they were, and release 1.1's and the ECO's final DEF
+and netlist rebuild byte for byte (``make compare-builds``).
+
+Every position in the floorplan, pin, grid, scan and clock tree scripts
+follows from the SRAMs that the floorplan finds and from the outline, so they
+take four lanes unchanged. At four lanes the strips are 6.156 and 6.316 um
+wide and the four lane gaps 36.450 um, the grid has 18 strap pairs, the scan
+stage cuts eight chains of 3,324 flops, and the clock tree hangs each SRAM's
+clock pin on a register leaf as at three lanes.
+
+``make lane-paths`` (``flow/lane_paths.tcl``) groups, on the placed layout,
+each lane's tap-word registers to ``est_out``, ``est_out`` to the lane and the
+sequencer to the lane, and prints the worst path of each group. These are the
+longest wires that a fourth lane adds.
+
+You should expect the derivative's recovery stage to pad the pass-through
+inputs to 15.2 ps instead of 14 ps. Sign-off read them 9.2 ps below the flow at
+the fast corner on release 1.1's final layout, so the guard is the 6 ps
+register guard plus that spread. The setting ``pass_hold_guard`` carries it.

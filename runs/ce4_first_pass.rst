@@ -87,6 +87,27 @@ recovery (``5_3_after``)            +21.5 ps  +6.2 ps   152,405  0         0    
 final (``6_final``)                 +20.9 ps  +6.2 ps   152,405  0         0      7.8%
 ==================================  ========  ========  =======  ========  =====  ========
 
+The second build, with the narrowed exceptions, went the same way with one
+difference: after the clock tree it read -39.9 ps, which the global-route
+stage repaired:
+
+==================================  ========  ========  =======  ========  =====  ========
+Stage                               Setup     Hold FF   Cells    Overflow  DRC    SLVT
+==================================  ========  ========  =======  ========  =====  ========
+clock tree (``4_1_cts``)            -39.9 ps  +0.9 ps   154,585  n/a       n/a    9.3%
+global route (``5_1_grt``)          +13.3 ps  +3.9 ps   154,522  0         n/a    9.6%
+recovery (``5_3_after``)            +20.2 ps  +6.3 ps   154,325  0         0      5.5%
+final (``6_final``)                 +20.2 ps  +6.3 ps   154,325  0         0      5.5%
+==================================  ========  ========  =======  ========  =====  ========
+
+Its global route used 20.5% of the tracks, with the tightest spot at
+(201.8, 2.3) um beside lane 2's tap SRAM at 119% and 1.8% of the die above
+100%. Recovery ended at +20.2 ps, 1.3 ps under its floor of the guard and the
+fill allowance, because the route left less than the guard to give back. The
+worst final setup path is the APB read from ``apb_addr[2]`` to
+``apb_rdata[7]``, and the worst hold path a lane smoother's ``word_comb`` to
+``mul_channel[1]`` (+6.3 ps at FF).
+
 The scan stage stitched eight chains of 3,324 flops each, restitched along
 the clock trees with 353 lockup latches. The trees reach 23,976 registers
 behind the lane gates at 271.0 to 297.8 ps (slow), ``apb_clk`` meets ``clk``
@@ -100,30 +121,43 @@ guard (1,817 hold buffers replaced) and reached 16.1 ps there. The worst
 final paths are a lane's smoother to its power register (setup +20.9 ps) and
 ``residual_word`` to the canceller (hold +6.2 ps at FF).
 
-Own checks of the first build
------------------------------
+Own checks
+----------
 
-==========================  ==========================================================
-Check                       Result
-==========================  ==========================================================
-scan shift                  8 of 8 chains of 3,324 flops, 128 bits each, PASS
-equivalence, routed         equivalent to the patched RTL with the top, scan held off
-reset check (netlist)       PASS, 1,908 samples of six control outputs known
-reset check (RTL)           PASS
-SLVT share                  7.83% (11,931 of 152,405), PASS
-clock gating                99.28% (25,381 of 25,566 flops), PASS
-floorplan check             0 failed
-routed power                workload 37.649 mW, partial 0.457, idle 0.078, PASS
-==========================  ==========================================================
+==========================  ==========================================  ==========================================
+Check                       First build                                 Second build
+==========================  ==========================================  ==========================================
+scan shift                  8 of 8 chains of 3,324 flops, PASS          8 of 8 chains of 3,324 flops, PASS
+equivalence, routed         equivalent, scan held off                   equivalent, scan held off
+reset check (netlist)       PASS, 1,908 samples known                   PASS, 1,908 samples known
+reset check (RTL)           PASS                                        PASS
+SLVT share                  7.83% (11,931 of 152,405)                   5.53% (8,537 of 154,325)
+clock gating                99.28% (25,381 of 25,566 flops)             99.28% (25,381 of 25,566 flops)
+floorplan check             0 failed                                    0 failed, start 54.5%
+routed power                37.649 mW, partial 0.457, idle 0.078        36.824 mW, partial 0.453, idle 0.083
+pass-through hold buffers   n/a                                         1,632 on 513 bits, 2 to 4 a bit
+==========================  ==========================================  ==========================================
 
 The power runs are the four-lane cases of ``tests/cases/lanes4`` on the
 routed netlist with its parasitics, the partial run on two of four lanes.
 
 .. image:: floorplan_view_ce4.png
 
-Not run on the first build
---------------------------
+Sign-off
+--------
 
-- No whole sign-off run. A run of sign-off's slack, electrical and clocks
-  checks alone was started on it while release runs held most of the memory.
+On the first build, a run of sign-off's slack, electrical and clocks checks
+alone (``--only``, one job) passed slack 36 of 36 and electrical 13 of 13. It
+was stopped before its clocks check to free memory for the second build's
+whole run.
+
+The first whole run on the second build, started at 18:20 with three jobs
+beside the two release-bar runs, was killed by the kernel for memory at about
+18:50, when a mistaken ``make -n signoff`` (which executes its recursive
+recipe) started two more sign-off runs. The whole run was started again alone
+at 19:16:56 with eight jobs.
+
+Not run
+-------
+
 - No hand-off views of the derivative.

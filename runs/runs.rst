@@ -23,6 +23,10 @@ closing, 6 cuts        GDS         +20.1    0        +5.8     0         0      1
 release 1.1            GDS         +20.8    0        +8.4     0         0      118.3    18,183   Area and power recovery
 release 1.2, 1st loop  GDS         +20.8    0        +8.4     0         0      118.7    n/a      Release 1.2: the status loop by ECO
 release 1.2 (ECO)      GDS         +20.8    0        +8.4     0         0      118.7    18,232   Release 1.2: the status loop by ECO
+CE4, first build       placement   -47.3    -216.9   n/a      n/a       n/a    145.1    22,333   Eldfell-CE4: first pass to GDS
+CE4, first build       GDS         +20.9    0        +6.2     0         0      152.4    n/a      Eldfell-CE4: first pass to GDS
+CE4, second build      placement   -33.9    -547.6   n/a      n/a       n/a    148.6    22,673   Eldfell-CE4: first pass to GDS
+CE4, second build      GDS         +20.2    0        +6.3     0         0      154.3    n/a      Eldfell-CE4: first pass to GDS
 =====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 
 Hold is the worst of both modes at the fast corner. Overflow is the global
