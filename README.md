@@ -105,16 +105,27 @@ folder; this copy was drawn with `scripts/layout_picture.py --lanes 4 --within u
 | placed setup | within 5% of the period (44.4 ps) | -33.9 ps (second build); -47.3 ps on the first | `make ce4-place` at 4ece189 | met on the second build |
 | long wires (DR-28) | reported as path groups | tap reads +126.0 ps, enables +103.3 ps, drain reads +327.2 ps at worst | `make ce4-lane-paths` at 4ece189 | no register stage needed |
 | flow setup / hold at SS / FF | 889 ps, both modes | +20.2 / +6.3 ps | second build, final stage, at 4ece189 | flow only |
-| sign-off | SIGNOFF PASS | whole run started on the second build, see below | `signoff run signoff/eldfell_ce4.toml` | open |
+| sign-off | SIGNOFF PASS | whole run on the second build not finished when this was written; a first try was killed for memory | `signoff run signoff/eldfell_ce4.toml` | open |
 | die area | outline from the first synthesis | 59,051.1 um2 (296.352 x 199.260 um), 54.0% at the first synthesis, 54.5% now | floorplan stage | fixed |
 | scan | eight chains shift | 8 of 8 chains of 3,324 flops | `scripts/scan_shift`, second build | met |
+| equivalence, reset check | routed netlist equal to the RTL; no unknown control output | equivalent; PASS | equivalence checker and `scripts/xprop_check`, second build | met |
+| three-lane layouts unchanged (DR-29) | DEF and netlist byte for byte, GDS in geometry | equal, both layouts | `make compare-builds` of a build at 832a7e5 against the release-bar run | met |
 | SLVT share | at most 25% | 5.53% (8,537 of 154,325) | second build | met |
 | clock gating | at least 90% | 99.28% (25,381 of 25,566) | second build | met |
-| routed power ratios | partial at most 0.55, idle at most 0.15 | 0.457 and 0.078 (first build) | routed power runs with the four-lane cases | met on the first build |
+| routed power ratios | partial at most 0.55, idle at most 0.15 | 0.453 and 0.083 (36.824 mW full load) | routed power runs with the four-lane cases, second build | met |
 | size | about 50,000 placed cells | 154,325 final, 136,715 synthesized | second build | estimate |
 | SRAMs | eight | eight | | met |
 
 ## Open items
+
+- The four-lane derivative is not signed off: its whole sign-off run had not ended when this was
+  written. Its placed WNS was -47.3 ps on the first build (5.3% of the period) and -33.9 ps on the
+  second; mutants 95 and 104 of its configuration are argued to change no output and were not proved,
+  and 97 survives the locked bench and is caught by the loop bench's send rule. No hand-off views of
+  it were written.
+- The derivative fixes two of release 1.1's open items at their cause: every exception of its
+  constraints names only the endpoints of its comment, and its pass-through inputs are padded to a
+  15.2 ps guard from the FF spread. Its sign-off hold on those inputs is not yet read.
 
 - Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
   locked testbench, which has no reset during which the core's word changes. The loop bench's
@@ -166,10 +177,10 @@ netlist.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model and unit tests, bench, coverage and mutants, the flow through placement, equivalence, early sign-off, floorplan and own checks |
+| `make ci` | the test command: for both variants side by side, model and unit tests, bench (coverage and mutants at three lanes), loop benches, the flow through placement, equivalence, early sign-off, floorplan and own checks |
 | `make synth`, `make place` | synthesis and the layout through detailed placement, into `build/flow` |
 | `make backend` | scan chains, clock trees, routing, repair, fill, GDS and the scan shift of the routed netlist |
-| `make signoff` | every stage from a clean checkout to GDS, the release 1.2 ECO, both whole sign-off runs, and on both layouts the routed netlist's equivalence, the project's own checks and the routed power runs |
+| `make signoff` | every stage from a clean checkout to GDS, the release 1.2 ECO and the four-lane derivative, the three whole sign-off runs, and on each layout the routed netlist's equivalence, the project's own checks and the routed power runs |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff`, and their checks against the final layout |
 | `make handoff-check-signoff` | the views against the whole sign-off run of the same layout (`make signoff` runs it) |
 | `make layout-picture` | the floorplan view of the final layout |
@@ -178,6 +189,11 @@ netlist.
 | `make eco-bench` | the ECO configuration's lock, design, bench, coverage and mutants, and the loop bench |
 | `make eco-unclocked` | the count of register clock pins that no clock reaches on the ECO's layout |
 | `make eco-signoff` | the ECO's sign-off run alone |
+| `make ce4-place`, `make ce4-backend` | the four-lane derivative through placement, or to GDS, into `build/ce4` (every step takes `ce4-` in front) |
+| `make ce4-lane-paths` | the derivative's lane path groups on its placement |
+| `make ce4-loop-bench` | the status loop bench at four lanes, and at three on release 1.2's RTL |
+| `make ce4-own-checks`, `make ce4-signoff` | the derivative's own checks on its routed layout, and its whole sign-off run |
+| `make compare-builds REFERENCE=DIR` | release 1.1's and the ECO's final DEF and netlist byte for byte, and GDS in geometry, against another build |
 
 The tools that run each step, with their versions, are listed in `tools/README.rst`. Besides them the
 project needs the installed `signoff` command, which is the project's sign-off, the ASAP7 platform of
