@@ -155,7 +155,36 @@ The first whole run on the second build, started at 18:20 with three jobs
 beside the two release-bar runs, was killed by the kernel for memory at about
 18:50, when a mistaken ``make -n signoff`` (which executes its recursive
 recipe) started two more sign-off runs. The whole run was started again alone
-at 19:16:56 with eight jobs.
+at 19:16:56 with eight jobs (``signoff run signoff/eldfell_ce4.toml -j 8``, the
+layout of commit 4ece189) and ended at 21:19:22. Its timing audit ran both
+modes side by side from 19:50 to 21:16, 86 of 122 minutes. It ended::
+
+    PASS  slack        36 of 36 items passed, 2015 s
+    PASS  gatesim      24 of 24 items passed, 2467 s
+    PASS  drc          3 of 3 items passed, 3528 s
+    PASS  mutants      2 of 2 items passed, 3580 s
+    PASS  rtl          7 of 7 items passed, 4317 s
+    PASS  exceptions   3 of 3 items passed, 7161 s
+    PASS  clocks       16 of 16 items passed, 7162 s
+    PASS  constrained  19 of 19 items passed, 7162 s
+    PASS  sdc          23 of 23 items passed, 7164 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 178 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for eldfell_ce4: run once with --record, and commit it
+    figures: bench_chunk_cycles=2446 synth_cells=1.3671e+05 die_area_um2=59051 core_area_um2=56929 cell_area_um2=23517 wire_length_um=1.1946e+06 power_mw=90.981 period_ns=0.889 setup_slack_ns=0.021214 hold_slack_ns=0.005526 timed_endpoints=1.1092e+05 exceptions=20 excepted_endpoints=1779 max_delays_ns=0.889
+    SIGNOFF FAIL eldfell_ce4 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check that judges the design passed: lock, design, bench, coverage,
+mutants, gate-level runs, equivalence, RTL, structure, crossings, placement,
+macros, grid, routing, power, static drop, DRC, LVS, corners, parasitics,
+slack, clocks, electrical, the timing audit, the goal of 7,500 cycles and the
+three loop faults. Sign-off reads setup +21.2 ps and hold +5.5 ps, against
+the flow's +20.2 and +6.3 ps, and 1,779 excepted endpoints under 20
+exceptions, as the early runs on the clock-tree layout counted. The only
+miss is the record check, which has no row of the derivative to compare
+with until a run with ``--record`` writes them. It stands in
+``signoff/pending``. The derivative is therefore not signed off.
 
 Not run
 -------

@@ -19,9 +19,10 @@ Release 1.2: the status loop by ECO, section Release bars of both configurations
 `signoff/pending` is empty.
 
 **The four-lane derivative `eldfell_ce4` is not signed off.** It has been laid out to GDS from its
-first synthesis (154,325 cells, eight SRAMs, 296.4 x 199.3 um) and its own checks pass; its first
-whole sign-off run is described in section Eldfell-CE4 below and in the run record Eldfell-CE4:
-first pass to GDS. Its first release will be release 2.0.
+first synthesis (154,325 cells, eight SRAMs, 296.4 x 199.3 um) and its own checks pass. Its first
+whole sign-off run passed 29 checks, the timing audit among them, and failed only the record check,
+which needs a first run with `--record` (section Eldfell-CE4 below, run record Eldfell-CE4: first
+pass to GDS). Its first release will be release 2.0.
 
 Release 1.2 makes a CORE_STATUS read return its four bits as one word that the core held in a single
 core cycle, and ends a bank's release on that word, so driver software reads it once
@@ -105,7 +106,7 @@ folder; this copy was drawn with `scripts/layout_picture.py --lanes 4 --within u
 | placed setup | within 5% of the period (44.4 ps) | -33.9 ps (second build); -47.3 ps on the first | `make ce4-place` at 4ece189 | met on the second build |
 | long wires (DR-28) | reported as path groups | tap reads +126.0 ps, enables +103.3 ps, drain reads +327.2 ps at worst | `make ce4-lane-paths` at 4ece189 | no register stage needed |
 | flow setup / hold at SS / FF | 889 ps, both modes | +20.2 / +6.3 ps | second build, final stage, at 4ece189 | flow only |
-| sign-off | SIGNOFF PASS | whole run on the second build not finished when this was written; a first try was killed for memory | `signoff run signoff/eldfell_ce4.toml` | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, record failed (no rows of the derivative in `runs/signoff.csv` yet); setup +21.2 ps, hold +5.5 ps, 1,779 excepted endpoints all named | whole run on the second build (4ece189), 19:16 to 21:19 | open: needs a run with `--record` |
 | die area | outline from the first synthesis | 59,051.1 um2 (296.352 x 199.260 um), 54.0% at the first synthesis, 54.5% now | floorplan stage | fixed |
 | scan | eight chains shift | 8 of 8 chains of 3,324 flops | `scripts/scan_shift`, second build | met |
 | equivalence, reset check | routed netlist equal to the RTL; no unknown control output | equivalent; PASS | equivalence checker and `scripts/xprop_check`, second build | met |
@@ -118,14 +119,15 @@ folder; this copy was drawn with `scripts/layout_picture.py --lanes 4 --within u
 
 ## Open items
 
-- The four-lane derivative is not signed off: its whole sign-off run had not ended when this was
-  written. Its placed WNS was -47.3 ps on the first build (5.3% of the period) and -33.9 ps on the
+- The four-lane derivative is not signed off: its first whole sign-off run passed 29 checks and
+  failed only the record check, since `runs/signoff.csv` holds no row of it until a run with
+  `--record` writes them (`signoff/pending`). Its placed WNS was -47.3 ps on the first build (5.3% of the period) and -33.9 ps on the
   second; mutants 95 and 104 of its configuration are argued to change no output and were not proved,
   and 97 survives the locked bench and is caught by the loop bench's send rule. No hand-off views of
   it were written.
 - The derivative fixes two of release 1.1's open items at their cause: every exception of its
   constraints names only the endpoints of its comment, and its pass-through inputs are padded to a
-  15.2 ps guard from the FF spread. Its sign-off hold on those inputs is not yet read.
+  15.2 ps guard from the FF spread. Sign-off reads hold +5.5 ps at worst on the derivative.
 
 - Mutant 94 of the control set (`u_seq_ctrl.u_status_refresh_sync.stage2` stuck at 1) survives the
   locked testbench, which has no reset during which the core's word changes. The loop bench's
