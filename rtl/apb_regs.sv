@@ -17,7 +17,10 @@ module apb_regs #(
   output logic                         apb_slverr,
   output eldfell_pkg::bank_cfg_t [1:0] bank_cfg,
   output logic [1:0]                   bank_commit,
-  input  logic [3:0]                   core_status
+  input  logic                         status_toggle,
+  input  logic [3:0]                   status_held,
+  output logic                         status_taken,
+  output logic                         status_refresh
 );
 
   localparam int RELEASE_CYCLES = 6;
@@ -41,21 +44,47 @@ module apb_regs #(
   localparam logic [31:0] CTRL_COMMIT  = 32'd1;
   localparam logic [31:0] CTRL_RELEASE = 32'd2;
 
-  // core status levels
-  logic [3:0] status_sync;
+  // Status loop, APB side
+  // The core sends its CORE_STATUS word by inverting its toggle and holds the
+  // word until the toggle level taken here has crossed back, so the held word
+  // is static whenever it is loaded. While either reset is seen the word reads
+  // 0 and every toggle level is passed on unloaded; one cycle after the clear
+  // the refresh is inverted, and the core answers it with its current word.
+  logic       status_toggle_seen;
+  logic       status_clear;
+  logic       status_cleared;
+  logic       status_loaded;
+  logic [3:0] status_word;
 
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_status_sync
-    sync_2ff u_sync (
-      .clk (apb_clk),
-      .d   (core_status[bit_index]),
-      .q   (status_sync[bit_index])
-    );
+  sync_2ff u_status_toggle_sync (
+    .clk (apb_clk),
+    .d   (status_toggle),
+    .q   (status_toggle_seen)
+  );
+
+  assign status_clear = apb_rst | core_in_reset;
+
+  always_ff @(posedge apb_clk) begin
+    status_taken   <= status_toggle_seen;
+    status_cleared <= status_clear;
+    if (status_clear) begin
+      status_loaded <= 1'b0;
+      status_word   <= '0;
+    end else if (status_toggle_seen != status_taken) begin
+      status_loaded <= 1'b1;
+      status_word   <= status_held;
+    end
+    if (apb_rst)
+      status_refresh <= 1'b0;
+    else if (status_cleared && !status_clear)
+      status_refresh <= ~status_refresh;
   end
 
-  // A bank counts as seen by the core only outside a core reset, so a release
-  // during that reset ends after its minimum time, as CORE_STATUS reads 0 then.
+  // A bank counts as seen by the core until a word loaded from the core shows
+  // it free, and never during a core reset, so a release during that reset
+  // ends after its minimum time, as CORE_STATUS reads 0 then.
   logic [1:0] bank_seen;
-  assign bank_seen = status_sync[3:2] & {2{~core_in_reset}};
+  assign bank_seen = (status_word[3:2] | {2{~status_loaded}}) & {2{~core_in_reset}};
 
   // address decode
   logic [9:0] word;
@@ -291,7 +320,7 @@ module apb_regs #(
       else if (status_hit)
         apb_rdata = {31'd0, core_in_reset};
       else if (core_status_hit)
-        apb_rdata = {28'd0, status_sync};
+        apb_rdata = {28'd0, status_word};
       else if (params_hit)
         apb_rdata = 32'(LANES);
     end

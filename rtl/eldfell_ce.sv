@@ -100,7 +100,10 @@ module eldfell_ce #(
   // APB registers
   bank_cfg_t [1:0] bank_cfg;
   logic [1:0]      bank_commit;
-  logic [3:0]      core_status;
+  logic            status_toggle;
+  logic [3:0]      status_held;
+  logic            status_taken;
+  logic            status_refresh;
 
   apb_regs #(
     .LANES (LANES)
@@ -119,7 +122,10 @@ module eldfell_ce #(
     .apb_slverr    (apb_slverr),
     .bank_cfg      (bank_cfg),
     .bank_commit   (bank_commit),
-    .core_status   (core_status)
+    .status_toggle  (status_toggle),
+    .status_held    (status_held),
+    .status_taken   (status_taken),
+    .status_refresh (status_refresh)
   );
 
   // Pass-through
@@ -188,7 +194,10 @@ module eldfell_ce #(
     .apb_in_reset       (apb_in_reset),
     .bank_cfg           (bank_cfg),
     .bank_commit        (bank_commit),
-    .core_status        (core_status),
+    .status_toggle      (status_toggle),
+    .status_held        (status_held),
+    .status_taken       (status_taken),
+    .status_refresh     (status_refresh),
     .job_accept         (job_accept),
     .pilot_chunk        (pilot_chunk),
     .pilot_bank         (pilot_bank),

@@ -11,7 +11,10 @@ module seq_ctrl #(
   // banks from the APB domain
   input  eldfell_pkg::bank_cfg_t [1:0]    bank_cfg,
   input  logic [1:0]                      bank_commit,
-  output logic [3:0]                      core_status,
+  output logic                            status_toggle,
+  output logic [3:0]                      status_held,
+  input  logic                            status_taken,
+  input  logic                            status_refresh,
 
   // job framing
   input  logic                            job_accept,
@@ -127,8 +130,51 @@ module seq_ctrl #(
 
   assign seq_idle = (state == IDLE);
 
+  // CORE_STATUS word: BANKb_SEEN one cycle late, so that every bit of the word
+  // changes in the same cycle and READY is 1 only with a BANKb_SEEN bit 1
+  logic [3:0] core_status;
+  logic [1:0] commit_seen_late;
+
   always_ff @(posedge clk) begin
-    core_status <= {commit_seen, seq_idle & accept_allowed & ~rst, ~seq_idle & ~rst};
+    commit_seen_late <= commit_seen;
+    core_status      <= {commit_seen_late, seq_idle & accept_allowed & ~rst, ~seq_idle & ~rst};
+  end
+
+  // Status loop, core side
+  // A send holds the word and inverts the toggle. One send is in flight until
+  // the APB side's taken level equals the toggle; the next goes when the word
+  // differs from the one held or the APB side has inverted its refresh. The
+  // core's view of the APB reset clears the loop.
+  logic status_taken_seen;
+  logic status_refresh_seen;
+  logic status_refreshed;
+  logic status_send;
+
+  sync_2ff u_status_taken_sync (
+    .clk (clk),
+    .d   (status_taken),
+    .q   (status_taken_seen)
+  );
+
+  sync_2ff u_status_refresh_sync (
+    .clk (clk),
+    .d   (status_refresh),
+    .q   (status_refresh_seen)
+  );
+
+  assign status_send = (status_taken_seen == status_toggle) &&
+                       ((core_status != status_held) || (status_refresh_seen != status_refreshed));
+
+  always_ff @(posedge clk) begin
+    if (apb_in_reset) begin
+      status_toggle    <= 1'b0;
+      status_held      <= '0;
+      status_refreshed <= 1'b0;
+    end else if (status_send) begin
+      status_toggle    <= ~status_toggle;
+      status_held      <= core_status;
+      status_refreshed <= status_refresh_seen;
+    end
   end
 
   // Copy the bank in the cycle of the job's first beat. The bank is static while

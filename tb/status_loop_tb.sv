@@ -1,0 +1,1444 @@
+// CORE_STATUS status loop testbench
+
+`timescale 1ns/1ps
+
+// Shared with the bound checkers, so that this bench reads only the ports
+package status_loop_record;
+
+  localparam realtime NEVER = -1.0e9;
+  localparam realtime KEEP_NS = 20000.0;
+
+  bit history_bound = 1'b0;
+  bit loop_bound = 1'b0;
+  bit loop_absent = 1'b0;
+
+  // core word
+  bit         word_known = 1'b0;
+  logic [3:0] word_now = '0;
+  realtime    word_since = NEVER;
+  realtime    word_end [16] = '{default: NEVER};
+  realtime    seen_fall [2] = '{default: NEVER};
+  int         word_changes = 0;
+  int         ready_unseen_words = 0;
+
+  // sends and loads
+  realtime send_last [16] = '{default: NEVER};
+  realtime seen_clear_load [2] = '{default: NEVER};
+  int      sends = 0;
+  int      loads = 0;
+  int      passes = 0;
+  int      long_rounds = 0;
+  int      cleared_flights = 0;
+  int      cleared_loads = 0;
+  int      loop_failures = 0;
+  int      loop_phase = 0;
+
+  // the APB side's clear
+  bit      clear_on = 1'b0;
+  realtime clear_begin = NEVER;
+  realtime clear_end = NEVER;
+  realtime clear_fall = NEVER;
+  realtime reset_fall = NEVER;
+  bit      core_in_reset_seen = 1'b0;
+  int      clears = 0;
+
+  // core clock stops
+  realtime stop_begin [$];
+  realtime stop_end [$];
+  bit      stop_on = 1'b0;
+
+  function automatic void note_word(realtime at, logic [3:0] value);
+    if (word_known && value === word_now)
+      return;
+    if (word_known) begin
+      word_end[word_now] = at;
+      for (int bank = 0; bank < 2; bank++)
+        if (word_now[2 + bank] && !value[2 + bank])
+          seen_fall[bank] = at;
+      word_changes++;
+    end
+    if (value[1] && value[3:2] == 2'b00)
+      ready_unseen_words++;
+    word_now = value;
+    word_since = at;
+    word_known = 1'b1;
+  endfunction
+
+  function automatic void note_send(realtime at, logic [3:0] value);
+    send_last[value] = at;
+    sends++;
+  endfunction
+
+  function automatic void note_load(realtime at, logic [3:0] value);
+    loads++;
+    for (int bank = 0; bank < 2; bank++)
+      if (!value[2 + bank])
+        seen_clear_load[bank] = at;
+  endfunction
+
+  // Release 1.1 has no sends, so there a word counts as sent while it is held.
+  function automatic bit sent_since(logic [3:0] value, realtime from_time);
+    if (loop_absent)
+      return (word_known && word_now === value) || word_end[value] >= from_time;
+    return send_last[value] >= from_time;
+  endfunction
+
+  // time between two instants with the core clock running
+  function automatic realtime running_time(realtime from_time, realtime to_time);
+    realtime total;
+    realtime first;
+    realtime last;
+    total = to_time - from_time;
+    for (int index = 0; index < stop_begin.size(); index++) begin
+      first = stop_begin[index] > from_time ? stop_begin[index] : from_time;
+      last = index < stop_end.size() ? stop_end[index] : to_time;
+      if (last > to_time)
+        last = to_time;
+      if (last > first)
+        total -= last - first;
+    end
+    return total;
+  endfunction
+
+  function automatic void note_stop(realtime at);
+    stop_begin.push_back(at);
+    stop_on = 1'b1;
+    while (stop_end.size() > 0 && stop_end[0] < at - KEEP_NS) begin
+      void'(stop_begin.pop_front());
+      void'(stop_end.pop_front());
+    end
+  endfunction
+
+  function automatic void note_restart(realtime at);
+    stop_end.push_back(at);
+    stop_on = 1'b0;
+  endfunction
+
+endpackage
+
+// Record every word that core_status holds. It is sampled at the falling
+// edge, so each change is timed at the rising edge before it.
+module status_word_history (
+  input logic       clk,
+  input logic [3:0] core_status
+);
+
+  realtime edge_at = 0.0;
+
+  initial
+    status_loop_record::history_bound = 1'b1;
+
+  always @(posedge clk)
+    edge_at = $realtime;
+
+  always @(negedge clk)
+    status_loop_record::note_word(edge_at, core_status);
+
+endmodule
+
+// The APB side's view of either reset, as its registers see it at each edge
+module status_clear_watch (
+  input logic apb_clk,
+  input logic apb_rst,
+  input logic core_in_reset
+);
+
+  realtime last_edge = 0.0;
+
+  always @(posedge apb_clk) begin
+    bit clear;
+    clear = apb_rst || core_in_reset;
+    status_loop_record::core_in_reset_seen = core_in_reset;
+    if (clear && !status_loop_record::clear_on) begin
+      status_loop_record::clear_on = 1'b1;
+      status_loop_record::clear_begin = $realtime;
+      status_loop_record::clear_fall = status_loop_record::reset_fall;
+      status_loop_record::clears++;
+    end else if (!clear && status_loop_record::clear_on) begin
+      status_loop_record::clear_on = 1'b0;
+      status_loop_record::clear_end = last_edge;
+    end
+    last_edge = $realtime;
+  end
+
+endmodule
+
+module status_loop_tb;
+
+  import status_loop_record::NEVER;
+
+  localparam int LANES = 3;
+  localparam int PILOT_BITS = 32 * LANES;
+  localparam real APB_PERIOD = 5.0;
+  localparam real DRIVE_SKEW = 0.1;
+  localparam real CHECK_DELAY = 1.0;
+  localparam int APB_TIMEOUT = 64;
+  localparam int POLL_LIMIT = 64;
+  localparam int MAX_REPORTED = 20;
+  int max_errors = 60;
+  localparam int PHASES = 6;
+  localparam int PLACEMENTS = 3;
+
+  // register map
+  localparam int BANK_STRIDE = 'h40;
+  localparam logic [11:0] REG_CARRIER = 12'h000;
+  localparam logic [11:0] REG_MASK = 12'h014;
+  localparam logic [11:0] REG_CTRL = 12'h020;
+  localparam logic [11:0] REG_CORE_STATUS = 12'h084;
+  localparam int STATE_FREE = 0;
+  localparam int STATE_COMMITTED = 1;
+  localparam int STATE_RELEASING = 2;
+
+  // one PRB, one symbol, one identity, lane 0: 12 pilot beats and 6 estimate beats
+  localparam int SMALL_BEATS = 12;
+  localparam int SMALL_ESTIMATES = 6;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_clk = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  logic pilot_valid = 1'b0;
+  logic pilot_ready;
+  logic [PILOT_BITS-1:0] pilot_data = '0;
+  logic pilot_last = 1'b0;
+  logic [4:0] pilot_chunk = '0;
+  logic pilot_bank = 1'b0;
+  logic [3:0] pilot_tag = '0;
+
+  logic est_valid;
+  logic est_ready = 1'b1;
+  logic [127:0] est_data;
+  logic est_last;
+  logic est_error;
+  logic [4:0] est_chunk;
+  logic [3:0] est_tag;
+  logic [2:0] est_lane;
+  logic [5:0] est_n;
+  logic est_identity;
+  logic est_comb;
+
+  logic pt_in_valid = 1'b0;
+  logic [511:0] pt_in_data = '0;
+  logic pt_out_valid;
+  logic [511:0] pt_out_data;
+
+  logic apb_sel = 1'b0;
+  logic apb_enable = 1'b0;
+  logic apb_write = 1'b0;
+  logic [11:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  eldfell_ce dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .pilot_valid  (pilot_valid),
+    .pilot_ready  (pilot_ready),
+    .pilot_data   (pilot_data),
+    .pilot_last   (pilot_last),
+    .pilot_chunk  (pilot_chunk),
+    .pilot_bank   (pilot_bank),
+    .pilot_tag    (pilot_tag),
+    .est_valid    (est_valid),
+    .est_ready    (est_ready),
+    .est_data     (est_data),
+    .est_last     (est_last),
+    .est_error    (est_error),
+    .est_chunk    (est_chunk),
+    .est_tag      (est_tag),
+    .est_lane     (est_lane),
+    .est_n        (est_n),
+    .est_identity (est_identity),
+    .est_comb     (est_comb),
+    .pt_in_valid  (pt_in_valid),
+    .pt_in_data   (pt_in_data),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_data  (pt_out_data),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_addr     (apb_addr),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string test_name = "coherence";
+  real period_ns = 0.889;
+  int seed = 1;
+  int model = 0;
+  real run_ns = 100000.0;
+  bit small_jobs = 1'b1;
+  bit core_resets = 1'b0;
+  bit apb_resets = 1'b0;
+  bit releases = 1'b0;
+  bit stops = 1'b0;
+  bit running = 1'b1;
+  int drivers_done = 0;
+  bit checks_armed = 1'b0;
+  bit verbose = 1'b0;
+
+  // bounds, in ns and apb_clk cycles
+  real fresh_ns;
+  real age_ns;
+  int reset_cycles;
+
+  // minimum events for a pass
+  int min_reads = 0;
+  int min_loads = 0;
+  int min_jobs = 0;
+  int min_read_changes = 0;
+  int min_core_resets = 0;
+  int min_apb_resets = 0;
+  int min_releases = 0;
+  int min_stopped_releases = 0;
+  int min_stops = 0;
+  int min_per_phase = 0;
+
+  // random streams
+  logic [31:0] rng_job = 32'h1;
+  logic [31:0] rng_apb = 32'h2;
+  logic [31:0] rng_reset = 32'h3;
+  logic [31:0] rng_est = 32'h4;
+
+  // results
+  int errors = 0;
+  int tag_errors [string];
+  int reads = 0;
+  int checked_reads = 0;
+  int stopped_reads = 0;
+  int slverr_reads = 0;
+  int cleared_reads = 0;
+  int early_cleared_reads = 0;
+  int fresh_required = 0;
+  int stale_reads = 0;
+  int read_changes = 0;
+  logic [3:0] last_read_word = '0;
+  real max_age = 0.0;
+  real max_stale_stable = 0.0;
+  int core_reset_count = 0;
+  int apb_reset_count = 0;
+  int stop_count = 0;
+  int placed [PLACEMENTS][PHASES];
+  int release_count = 0;
+  int stopped_release_count = 0;
+  int release_polls = 0;
+  int stopped_polls = 0;
+  int jobs_started = 0;
+  int jobs_done = 0;
+  int jobs_lost = 0;
+  int beats_checked = 0;
+  int maybe_empty_jobs = 0;
+
+  // reset and clock history
+  realtime last_core_fall = NEVER;
+  realtime last_core_rise = NEVER;
+  realtime last_apb_fall = NEVER;
+  realtime last_apb_rise = NEVER;
+  bit core_clock_stop = 1'b0;
+  bit core_clock_halted = 1'b0;
+  realtime stop_start = NEVER;
+  realtime stop_end = NEVER;
+  int bank_programmed [2] = '{-1, -1};
+  bit bank_committed [2] = '{1'b0, 1'b0};
+  bit job_bank = 1'b0;
+
+  // DR-23: banks read free since their last commit
+  bit bank_read_free [2] = '{1'b1, 1'b1};
+  realtime bank_free_at [2] = '{NEVER, NEVER};
+
+  // errors
+
+  function automatic string tag_counts();
+    string text;
+    text = "";
+    foreach (tag_errors[tag])
+      text = {text, $sformatf(" %s %0d", tag, tag_errors[tag])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void finish_run(string reason);
+    int total;
+    total = errors + status_loop_record::loop_failures;
+    if (status_loop_record::loop_failures > 0)
+      tag_errors["in-flight"] = status_loop_record::loop_failures;
+    $display("failures by check:%s", tag_counts());
+    if (total == 0 && reason == "") begin
+      $display("BENCH PASS");
+    end else begin
+      if (reason == "")
+        $display("run %s: %0d mismatches", test_name, total);
+      else
+        $display("run %s: %0d mismatches, %s", test_name, total, reason);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string tag, string message);
+    errors++;
+    if (tag_errors.exists(tag))
+      tag_errors[tag]++;
+    else
+      tag_errors[tag] = 1;
+    if (errors <= MAX_REPORTED)
+      $display("MISMATCH at %0.3f ns: %s: %s", $realtime, tag, message);
+    if (errors + status_loop_record::loop_failures >= max_errors)
+      finish_run($sformatf("stopped there (%0d bench, %0d in flight)", errors, status_loop_record::loop_failures));
+  endfunction
+
+  function automatic logic [31:0] xorshift(logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic string word_text(logic [3:0] word);
+    return $sformatf("BUSY %b READY %b BANK0_SEEN %b BANK1_SEEN %b", word[0], word[1], word[2], word[3]);
+  endfunction
+
+  // clocks
+
+  // The clock stops only after a falling edge, so the last rising edge's
+  // changes are sampled by the checkers before it halts.
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+      if (core_clock_stop) begin
+        core_clock_halted = 1'b1;
+        stop_start = $realtime;
+        status_loop_record::note_stop(stop_start);
+        wait (!core_clock_stop);
+        stop_end = $realtime;
+        status_loop_record::note_restart(stop_end);
+        core_clock_halted = 1'b0;
+      end
+    end
+  end
+
+  // start the APB clock at a phase of its own in every run
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.05 + real'((phase_seed * 1723 + 311) % 4900) / 1000.0);
+    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+  end
+
+  task automatic clk_step();
+    @(posedge clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic apb_step();
+    @(posedge apb_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  // Wait until the loop is at the given place, to put a reset or a stop
+  // there. Release 1.1 has no loop, so there the place is not waited for.
+  task automatic wait_phase(int target);
+    realtime limit;
+    if (!status_loop_record::loop_bound)
+      return;
+    limit = $realtime + 2000.0;
+    while (status_loop_record::loop_phase != target && $realtime < limit)
+      #(0.25);
+  endtask
+
+  function automatic void note_placement(int kind);
+    if (status_loop_record::loop_bound)
+      placed[kind][status_loop_record::loop_phase]++;
+  endfunction
+
+  // APB master
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, output bit core_in_reset,
+                              output realtime done_at);
+    int waits;
+    int resets_before;
+    bit reset_near;
+    logic ready;
+    resets_before = apb_reset_count;
+    reset_near = apb_rst_n !== 1'b1 || $realtime - last_apb_rise < 3 * APB_PERIOD;
+    rng_apb = xorshift(rng_apb);
+    apb_sel <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write <= write;
+    apb_addr <= address;
+    apb_wdata <= write ? data : rng_apb;
+    apb_step();
+    apb_enable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_clk);
+      ready = apb_ready;
+      read_data = apb_rdata;
+      error = apb_slverr;
+      @(posedge apb_clk);
+      done_at = $realtime;
+      #(DRIVE_SKEW);
+      core_in_reset = status_loop_record::core_in_reset_seen;
+      if (ready === 1'b1)
+        break;
+      if (ready !== 1'b0)
+        fail("apb", $sformatf("apb_ready is %b in an access to 0x%03h", ready, address));
+      waits++;
+      if (waits >= APB_TIMEOUT) begin
+        fail("apb", $sformatf("access to 0x%03h not completed after %0d cycles", address, waits));
+        break;
+      end
+    end
+    if (waits > 0 && !reset_near && apb_reset_count == resets_before && apb_rst_n === 1'b1)
+      fail("apb", $sformatf("access to 0x%03h took %0d wait states outside an APB reset", address, waits));
+    if ($isunknown(error) || (!write && $isunknown(read_data)))
+      fail("apb", $sformatf("access to 0x%03h returned unknown bits (slverr %b, rdata %h)", address, error, read_data));
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+  endtask
+
+  // Every access goes through one process, so that the transfer and the
+  // CORE_STATUS check are built once rather than at every call.
+  bit access_pending = 1'b0;
+  bit access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_read_data;
+  logic access_error;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    read_data = access_read_data;
+    error = access_error;
+  endtask
+
+  task automatic apb_write_reg(input logic [11:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] read_data;
+    apb_access(1'b1, address, data, read_data, error);
+  endtask
+
+  task automatic apb_read_reg(input logic [11:0] address, output logic [31:0] read_data);
+    logic error;
+    apb_access(1'b0, address, 32'd0, read_data, error);
+    if (error !== 1'b0)
+      fail("apb", $sformatf("read of 0x%03h gave apb_slverr", address));
+  endtask
+
+  // CORE_STATUS checks
+
+  // Every figure is taken at done_at, the edge that ends the access phase.
+  // Times are counted with the core clock running, so a stop adds nothing
+  // to a word's age or to the time it has been stable.
+  function automatic void check_core_status(logic [31:0] value, logic error, bit core_in_reset, realtime done_at);
+    logic [3:0] word;
+    logic [3:0] current;
+    realtime clear_end;
+    realtime age;
+    realtime stable;
+    bit after_clear;
+    bit near_stop;
+
+    reads++;
+    if (verbose)
+      $display("%0.3f ns: read %h slverr %b, core_status %h since %0.3f ns, clear %0.3f to %0.3f ns", done_at,
+               value[3:0], error, status_loop_record::word_now, status_loop_record::word_since,
+               status_loop_record::clear_begin, status_loop_record::clear_end);
+    if (core_in_reset) begin
+      slverr_reads++;
+      if (error !== 1'b1 || value !== 32'd0)
+        fail("reset read", $sformatf("read during a core reset gave apb_slverr %b, 0x%08h; expected 1, 0", error, value));
+      return;
+    end
+    if (error !== 1'b0) begin
+      fail("reset read", $sformatf("read out of core reset gave apb_slverr, 0x%08h", value));
+      return;
+    end
+    if (value[31:4] !== '0)
+      fail("coherence", $sformatf("reserved bits read 0x%08h", value));
+
+    word = value[3:0];
+    if (word != last_read_word)
+      read_changes++;
+    last_read_word = word;
+    current = status_loop_record::word_now;
+    near_stop = status_loop_record::stop_on || status_loop_record::running_time(done_at - 60.0, done_at) < 59.0;
+    if (near_stop)
+      stopped_reads++;
+
+    // DR-23
+    for (int bank = 0; bank < 2; bank++)
+      if (bank_read_free[bank] && word[2 + bank])
+        fail("DR-23", $sformatf("%s read after bank %0d STATE read free at %0.3f ns", word_text(word), bank,
+                                bank_free_at[bank]));
+    if (word[1] && bank_read_free[0] && bank_read_free[1])
+      fail("DR-23", $sformatf("%s read with both banks read free", word_text(word)));
+
+    // coherence
+    if (word[1] && word[3:2] == 2'b00)
+      fail("coherence", $sformatf("%s: READY 1 with both BANKb_SEEN 0", word_text(word)));
+
+    // the cleared word, until the first word after the clear arrives
+    clear_end = status_loop_record::clear_end;
+    after_clear = clear_end > NEVER && done_at > clear_end;
+    if (word == 4'd0 && after_clear && done_at - clear_end <= (reset_cycles + 1) * APB_PERIOD) begin
+      cleared_reads++;
+      return;
+    end
+
+    if (word == 4'd0 && after_clear && !status_loop_record::sent_since(word, status_loop_record::clear_fall - APB_PERIOD)) begin
+      fail("reset word", $sformatf("the cleared word is still read %0.1f apb_clk cycles after the clear that ended at %0.3f ns; core_status holds %s",
+                                   (done_at - clear_end) / APB_PERIOD, clear_end, word_text(current)));
+      return;
+    end
+    // The core side sees an APB reset first and clears its held word, so the
+    // APB side can load that 0 before its own clear begins.
+    if (word == 4'd0 && last_apb_fall > status_loop_record::clear_begin && done_at - last_apb_fall <= 3 * APB_PERIOD) begin
+      early_cleared_reads++;
+      return;
+    end
+    if (word !== current && status_loop_record::word_end[word] <= NEVER) begin
+      fail("coherence", $sformatf("%s: core_status never held that word", word_text(word)));
+      return;
+    end
+    checked_reads++;
+
+    // age of the word returned
+    age = word === current ? 0.0 : status_loop_record::running_time(status_loop_record::word_end[word], done_at);
+    if (age > max_age)
+      max_age = age;
+    if (age >= age_ns)
+      fail("age", $sformatf("%s is %0.1f ns old at the access (core_status left it at %0.3f ns), limit %0.1f ns",
+                            word_text(word), age, status_loop_record::word_end[word], age_ns));
+
+    // after a reset, only a word sent since the reset pin fell (one apb_clk
+    // cycle of margin for an extra synchronizer edge)
+    if (after_clear && !status_loop_record::sent_since(word, status_loop_record::clear_fall - APB_PERIOD))
+      fail("reset word", $sformatf("%s read at %0.1f apb_clk cycles after the clear that ended at %0.3f ns, but not sent since the reset pin fell at %0.3f ns",
+                                   word_text(word), (done_at - clear_end) / APB_PERIOD, clear_end,
+                                   status_loop_record::clear_fall));
+
+    // freshness
+    stable = status_loop_record::running_time(status_loop_record::word_since, done_at);
+    if (word !== current) begin
+      stale_reads++;
+      if (stable > max_stale_stable)
+        max_stale_stable = stable;
+    end
+    if (stable >= fresh_ns && (clear_end < status_loop_record::word_since ||
+                               done_at - clear_end >= reset_cycles * APB_PERIOD)) begin
+      fresh_required++;
+      if (word !== current)
+        fail("freshness", $sformatf("%s read, but core_status has held %s for %0.1f ns (since %0.3f ns), limit %0.1f ns",
+                                    word_text(word), word_text(current), stable, status_loop_record::word_since,
+                                    fresh_ns));
+    end
+  endfunction
+
+  task automatic read_core_status(output logic [31:0] value);
+    logic error;
+    apb_access(1'b0, REG_CORE_STATUS, 32'd0, value, error);
+  endtask
+
+  // The check waits a little past the edge, so that a core_status change at
+  // that edge is already in the history.
+  initial begin
+    bit core_in_reset;
+    realtime done_at;
+    forever begin
+      wait (access_pending);
+      apb_transfer(access_write, access_address, access_data, access_read_data, access_error, core_in_reset, done_at);
+      if (!access_write && access_address == REG_CORE_STATUS) begin
+        #(CHECK_DELAY);
+        if (checks_armed)
+          check_core_status(access_read_data, access_error, core_in_reset, done_at);
+      end
+      access_pending = 1'b0;
+    end
+  end
+
+  // bank handling
+
+  function automatic logic [11:0] bank_address(int bank, logic [11:0] offset);
+    return 12'(bank * BANK_STRIDE) + offset;
+  endfunction
+
+  task automatic read_state(int bank, output logic [31:0] state);
+    apb_read_reg(bank_address(bank, REG_CTRL), state);
+    if (state == STATE_FREE && !bank_read_free[bank]) begin
+      bank_read_free[bank] = 1'b1;
+      bank_free_at[bank] = $realtime;
+    end
+  endtask
+
+  task automatic wait_bank_free(int bank);
+    logic [31:0] state;
+    for (int poll = 0; poll < POLL_LIMIT; poll++) begin
+      read_state(bank, state);
+      if (state == STATE_FREE)
+        return;
+    end
+    fail("deadlock", $sformatf("bank %0d not free after %0d polls", bank, POLL_LIMIT));
+  endtask
+
+  // Program one PRB on lane 0 and commit. An APB reset in between clears the
+  // bank, but writes held over it complete afterwards, so the sequence starts
+  // again from a free bank.
+  task automatic program_bank(int bank);
+    logic [31:0] state;
+    logic error;
+    logic any_error;
+    int resets;
+    forever begin
+      while (apb_rst_n !== 1'b1)
+        apb_step();
+      resets = apb_reset_count;
+      read_state(bank, state);
+      if (state != STATE_FREE) begin
+        bank_committed[bank] = 1'b0;
+        if (state == STATE_COMMITTED)
+          apb_write_reg(bank_address(bank, REG_CTRL), 32'd2, error);
+        wait_bank_free(bank);
+      end
+      any_error = 1'b0;
+      apb_write_reg(bank_address(bank, REG_CARRIER), 32'd1, error);
+      any_error |= error;
+      apb_write_reg(bank_address(bank, REG_MASK), 32'h0001_0001, error);
+      any_error |= error;
+      bank_read_free[bank] = 1'b0;
+      apb_write_reg(bank_address(bank, REG_CTRL), 32'd1, error);
+      any_error |= error;
+      bank_committed[bank] = !error;
+      if (resets == apb_reset_count && apb_rst_n === 1'b1)
+        break;
+    end
+    if (any_error)
+      fail("apb", $sformatf("bank %0d: a write or COMMIT gave apb_slverr", bank));
+    bank_programmed[bank] = resets;
+  endtask
+
+  task automatic wait_bank_seen(int bank);
+    logic [31:0] status;
+    int resets;
+    resets = apb_reset_count;
+    for (int poll = 0; poll < POLL_LIMIT; poll++) begin
+      read_core_status(status);
+      if (status[2 + bank] === 1'b1 || apb_reset_count != resets)
+        return;
+    end
+    fail("deadlock", $sformatf("BANK%0d_SEEN not 1 after %0d polls", bank, POLL_LIMIT));
+  endtask
+
+  // Stop the core clock with the loop at the given place and restart it at
+  // a random time, unrelated to the polls.
+  task automatic stop_clock(int target);
+    real stop_ns;
+    realtime limit;
+    // Ask in the clock's high phase, so that it halts at the next falling
+    // edge with no rising edge in between.
+    limit = $realtime + 2000.0;
+    while (status_loop_record::loop_bound && $realtime < limit &&
+           (status_loop_record::loop_phase != target || clk !== 1'b1))
+      #(0.1);
+    core_clock_stop = 1'b1;
+    wait (core_clock_halted);
+    note_placement(2);
+    stop_count++;
+    rng_apb = xorshift(rng_apb);
+    stop_ns = 40.0 + real'(rng_apb[31:16] % 16'd40000) / 250.0;
+    fork
+      begin
+        #(stop_ns);
+        core_clock_stop = 1'b0;
+      end
+    join_none
+  endtask
+
+  // A stop without a release: poll CORE_STATUS through it
+  task automatic stop_round(int target);
+    logic [31:0] status;
+    stop_clock(target);
+    while (core_clock_halted)
+      read_core_status(status);
+    repeat (4)
+      read_core_status(status);
+  endtask
+
+  // Release a bank and poll its STATE and CORE_STATUS back to back until it
+  // is free. Bank 1 is released with bank 0 committed, bank 0 with bank 1
+  // free, so that READY must read 0 once bank 0 reads free. With stop_at
+  // zero or above the core clock is stopped there before the release.
+  task automatic release_round(int bank, int stop_at);
+    logic [31:0] state;
+    logic [31:0] status;
+    logic error;
+    int polls;
+    bit stopped;
+    realtime release_at;
+    realtime restart_at;
+
+    if (bank == 1) begin
+      program_bank(1);
+      wait_bank_seen(1);
+      job_bank = 1'b1;
+    end
+    rng_apb = xorshift(rng_apb);
+    repeat (8 + rng_apb[4:0])
+      read_core_status(status);
+
+    stopped = 1'b0;
+    if (stop_at >= 0)
+      stop_clock(stop_at);
+    bank_committed[bank] = 1'b0;
+    apb_write_reg(bank_address(bank, REG_CTRL), 32'd2, error);
+    release_at = $realtime;
+    stopped = core_clock_halted;
+    if (error !== 1'b0)
+      fail("apb", $sformatf("RELEASE of bank %0d gave apb_slverr", bank));
+    job_bank = 1'b0;
+
+    polls = 0;
+    forever begin
+      read_state(bank, state);
+      read_core_status(status);
+      polls++;
+      release_polls++;
+      if (core_clock_halted) begin
+        stopped_polls++;
+        if (state != STATE_RELEASING)
+          fail("DR-24", $sformatf("bank %0d STATE reads %0d with the core clock stopped, expected releasing", bank, state));
+      end else if (state == STATE_FREE) begin
+        break;
+      end else if (state != STATE_RELEASING) begin
+        fail("DR-23", $sformatf("bank %0d STATE reads %0d while releasing", bank, state));
+      end
+      if (polls > 2 * POLL_LIMIT) begin
+        fail("deadlock", $sformatf("bank %0d not free after %0d polls", bank, polls));
+        break;
+      end
+
+      // leave a random gap between polls, none between the two reads of one
+      rng_apb = xorshift(rng_apb);
+      repeat (rng_apb[1:0] == 2'd0 ? 1 : 0)
+        apb_step();
+    end
+
+    // A bank released with the clock stopped is free only once the core
+    // has seen the release after the restart and a word showing it is loaded.
+    if (stopped) begin
+      restart_at = stop_end;
+      if (status_loop_record::seen_fall[bank] < restart_at)
+        fail("DR-24", $sformatf("bank %0d read free at %0.3f ns, but core_status has not shown BANK%0d_SEEN 0 since the restart at %0.3f ns",
+                                bank, bank_free_at[bank], bank, restart_at));
+      if (!status_loop_record::loop_absent && status_loop_record::seen_clear_load[bank] < restart_at)
+        fail("DR-24", $sformatf("bank %0d read free at %0.3f ns before a word with BANK%0d_SEEN 0 was loaded after the restart at %0.3f ns",
+                                bank, bank_free_at[bank], bank, restart_at));
+      $display("release %0d of bank %0d at %0.3f ns: core clock stopped from %0.3f to %0.3f ns, free at %0.3f ns",
+               release_count, bank, release_at, stop_start, stop_end, bank_free_at[bank]);
+      stopped_release_count++;
+    end
+    bank_programmed[bank] = -1;
+    job_bank = 1'b0;
+    release_count++;
+  endtask
+
+  task automatic drive_apb();
+    logic [31:0] status;
+    int rounds;
+    int polls;
+    program_bank(0);
+    wait_bank_seen(0);
+    rounds = 0;
+    polls = 0;
+    while (running) begin
+      if (bank_programmed[0] != apb_reset_count) begin
+        // poll as a driver would before it programs the bank again
+        rng_apb = xorshift(rng_apb);
+        repeat (rng_apb[2:0])
+          read_core_status(status);
+        program_bank(0);
+      end else if ((releases || stops) && polls >= 20) begin
+        // rounds cycle through banks, clock running or stopped, and places
+        if (releases && (!stops || rounds % 2 == 0))
+          release_round(rounds % 4 < 2 ? 1 : 0, -1);
+        else if (releases)
+          release_round((rounds / 2) % 2, (rounds / 4) % PHASES);
+        else if (rounds % 3 == 2)
+          release_round((rounds / 3) % 2, (rounds / 3) % PHASES);
+        else
+          stop_round(rounds % PHASES);
+        rounds++;
+        polls = 0;
+      end else begin
+        read_core_status(status);
+        polls++;
+      end
+
+      // idle between polls, mostly none
+      rng_apb = xorshift(rng_apb);
+      if (rng_apb[1:0] == 2'd0)
+        repeat (1 + rng_apb[4:2])
+          apb_step();
+    end
+    if (bank_programmed[0] != apb_reset_count)
+      program_bank(0);
+  endtask
+
+  // resets
+
+  task automatic drive_core_resets();
+    int gap;
+    int length;
+    int target;
+    target = 0;
+    while (running) begin
+      rng_reset = xorshift(rng_reset);
+      gap = rng_reset[1:0] == 2'd0 ? 4 + int'(rng_reset[6:2]) : 30 + int'(rng_reset[16:8]);
+      repeat (gap)
+        clk_step();
+      if (!running)
+        break;
+      length = 8 + int'(rng_reset[20:17]) % 5;
+      wait_phase(target);
+      target = (target + 1) % PHASES;
+      note_placement(0);
+      rst_n <= 1'b0;
+      last_core_fall = $realtime;
+      if (verbose)
+        $display("%0.3f ns: rst_n falls", $realtime);
+      status_loop_record::reset_fall = last_core_fall;
+      core_reset_count++;
+      repeat (length)
+        clk_step();
+      rst_n <= 1'b1;
+      last_core_rise = $realtime;
+      if (verbose)
+        $display("%0.3f ns: rst_n rises", $realtime);
+    end
+  endtask
+
+  // The fall is placed anywhere in an apb_clk cycle, so that the core's
+  // answer lands on either side of it. Nine steps keep the pin low for at
+  // least eight cycles whatever the offsets.
+  task automatic drive_apb_resets();
+    int gap;
+    int length;
+    int target;
+    target = 0;
+    while (running) begin
+      rng_reset = xorshift(rng_reset);
+      gap = rng_reset[1:0] == 2'd0 ? 1 + int'(rng_reset[4:2]) : 20 + int'(rng_reset[13:6]);
+      repeat (gap)
+        apb_step();
+      if (!running)
+        break;
+      length = 9 + int'(rng_reset[19:16]) % 6;
+      wait_phase(target);
+      target = (target + 1) % PHASES;
+      note_placement(1);
+      apb_rst_n <= 1'b0;
+      last_apb_fall = $realtime;
+      bank_committed = '{1'b0, 1'b0};
+      if (verbose)
+        $display("%0.3f ns: apb_rst_n falls", $realtime);
+      status_loop_record::reset_fall = last_apb_fall;
+      apb_reset_count++;
+      repeat (length)
+        apb_step();
+      rng_reset = xorshift(rng_reset);
+      #(real'(rng_reset[11:0] % 4800) / 1000.0);
+      apb_rst_n <= 1'b1;
+      last_apb_rise = $realtime;
+      if (verbose)
+        $display("%0.3f ns: apb_rst_n rises", $realtime);
+    end
+  endtask
+
+  // jobs
+
+  typedef struct packed {
+    logic       empty;
+    logic       maybe_empty;
+    logic [4:0] chunk;
+    logic [3:0] tag;
+  } job_t;
+
+  job_t jobs_due [$];
+  job_t loading_job;
+  bit loading = 1'b0;
+  bit loading_maybe_empty = 1'b0;
+  int beat_index = 0;
+  int core_reset_cycles = 0;
+
+  // Offer one job: a small one or an empty one (chunk beyond the carrier)
+  // with one to six beats. A core reset drops it.
+  task automatic run_job();
+    job_t job;
+    int beats;
+    int resets;
+    int done_target;
+    bit taken;
+
+    rng_job = xorshift(rng_job);
+    job.empty = !small_jobs || rng_job[1:0] != 2'd0;
+    job.maybe_empty = 1'b0;
+    job.chunk = job.empty ? 5'd1 + 5'(rng_job[6:2] % 31) : 5'd0;
+    job.tag = rng_job[10:7];
+    beats = job.empty ? 1 + int'(rng_job[13:11]) % 6 : SMALL_BEATS;
+    resets = core_reset_count;
+    done_target = jobs_done + 1;
+
+    for (int beat = 0; beat < beats; beat++) begin
+      rng_job = xorshift(rng_job);
+      if (beat > 0 && rng_job[2:0] == 3'd0) begin
+        pilot_valid <= 1'b0;
+        repeat (1 + rng_job[4:3])
+          clk_step();
+      end
+      pilot_valid <= 1'b1;
+      pilot_data <= '0;
+      pilot_last <= beat == beats - 1;
+      pilot_chunk <= job.chunk;
+      pilot_bank <= job_bank;
+      pilot_tag <= job.tag;
+      loading_job <= job;
+      // A reset may start in the same time step as this job, so its level
+      // at the falling edge also drops the job, before the next rising edge.
+      taken = 1'b0;
+      while (!taken) begin
+        @(negedge clk);
+        if (rst_n !== 1'b1 || core_reset_count != resets) begin
+          pilot_valid <= 1'b0;
+          return;
+        end
+        taken = pilot_ready === 1'b1;
+        clk_step();
+      end
+      pilot_valid <= 1'b0;
+    end
+
+    while (jobs_done < done_target && core_reset_count == resets)
+      clk_step();
+  endtask
+
+  task automatic drive_jobs();
+    while (running) begin
+      while (rst_n !== 1'b1)
+        clk_step();
+      run_job();
+      rng_job = xorshift(rng_job);
+      repeat (rng_job[1:0] == 2'd0 ? int'(rng_job[7:2]) : int'(rng_job[3:2]))
+        clk_step();
+    end
+  endtask
+
+  // est_ready with drops and longer stalls
+  always @(posedge clk) begin
+    #(DRIVE_SKEW);
+    rng_est = xorshift(rng_est);
+    est_ready <= rng_est[2:0] != 3'd0;
+  end
+
+  function automatic void take_beat();
+    job_t job;
+    logic [127:0] data;
+    bit last;
+    bit error;
+    logic [2:0] lane;
+    logic [5:0] n;
+    bit comb;
+    string kind;
+
+    if (jobs_due.size() == 0) begin
+      fail("jobs", $sformatf("estimate beat with no job due: chunk %0d tag %0d last %b", est_chunk, est_tag, est_last));
+      return;
+    end
+    job = jobs_due[0];
+    data = '0;
+    lane = '0;
+    // A job that starts as its bank is released may be an empty job
+    if (job.maybe_empty && beat_index == 0 && est_error === 1'b1 && est_last === 1'b1) begin
+      job.empty = 1'b1;
+      maybe_empty_jobs++;
+    end
+    if (job.empty) begin
+      last = 1'b1;
+      error = 1'b1;
+      n = '0;
+      comb = 1'b0;
+    end else begin
+      last = beat_index == SMALL_ESTIMATES - 1;
+      error = 1'b0;
+      n = 6'(beat_index / 2);
+      comb = 1'(beat_index % 2);
+    end
+    beats_checked++;
+    kind = "small";
+    if (job.empty)
+      kind = "empty";
+    if ({est_data, est_last, est_error, est_chunk, est_tag, est_lane, est_n, est_identity, est_comb} !==
+        {data, last, error, job.chunk, job.tag, lane, n, 1'b0, comb})
+      fail("jobs", $sformatf("estimate beat %0d of the %s job of chunk %0d tag %0d: got last %b error %b chunk %0d tag %0d lane %0d n %0d identity %b comb %b data %0h",
+                             beat_index, kind, job.chunk, job.tag, est_last, est_error, est_chunk,
+                             est_tag, est_lane, est_n, est_identity, est_comb, est_data));
+    beat_index++;
+    if (est_last === 1'b1 || last) begin
+      void'(jobs_due.pop_front());
+      beat_index = 0;
+      jobs_done++;
+    end
+  endfunction
+
+  // Sample the streams on the falling edge. A core reset drops every job in
+  // flight, but beats may still leave in its first three cycles.
+  always @(negedge clk) begin
+    if (checks_armed) begin
+      if (rst_n === 1'b0) begin
+        core_reset_cycles++;
+        if (core_reset_cycles > 3 && (pilot_ready !== 1'b0 || est_valid !== 1'b0))
+          fail("jobs", $sformatf("pilot_ready %b est_valid %b in cycle %0d of a core reset", pilot_ready, est_valid,
+                                 core_reset_cycles));
+      end else if (core_reset_cycles > 0) begin
+        jobs_lost += jobs_due.size() + int'(loading);
+        jobs_due.delete();
+        loading = 1'b0;
+        beat_index = 0;
+        core_reset_cycles = 0;
+      end
+
+      if (pilot_valid === 1'b1 && pilot_ready === 1'b1) begin
+        if (!loading) begin
+          loading = 1'b1;
+          loading_maybe_empty = !bank_committed[pilot_bank];
+          jobs_started++;
+        end
+        if (pilot_last === 1'b1) begin
+          job_t job;
+          job = loading_job;
+          job.maybe_empty = loading_maybe_empty;
+          loading = 1'b0;
+          jobs_due.push_back(job);
+        end
+      end
+      if (est_valid === 1'b1 && est_ready === 1'b1)
+        take_beat();
+    end
+  end
+
+  // summary
+
+  function automatic string shortfall(string what, int count, int minimum);
+    $display("  %-48s %6d (at least %0d)", what, count, minimum);
+    return count < minimum ? $sformatf("too few %s (%0d of %0d)", what, count, minimum) : "";
+  endfunction
+
+  function automatic void figure(string what, real value);
+    $display("  %-48s %9.2f", what, value);
+  endfunction
+
+  function automatic string summary();
+    string reason;
+    string missing;
+    string names [PHASES] = '{"no send in flight", "toggle inverted", "toggle in APB stage 1", "load due",
+                              "taken level sent back", "taken in core stage 1"};
+    string kinds [PLACEMENTS] = '{"core resets", "APB resets", "clock stops"};
+    bit used [PLACEMENTS];
+
+    reason = "";
+    $display("summary of run %s, seed %0d, model %0d, clk period %0.3f ns", test_name, seed, model, period_ns);
+    $display("  mismatches: %0d bench, %0d in flight", errors, status_loop_record::loop_failures);
+    missing = shortfall("CORE_STATUS reads", reads, min_reads);
+    if (missing != "") reason = missing;
+    $display("  %-48s %6d", "reads checked for age and freshness", checked_reads);
+    $display("  %-48s %6d", "reads that had to return the current word", fresh_required);
+    $display("  %-48s %6d", "reads of an older word", stale_reads);
+    $display("  %-48s %6d", "reads near or in a core clock stop", stopped_reads);
+    $display("  %-48s %6d", "reads in a core reset with apb_slverr", slverr_reads);
+    $display("  %-48s %6d", "reads of the cleared word after a reset", cleared_reads);
+    $display("  %-48s %6d", "reads of 0 before the APB side's clear", early_cleared_reads);
+    figure("largest age read, apb_clk cycles", max_age / APB_PERIOD);
+    figure("age limit, apb_clk cycles", age_ns / APB_PERIOD);
+    figure("largest stable time of an older word read, cycles", max_stale_stable / APB_PERIOD);
+    figure("freshness limit F, apb_clk cycles", fresh_ns / APB_PERIOD);
+    missing = shortfall("changes of the word read", read_changes, min_read_changes);
+    if (missing != "") reason = missing;
+    $display("  %-48s %6d", "changes of core_status", status_loop_record::word_changes);
+    $display("  %-48s %6d", "core_status words with READY 1, no BANKb_SEEN", status_loop_record::ready_unseen_words);
+    missing = shortfall("jobs done", jobs_done, min_jobs);
+    if (missing != "") reason = missing;
+    $display("  %-48s %6d", "jobs started", jobs_started);
+    $display("  %-48s %6d", "jobs dropped by a core reset", jobs_lost);
+    $display("  %-48s %6d", "estimate beats checked", beats_checked);
+    $display("  %-48s %6d", "jobs empty as their bank was released", maybe_empty_jobs);
+
+    if (!status_loop_record::history_bound) begin
+      reason = "the word history is not bound";
+    end else if (status_loop_record::loop_absent) begin
+      $display("  release 1.1 sources: no status loop, so the in-flight check and the placement do not apply");
+    end else if (!status_loop_record::loop_bound) begin
+      reason = "the status loop checker is not bound";
+    end else begin
+      $display("  %-48s %6d", "sends", status_loop_record::sends);
+      missing = shortfall("loads checked against the word sent", status_loop_record::loads, min_loads);
+      if (missing != "") reason = missing;
+      $display("  %-48s %6d", "toggle levels passed on in a clear", status_loop_record::passes);
+      $display("  %-48s %6d", "sends in flight at the core side's clear", status_loop_record::cleared_flights);
+      $display("  %-48s %6d", "cleared toggle levels loaded", status_loop_record::cleared_loads);
+      missing = shortfall("loads that took a fourth apb_clk edge", status_loop_record::long_rounds, model == 1 ? 10 : 0);
+      if (missing != "") reason = missing;
+      if (model == 0 && status_loop_record::long_rounds > 0)
+        reason = "loads took a fourth apb_clk edge with the model off";
+    end
+    $display("  %-48s %6d", "clears seen by the APB side", status_loop_record::clears);
+
+    if (core_resets) begin
+      missing = shortfall("core resets", core_reset_count, min_core_resets);
+      if (missing != "") reason = missing;
+      missing = shortfall("reads with apb_slverr in a core reset", slverr_reads, min_core_resets / 8);
+      if (missing != "") reason = missing;
+    end
+    if (apb_resets) begin
+      missing = shortfall("APB resets", apb_reset_count, min_apb_resets);
+      if (missing != "") reason = missing;
+    end
+    if ((core_resets || apb_resets) && !status_loop_record::loop_absent) begin
+      missing = shortfall("reads of the cleared word after a reset", cleared_reads, (min_core_resets + min_apb_resets) / 4);
+      if (missing != "") reason = missing;
+    end
+    if (stops) begin
+      missing = shortfall("core clock stops", stop_count, min_stops);
+      if (missing != "") reason = missing;
+    end
+
+    // every place of the loop is hit by each kind of placement
+    used = '{core_resets, apb_resets, stops};
+    if (status_loop_record::loop_bound) begin
+      for (int kind = 0; kind < PLACEMENTS; kind++) begin
+        if (!used[kind])
+          continue;
+        for (int phase = 0; phase < PHASES; phase++) begin
+          missing = shortfall($sformatf("%s at: %s", kinds[kind], names[phase]), placed[kind][phase], min_per_phase);
+          if (missing != "") reason = missing;
+        end
+      end
+    end
+
+    if (releases) begin
+      missing = shortfall("releases", release_count, min_releases);
+      if (missing != "") reason = missing;
+      missing = shortfall("releases with the core clock stopped", stopped_release_count, min_stopped_releases);
+      if (missing != "") reason = missing;
+      $display("  %-48s %6d", "STATE and CORE_STATUS polls in releases", release_polls);
+      $display("  %-48s %6d", "polls with the core clock stopped", stopped_polls);
+    end
+    return reason;
+  endfunction
+
+  task automatic drive_resets();
+    if (core_resets)
+      drive_core_resets();
+    if (apb_resets)
+      drive_apb_resets();
+  endtask
+
+  task automatic report_progress();
+    while ($realtime < run_ns) begin
+      #(10000.0);
+      $display("%0.1f us: %0d reads, %0d loads, %0d jobs, %0d core and %0d APB resets, %0d stops, %0d releases, %0d mismatches",
+               $realtime / 1000.0, reads, status_loop_record::loads, jobs_done, core_reset_count, apb_reset_count,
+               stop_count, release_count, errors + status_loop_record::loop_failures);
+    end
+    running = 1'b0;
+  endtask
+
+  // main
+
+  initial begin
+    int run_us;
+    string reason;
+    logic [31:0] status;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("model=%d", model));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    rng_job = xorshift(32'h1357_9BDF ^ 32'(seed));
+    rng_apb = xorshift(32'h2468_ACE1 ^ 32'(seed));
+    rng_reset = xorshift(32'h0F1E_2D3C ^ 32'(seed));
+    rng_est = xorshift(32'h5A5A_3C3C ^ 32'(seed));
+    for (int kind = 0; kind < PLACEMENTS; kind++)
+      for (int phase = 0; phase < PHASES; phase++)
+        placed[kind][phase] = 0;
+
+    // set the bounds, one more edge at every loop synchronizer with the model
+    // With the model on, the first word after a clear can take 10P + 7p
+    // from the clear's end, so 12 cycles are allowed instead of 10.
+    if (model == 1) begin
+      fresh_ns = 10 * APB_PERIOD;
+      age_ns = 9 * APB_PERIOD + 4 * period_ns;
+      reset_cycles = 12;
+    end else begin
+      fresh_ns = 8 * APB_PERIOD;
+      age_ns = 7 * APB_PERIOD + 3 * period_ns;
+      reset_cycles = 10;
+    end
+
+    // settings of each run
+    case (test_name)
+      "coherence": begin
+        run_us = 60;
+        min_reads = 3000;
+        min_loads = 700;
+        min_jobs = 500;
+        min_read_changes = 300;
+      end
+      "core_reset": begin
+        run_us = 80;
+        core_resets = 1'b1;
+        min_reads = 3500;
+        min_loads = 1000;
+        min_jobs = 300;
+        min_read_changes = 500;
+        min_core_resets = 200;
+        min_per_phase = 5;
+      end
+      "apb_reset": begin
+        run_us = 80;
+        small_jobs = 1'b0;
+        apb_resets = 1'b1;
+        min_reads = 3000;
+        min_loads = 2000;
+        min_jobs = 300;
+        min_read_changes = 300;
+        min_apb_resets = 100;
+        min_per_phase = 5;
+      end
+      "release": begin
+        run_us = 80;
+        small_jobs = 1'b0;
+        releases = 1'b1;
+        stops = 1'b1;
+        min_reads = 4000;
+        min_loads = 2000;
+        min_jobs = 300;
+        min_read_changes = 300;
+        min_releases = 60;
+        min_stopped_releases = 24;
+        min_stops = 24;
+        min_per_phase = 2;
+      end
+      "clock_stop": begin
+        run_us = 80;
+        stops = 1'b1;
+        min_reads = 3500;
+        min_loads = 700;
+        min_jobs = 300;
+        min_read_changes = 300;
+        min_stops = 80;
+        min_per_phase = 5;
+      end
+      default: begin
+        $display("unknown run %s", test_name);
+        finish_run("unknown run");
+      end
+    endcase
+    void'($value$plusargs("run_us=%d", run_us));
+    run_ns = run_us * 1000.0;
+    $display("run %s, clk period %0.3f ns, seed %0d, model %0d, %0d us", test_name, period_ns, seed, model, run_us);
+    $display("limits: age %0.1f ns, freshness %0.1f ns, first word %0d apb_clk cycles after a clear", age_ns, fresh_ns,
+             reset_cycles);
+
+    // watchdog
+    fork
+      begin
+        #(run_ns + 20000.0);
+        fail("deadlock", "watchdog: the run did not wind down");
+        finish_run("watchdog");
+      end
+    join_none
+
+    // reset both domains
+    status_loop_record::reset_fall = 0.0;
+    repeat (20)
+      apb_step();
+    clk_step();
+    rst_n <= 1'b1;
+    last_core_rise = $realtime;
+    repeat (2)
+      apb_step();
+    apb_rst_n <= 1'b1;
+    last_apb_rise = $realtime;
+    repeat (4)
+      apb_step();
+    if (!status_loop_record::history_bound)
+      finish_run("the word history is not bound, so no read can be checked");
+    checks_armed = 1'b1;
+
+    // A join here fails to compile in Verilator 5.046 when the block is
+    // split, so the drivers count themselves out instead.
+    fork
+      begin
+        drive_jobs();
+        drivers_done++;
+      end
+      begin
+        drive_apb();
+        drivers_done++;
+      end
+      begin
+        drive_resets();
+        drivers_done++;
+      end
+      begin
+        report_progress();
+        drivers_done++;
+      end
+    join_none
+    wait (drivers_done == 4);
+
+    // let the last job leave, then read the settled word
+    repeat (200)
+      clk_step();
+    if (jobs_due.size() != 0)
+      fail("jobs", $sformatf("%0d jobs still due at the end", jobs_due.size()));
+    repeat (4)
+      read_core_status(status);
+    if (status[3:0] !== status_loop_record::word_now)
+      fail("deadlock", $sformatf("settled read %s, core_status holds %s", word_text(status[3:0]),
+                                 word_text(status_loop_record::word_now)));
+
+    reason = summary();
+    finish_run(reason);
+  end
+
+endmodule
