@@ -4,6 +4,7 @@
     "rtl/eldfell_pkg.sv",
     "rtl/gold_jump_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/pass_through.sv",

@@ -4,6 +4,7 @@
     "build/ce4/src/rtl/eldfell_pkg.sv",
     "build/ce4/src/rtl/gold_jump_pkg.sv",
     "build/ce4/src/rtl/sync_2ff.sv",
+    "build/ce4/src/rtl/reset_sync.sv",
     "build/ce4/src/rtl/clock_gate.sv",
     "build/ce4/src/rtl/sram_256x128.sv",
     "build/ce4/src/rtl/pass_through.sv",

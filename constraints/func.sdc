@@ -74,8 +74,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock -max 400 [get_ports apb_rst_n]
 set_input_delay {*}$apb_clock -min 0 [get_ports apb_rst_n]
 
-# Both resets assert asynchronously at the pin and are released through a
-# synchronizer, so their raw paths get a one-period bound and no hold check.
+# Each reset reaches its logic through a two-stage synchronizer in each
+# domain, and the core's view of the APB reset also asserts at the pin through
+# its stages' asynchronous clear. The raw paths get a one-period bound and no
+# hold check, as the stages release the reset.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 

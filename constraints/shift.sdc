@@ -65,8 +65,9 @@ set_false_path -hold -to $synchronizer_inputs
 
 # Status loop inputs in shift
 # The core side's synchronizers of the taken level and the refresh read the
-# APB clock at D, and the status word takes the core's held word only as a
-# qualified crossing. They capture SI in this mode like every scan flop, so
-# their D paths drop the hold check for the same reason.
-set status_loop_inputs [get_pins {u_seq_ctrl.u_status_taken_sync.stage1*/D u_seq_ctrl.u_status_refresh_sync.stage1*/D u_apb_regs.status_word*/D}]
+# APB clock at D, and the status word and the answered echo take the core's
+# held word and echo only as a qualified crossing. They capture SI in this
+# mode like every scan flop, so their D paths drop the hold check for the same
+# reason.
+set status_loop_inputs [get_pins {u_seq_ctrl.u_status_taken_sync.stage1*/D u_seq_ctrl.u_status_refresh_sync.stage1*/D u_apb_regs.status_word*/D u_apb_regs.status_answered*/D}]
 set_false_path -hold -to $status_loop_inputs

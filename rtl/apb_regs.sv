@@ -19,6 +19,7 @@ module apb_regs #(
   output logic [1:0]                   bank_commit,
   input  logic                         status_toggle,
   input  logic [3:0]                   status_held,
+  input  logic                         status_echo,
   output logic                         status_taken,
   output logic                         status_refresh
 );
@@ -48,13 +49,23 @@ module apb_regs #(
   // The core sends its CORE_STATUS word by inverting its toggle and holds the
   // word until the toggle level taken here has crossed back, so the held word
   // is static whenever it is loaded. While either reset is seen the word reads
-  // 0 and every toggle level is passed on unloaded; one cycle after the clear
-  // the refresh is inverted, and the core answers it with its current word.
+  // 0 and every toggle level is passed on unloaded.
+  // The refresh asks the core for a word formed after it has seen the refresh,
+  // which the core answers with the refresh level as its echo. The refresh is
+  // inverted once after each clear and once for each release, but never while
+  // the core has yet to answer the last inversion, so the core sees every
+  // inversion and a word that echoes the present level answers the last one.
   logic       status_toggle_seen;
   logic       status_clear;
   logic       status_cleared;
   logic       status_loaded;
   logic [3:0] status_word;
+  logic       status_answered;
+  logic       refresh_wanted;
+  logic       refresh_open;
+  logic       refresh_want;
+  logic       refresh_step;
+  logic [1:0] release_ask;
 
   sync_2ff u_status_toggle_sync (
     .clk (apb_clk),
@@ -63,6 +74,9 @@ module apb_regs #(
   );
 
   assign status_clear = apb_rst | core_in_reset;
+  assign refresh_open = status_refresh != status_answered;
+  assign refresh_want = refresh_wanted | (status_cleared & ~status_clear) | (|release_ask);
+  assign refresh_step = refresh_want & ~refresh_open & ~status_clear;
 
   always_ff @(posedge apb_clk) begin
     status_taken   <= status_toggle_seen;
@@ -74,17 +88,18 @@ module apb_regs #(
       status_loaded <= 1'b1;
       status_word   <= status_held;
     end
-    if (apb_rst)
-      status_refresh <= 1'b0;
-    else if (status_cleared && !status_clear)
-      status_refresh <= ~status_refresh;
+    if (apb_rst) begin
+      status_answered <= 1'b0;
+      status_refresh  <= 1'b0;
+      refresh_wanted  <= 1'b0;
+    end else begin
+      if (status_toggle_seen != status_taken)
+        status_answered <= status_echo;
+      if (refresh_step)
+        status_refresh <= ~status_refresh;
+      refresh_wanted <= (refresh_wanted | (status_cleared & ~status_clear)) & ~refresh_step;
+    end
   end
-
-  // A bank counts as seen by the core until a word loaded from the core shows
-  // it free, and never during a core reset, so a release during that reset
-  // ends after its minimum time, as CORE_STATUS reads 0 then.
-  logic [1:0] bank_seen;
-  assign bank_seen = (status_word[3:2] | {2{~status_loaded}}) & {2{~core_in_reset}};
 
   // address decode
   logic [9:0] word;
@@ -125,6 +140,9 @@ module apb_regs #(
     logic        field_write;
     logic        commit_write;
     logic        release_write;
+    logic        release_waiting;
+    logic        release_asked;
+    logic        release_seen;
     logic        ctrl_refused;
     logic        bank_clk;
 
@@ -166,21 +184,39 @@ module apb_regs #(
                                             (ctrl_hit && ctrl_refused));
 
     // commit and release
+    // A release asks for a refresh in the cycle of its write, or as soon as
+    // the core has answered the one before. It ends once it has lasted its
+    // minimum time and a word that answers its refresh, or a later one, shows
+    // the bank unseen, or at once after the minimum while the core is in reset.
+    assign release_ask[bank] = release_write | release_waiting;
+    assign release_seen      = release_asked & ~refresh_open & status_loaded & ~status_word[2 + bank];
+
     always_ff @(posedge apb_clk) begin
       if (apb_rst) begin
-        committed     <= 1'b0;
-        releasing     <= 1'b0;
-        release_count <= '0;
+        committed       <= 1'b0;
+        releasing       <= 1'b0;
+        release_count   <= '0;
+        release_waiting <= 1'b0;
+        release_asked   <= 1'b0;
       end else if (commit_write) begin
         committed <= 1'b1;
       end else if (release_write) begin
-        committed     <= 1'b0;
-        releasing     <= 1'b1;
-        release_count <= '0;
+        committed       <= 1'b0;
+        releasing       <= 1'b1;
+        release_count   <= '0;
+        release_waiting <= ~refresh_step;
+        release_asked   <= refresh_step;
       end else if (releasing) begin
+        if (release_waiting && refresh_step) begin
+          release_waiting <= 1'b0;
+          release_asked   <= 1'b1;
+        end
         if (release_count == 3'(RELEASE_CYCLES - 1)) begin
-          if (!bank_seen[bank])
-            releasing <= 1'b0;
+          if (core_in_reset || release_seen) begin
+            releasing       <= 1'b0;
+            release_waiting <= 1'b0;
+            release_asked   <= 1'b0;
+          end
         end else begin
           release_count <= release_count + 3'd1;
         end

@@ -86,10 +86,13 @@ module eldfell_ce #(
     .q   (core_reset_in_apb_q)
   );
 
-  sync_2ff u_apb_reset_to_core (
-    .clk (clk),
-    .d   (apb_rst_n),
-    .q   (apb_reset_in_core_q)
+  // The core's view of the APB reset asserts at the pin, so that the core
+  // sees it even when the APB reset begins and ends with the core clock
+  // stopped.
+  reset_sync u_apb_reset_to_core (
+    .clk   (clk),
+    .rst_n (apb_rst_n),
+    .q     (apb_reset_in_core_q)
   );
 
   assign rst           = ~core_reset_q;
@@ -102,6 +105,7 @@ module eldfell_ce #(
   logic [1:0]      bank_commit;
   logic            status_toggle;
   logic [3:0]      status_held;
+  logic            status_echo;
   logic            status_taken;
   logic            status_refresh;
 
@@ -124,6 +128,7 @@ module eldfell_ce #(
     .bank_commit   (bank_commit),
     .status_toggle  (status_toggle),
     .status_held    (status_held),
+    .status_echo    (status_echo),
     .status_taken   (status_taken),
     .status_refresh (status_refresh)
   );
@@ -196,6 +201,7 @@ module eldfell_ce #(
     .bank_commit        (bank_commit),
     .status_toggle      (status_toggle),
     .status_held        (status_held),
+    .status_echo        (status_echo),
     .status_taken       (status_taken),
     .status_refresh     (status_refresh),
     .job_accept         (job_accept),

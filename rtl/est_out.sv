@@ -210,7 +210,7 @@ module est_out #(
   logic       pop;
   beat_t      out_beat;
 
-  assign out_free    = ~est_valid | est_ready;
+  assign out_free    = ~out_valid | est_ready;
   assign from_buffer = (buffer_count != '0);
   assign pop         = out_free & from_buffer;
   assign push        = side_valid[2] & ~(out_free & ~from_buffer);
@@ -234,13 +234,19 @@ module est_out #(
   end
 
   // Output register at the east edge
+  // The port's valid is low in every cycle of the core reset, including the
+  // first, before this register is cleared at the next edge of its clock.
+  logic out_valid;
+
   always_ff @(posedge out_clk) begin
     if (rst) begin
-      est_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (out_free) begin
-      est_valid <= from_buffer | side_valid[2];
+      out_valid <= from_buffer | side_valid[2];
     end
   end
+
+  assign est_valid = out_valid & ~rst;
 
   always_ff @(posedge out_clk) begin
     if (rst) begin

@@ -26,25 +26,30 @@ module pilot_in #(
 
   logic accept;
   logic loading;
+  logic ready;
 
   assign accept     = pilot_valid & pilot_ready;
   assign job_accept = accept & ~loading;
 
-  // Ready follows the handshake during a load and the sequencer otherwise
+  // Ready follows the handshake during a load and the sequencer otherwise.
+  // The port's ready is low in every cycle of the core reset, including the
+  // first, before this register is cleared.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pilot_ready <= 1'b0;
-      loading     <= 1'b0;
+      ready   <= 1'b0;
+      loading <= 1'b0;
     end else if (accept && pilot_last) begin
-      pilot_ready <= 1'b0;
-      loading     <= 1'b0;
+      ready   <= 1'b0;
+      loading <= 1'b0;
     end else if (accept || loading) begin
-      pilot_ready <= 1'b1;
-      loading     <= 1'b1;
+      ready   <= 1'b1;
+      loading <= 1'b1;
     end else begin
-      pilot_ready <= seq_idle & accept_allowed;
+      ready <= seq_idle & accept_allowed;
     end
   end
+
+  assign pilot_ready = ready & ~rst;
 
   // The beat is known only in the cycle it is taken, so this gate follows the
   // port handshake itself. The enable path is the pilot input budget.

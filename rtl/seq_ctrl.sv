@@ -13,6 +13,7 @@ module seq_ctrl #(
   input  logic [1:0]                      bank_commit,
   output logic                            status_toggle,
   output logic [3:0]                      status_held,
+  output logic                            status_echo,
   input  logic                            status_taken,
   input  logic                            status_refresh,
 
@@ -110,7 +111,11 @@ module seq_ctrl #(
   step_t  next_step;
 
   // Bank commit levels
+  // A synchronized level can be stale for two edges after the clock has been
+  // stopped. The core's view of the APB reset asserts without a clock edge,
+  // so a level taken from before an APB reset counts for nothing.
   logic [1:0] commit_seen;
+  logic [1:0] commit_valid;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_commit_sync
     sync_2ff u_commit_sync (
@@ -120,11 +125,13 @@ module seq_ctrl #(
     );
   end
 
+  assign commit_valid = commit_seen & ~{2{apb_in_reset}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       accept_allowed <= 1'b0;
     end else begin
-      accept_allowed <= ~apb_in_reset & (|commit_seen);
+      accept_allowed <= |commit_valid;
     end
   end
 
@@ -136,7 +143,7 @@ module seq_ctrl #(
   logic [1:0] commit_seen_late;
 
   always_ff @(posedge clk) begin
-    commit_seen_late <= commit_seen;
+    commit_seen_late <= commit_valid;
     core_status      <= {commit_seen_late, seq_idle & accept_allowed & ~rst, ~seq_idle & ~rst};
   end
 
@@ -145,10 +152,16 @@ module seq_ctrl #(
   // the APB side's taken level equals the toggle; the next goes when the word
   // differs from the one held or the APB side has inverted its refresh. The
   // core's view of the APB reset clears the loop.
-  logic status_taken_seen;
-  logic status_refresh_seen;
-  logic status_refreshed;
-  logic status_send;
+  // The refresh is taken two cycles after its synchronizer, as many as a commit
+  // level takes from its synchronizer to the word, so the word that answers a
+  // refresh shows each bank's commit level as sampled at the same edge as the
+  // refresh or later. The echo, sent with each word, is the refresh level that
+  // the core had answered when it formed the word.
+  logic       status_taken_seen;
+  logic       status_refresh_seen;
+  logic [1:0] status_refresh_late;
+  logic       status_refreshed;
+  logic       status_send;
 
   sync_2ff u_status_taken_sync (
     .clk (clk),
@@ -163,19 +176,25 @@ module seq_ctrl #(
   );
 
   assign status_send = (status_taken_seen == status_toggle) &&
-                       ((core_status != status_held) || (status_refresh_seen != status_refreshed));
+                       ((core_status != status_held) || (status_refresh_late[1] != status_refreshed));
 
   always_ff @(posedge clk) begin
     if (apb_in_reset) begin
-      status_toggle    <= 1'b0;
-      status_held      <= '0;
-      status_refreshed <= 1'b0;
-    end else if (status_send) begin
-      status_toggle    <= ~status_toggle;
-      status_held      <= core_status;
-      status_refreshed <= status_refresh_seen;
+      status_refresh_late <= '0;
+      status_toggle       <= 1'b0;
+      status_held         <= '0;
+      status_refreshed    <= 1'b0;
+    end else begin
+      status_refresh_late <= {status_refresh_late[0], status_refresh_seen};
+      if (status_send) begin
+        status_toggle    <= ~status_toggle;
+        status_held      <= core_status;
+        status_refreshed <= status_refresh_late[1];
+      end
     end
   end
+
+  assign status_echo = status_refreshed;
 
   // Copy the bank in the cycle of the job's first beat. The bank is static while
   // its synchronized commit level is high, so only then is it copied.
@@ -183,7 +202,7 @@ module seq_ctrl #(
   logic copy_clk;
   logic job_committed;
 
-  assign copy_enable = (job_accept & commit_seen[pilot_bank]) | rst;
+  assign copy_enable = (job_accept & commit_valid[pilot_bank]) | rst;
 
   clock_gate u_copy_gate (
     .clk         (clk),
@@ -208,7 +227,7 @@ module seq_ctrl #(
     end else if (job_accept) begin
       job_chunk     <= pilot_chunk;
       job_tag       <= pilot_tag;
-      job_committed <= commit_seen[pilot_bank];
+      job_committed <= commit_valid[pilot_bank];
     end
   end
 

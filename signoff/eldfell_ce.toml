@@ -66,8 +66,8 @@ reason = "the core reset is released through a synchronizer in each domain"
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset_sync.stage1", "u_apb_reset_to_core.stage1"]
-reason = "the APB reset is released through a synchronizer in each domain"
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_to_core.stage1", "u_apb_reset_to_core.q"]
+reason = "the APB reset is released through a synchronizer in each domain; the core's synchronizer is also cleared by it at once, so that the core sees an APB reset made while its clock is stopped"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -76,8 +76,27 @@ reason = "each bank's commit level enters the core through a two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq_ctrl.core_status"]
-reason = "four independent status levels, each through its own two-flop synchronizer, which software reads as separate flags"
+from = ["u_seq_ctrl.status_toggle"]
+to = ["u_apb_regs.u_status_toggle_sync.stage1"]
+reason = "the status loop's toggle, inverted at each send of the CORE_STATUS word and only once the previous send is taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_taken"]
+to = ["u_seq_ctrl.u_status_taken_sync.stage1"]
+reason = "the toggle level that the APB side has taken, which frees the core for its next send"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_refresh"]
+to = ["u_seq_ctrl.u_status_refresh_sync.stage1"]
+reason = "the refresh that the APB side inverts after each clear and for each release, never again before the core has answered it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq_ctrl.status_held", "u_seq_ctrl.status_echo"]
+to = ["u_apb_regs.status_word", "u_apb_regs.status_answered"]
+reason = "the held word and its echo are static from the toggle's change until the APB side has loaded them, on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

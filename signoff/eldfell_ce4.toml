@@ -67,8 +67,8 @@ reason = "the core reset is released through a synchronizer in each domain"
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_core.u_apb_reset_sync.stage1", "u_core.u_apb_reset_to_core.stage1"]
-reason = "the APB reset is released through a synchronizer in each domain"
+to = ["u_core.u_apb_reset_sync.stage1", "u_core.u_apb_reset_to_core.stage1", "u_core.u_apb_reset_to_core.q"]
+reason = "the APB reset is released through a synchronizer in each domain; the core's synchronizer is also cleared by it at once, so that the core sees an APB reset made while its clock is stopped"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -91,13 +91,13 @@ reason = "the toggle level that the APB side has taken, which frees the core for
 scheme = "synchroniser"
 from = ["u_core.u_apb_regs.status_refresh"]
 to = ["u_core.u_seq_ctrl.u_status_refresh_sync.stage1"]
-reason = "the refresh that the APB side inverts once after each clear, which the core answers with its current word"
+reason = "the refresh that the APB side inverts after each clear and for each release, never again before the core has answered it"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_seq_ctrl.status_held"]
-to = ["u_core.u_apb_regs.status_word"]
-reason = "the held word is static from the toggle's change until the APB side has loaded it, on the synchronized toggle"
+from = ["u_core.u_seq_ctrl.status_held", "u_core.u_seq_ctrl.status_echo"]
+to = ["u_core.u_apb_regs.status_word", "u_core.u_apb_regs.status_answered"]
+reason = "the held word and its echo are static from the toggle's change until the APB side has loaded them, on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

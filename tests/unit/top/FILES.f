@@ -1,6 +1,7 @@
 rtl/eldfell_pkg.sv
 rtl/gold_jump_pkg.sv
 rtl/sync_2ff.sv
+rtl/reset_sync.sv
 rtl/clock_gate.sv
 sim/models/ICGx1_ASAP7_75t_R.v
 sim/models/fakeram_256x128.v
