@@ -25,6 +25,9 @@ module apb_regs_tb;
   localparam logic [31:0] RELEASING  = 32'd2;
   localparam logic [31:0] LANE_FIELD = ((32'd1 << LANES) - 32'd1) << 16;
 
+  localparam int RELEASE_CYCLES = 6;
+  localparam int RELEASE_LIMIT  = 12;
+
   logic                apb_clk = 1'b0;
   logic                apb_rst = 1'b1;
   logic                core_in_reset = 1'b0;
@@ -39,36 +42,48 @@ module apb_regs_tb;
   logic                apb_slverr;
   bank_cfg_t [1:0]     bank_cfg;
   logic [1:0]          bank_commit;
-  logic [3:0]          core_status = '0;
+  logic                status_toggle = 1'b0;
+  logic [3:0]          status_held = '0;
+  logic                status_echo = 1'b0;
+  logic                status_taken;
+  logic                status_refresh;
 
   int passes = 0;
   int failures = 0;
   bit model_on = 1'b0;
-  bit fake_core_on = 1'b0;
   int transfers_done = 0;
   int commits_done = 0;
   int releases_done = 0;
   int releases_held = 0;
   int refusals_done = 0;
+  int sends_done = 0;
+  int releases_answered = 0;
+  int releases_in_reset = 0;
+  int release_longest = 0;
+  int clock_stops = 0;
 
   always #2.5 apb_clk = ~apb_clk;
 
   apb_regs #(.LANES(LANES)) dut (
-    .apb_clk       (apb_clk),
-    .apb_rst       (apb_rst),
-    .core_in_reset (core_in_reset),
-    .scan_en       (scan_en),
-    .apb_sel       (apb_sel),
-    .apb_enable    (apb_enable),
-    .apb_write     (apb_write),
-    .apb_addr      (apb_addr),
-    .apb_wdata     (apb_wdata),
-    .apb_rdata     (apb_rdata),
-    .apb_ready     (apb_ready),
-    .apb_slverr    (apb_slverr),
-    .bank_cfg      (bank_cfg),
-    .bank_commit   (bank_commit),
-    .core_status   (core_status)
+    .apb_clk        (apb_clk),
+    .apb_rst        (apb_rst),
+    .core_in_reset  (core_in_reset),
+    .scan_en        (scan_en),
+    .apb_sel        (apb_sel),
+    .apb_enable     (apb_enable),
+    .apb_write      (apb_write),
+    .apb_addr       (apb_addr),
+    .apb_wdata      (apb_wdata),
+    .apb_rdata      (apb_rdata),
+    .apb_ready      (apb_ready),
+    .apb_slverr     (apb_slverr),
+    .bank_cfg       (bank_cfg),
+    .bank_commit    (bank_commit),
+    .status_toggle  (status_toggle),
+    .status_held    (status_held),
+    .status_echo    (status_echo),
+    .status_taken   (status_taken),
+    .status_refresh (status_refresh)
   );
 
   // check helper
@@ -81,9 +96,122 @@ module apb_regs_tb;
     end
   endtask
 
+  // Core side of the status loop
+  // The model has the core's registers on a clock of its own (0.889 ns, with
+  // a random phase), which a test can stop while the clock is low. The bank
+  // levels and the refresh each take four edges to reach the send logic, as
+  // in the core, so an answer shows the banks as sampled with the refresh.
+
+  logic       core_clk = 1'b0;
+  bit         core_clock_run = 1'b1;
+  bit         core_churn = 1'b0;
+  logic       core_busy = 1'b0;
+  logic       core_ready = 1'b0;
+  logic [1:0] core_hold_seen = '0;
+  logic [1:0] core_apb_reset = 2'b11;
+  logic       core_apb_in_reset;
+  logic [1:0] core_commit_stage = '0;
+  logic [1:0] core_commit_seen = '0;
+  logic [1:0] core_commit_late = '0;
+  logic [3:0] core_word = '0;
+  logic [1:0] core_taken_sync = '0;
+  logic [1:0] core_refresh_sync = '0;
+  logic [1:0] core_refresh_late = '0;
+  logic       core_send;
+
+  // every toggle change, for the release rules
+  typedef struct {
+    realtime    sent;
+    logic [3:0] word;
+    logic       echo;
+    int         edges;
+    realtime    loaded;
+  } send_t;
+
+  send_t loop_sends [$];
+
+  function automatic void log_send(input logic [3:0] word, input logic echo);
+    send_t entry;
+    entry.sent   = $realtime;
+    entry.word   = word;
+    entry.echo   = echo;
+    entry.edges  = 0;
+    entry.loaded = 0.0;
+    loop_sends.push_back(entry);
+  endfunction
+
+  initial begin
+    #($urandom_range(888) * 0.001);
+    forever begin
+      if (core_clock_run)
+        core_clk = 1'b1;
+      #0.444;
+      core_clk = 1'b0;
+      #0.445;
+    end
+  end
+
+  // The core's view of the APB reset sets at the pin, without a clock edge.
+  always @(posedge core_clk or posedge apb_rst) begin
+    if (apb_rst)
+      core_apb_reset <= 2'b11;
+    else
+      core_apb_reset <= {core_apb_reset[0], 1'b0};
+  end
+
+  assign core_apb_in_reset = core_apb_reset[1];
+
+  // form the word
+  always @(posedge core_clk) begin
+    core_commit_stage <= bank_commit;
+    core_commit_seen  <= core_commit_stage;
+    core_commit_late  <= core_commit_seen & ~{2{core_apb_in_reset}};
+    core_word         <= core_in_reset ? 4'b0000
+                                       : {core_commit_late | core_hold_seen, core_ready, core_busy};
+    if (core_churn && $urandom_range(63) == 0)
+      {core_ready, core_busy} <= 2'($urandom);
+  end
+
+  // send the word
+  assign core_send = (core_taken_sync[1] == status_toggle) &&
+                     ((core_word != status_held) || (core_refresh_late[1] != status_echo));
+
+  always @(posedge core_clk) begin
+    core_taken_sync   <= {core_taken_sync[0], status_taken};
+    core_refresh_sync <= {core_refresh_sync[0], status_refresh};
+    if (core_apb_in_reset) begin
+      if (status_toggle)
+        log_send(4'b0000, 1'b0);
+      core_refresh_late <= '0;
+      status_toggle     <= 1'b0;
+      status_held       <= '0;
+      status_echo       <= 1'b0;
+    end else begin
+      core_refresh_late <= {core_refresh_late[0], core_refresh_sync[1]};
+      if (core_send) begin
+        log_send(core_word, core_refresh_late[1]);
+        status_toggle <= ~status_toggle;
+        status_held   <= core_word;
+        status_echo   <= core_refresh_late[1];
+        sends_done++;
+      end
+    end
+  end
+
+  task automatic stop_core_clock();
+    core_clock_run = 1'b0;
+    clock_stops++;
+  endtask
+
+  task automatic start_core_clock();
+    core_clock_run = 1'b1;
+  endtask
+
   // Reference model
   // It follows every completed transfer and every edge, and compares the
-  // response, the bank outputs and apb_ready in every cycle.
+  // response, the bank outputs, the loop outputs and apb_ready in every cycle.
+  // The APB side of the status loop follows the register table of the
+  // specification's status loop.
 
   function automatic logic [31:0] field_mask(input int offset);
     case (offset)
@@ -102,8 +230,19 @@ module apb_regs_tb;
   logic        model_committed [2];
   logic        model_releasing [2];
   int          model_count [2];
-  logic [3:0]  model_stage1 = '0;
-  logic [3:0]  model_stage2 = '0;
+  logic        model_waiting [2] = '{1'b0, 1'b0};
+  logic        model_asked [2] = '{1'b0, 1'b0};
+
+  // the synchronizer and taken level have no reset
+  logic        model_toggle_stage = 1'bx;
+  logic        model_toggle_seen = 1'bx;
+  logic        model_taken = 1'bx;
+  logic        model_cleared = 1'b1;
+  logic        model_loaded = 1'b0;
+  logic [3:0]  model_word = '0;
+  logic        model_answered = 1'b0;
+  logic        model_refresh = 1'b0;
+  logic        model_wanted = 1'b0;
 
   function automatic bank_cfg_t model_cfg(input int bank);
     bank_cfg_t cfg;
@@ -137,6 +276,8 @@ module apb_regs_tb;
       model_committed[bank] = 1'b0;
       model_releasing[bank] = 1'b0;
       model_count[bank]     = 0;
+      model_waiting[bank]   = 1'b0;
+      model_asked[bank]     = 1'b0;
     end
   endfunction
 
@@ -169,7 +310,7 @@ module apb_regs_tb;
       rdata = {31'd0, core_in_reset};
     end else if (word == 10'h021) begin
       error = !apb_write && core_in_reset;
-      rdata = error ? 32'd0 : {28'd0, model_stage2};
+      rdata = error ? 32'd0 : {28'd0, model_word};
     end else if (word == 10'h022) begin
       error = 1'b0;
       rdata = LANES;
@@ -178,21 +319,180 @@ module apb_regs_tb;
       rdata = '0;
   endtask
 
+  // Release rules
+  // Checked in every cycle on the bank's releasing flag against the core's
+  // sends. A send is loaded at the third apb_clk edge after its toggle
+  // change, so the word loaded before an edge is the last send counted three
+  // edges in, unless a clear came at or after its load. A release must end
+  // exactly when it has lasted six cycles and either core_in_reset is 1, or
+  // the refresh has stepped since the RELEASE, and the loaded word was sent
+  // after the last step, echoes the present level and shows the bank unseen.
+
+  typedef enum {END_NONE, END_ANSWER, END_CORE_RESET, END_APB_RESET} end_t;
+
+  realtime edge_previous = 0.0;
+  realtime step_time = 0.0;
+  realtime clear_time = 0.0;
+  logic    refresh_previous = 1'b0;
+  int      edge_count = 0;
+  int      disturbed_edge = 0;
+  logic    rule_releasing [2] = '{1'b0, 1'b0};
+  bit      rule_predicted [2] = '{1'b0, 1'b0};
+  logic    rule_expect [2];
+  end_t    rule_reason [2];
+  int      rule_edges [2] = '{0, 0};
+  int      rule_start_edge [2] = '{0, 0};
+  realtime rule_start [2] = '{0.0, 0.0};
+
+  function automatic bit loaded_word(output logic [3:0] word, output logic echo, output realtime sent);
+    word = '0;
+    echo = 1'b0;
+    sent = 0.0;
+    for (int i = loop_sends.size() - 1; i >= 0; i--) begin
+      if (loop_sends[i].edges == 3) begin
+        if (loop_sends[i].loaded <= clear_time)
+          return 1'b0;
+        word = loop_sends[i].word;
+        echo = loop_sends[i].echo;
+        sent = loop_sends[i].sent;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic release_rules();
+    logic       releasing_now [2];
+    logic [3:0] word;
+    logic       echo;
+    realtime    sent;
+    bit         loaded;
+    bit         answered;
+
+    releasing_now[0] = dut.g_bank[0].releasing;
+    releasing_now[1] = dut.g_bank[1].releasing;
+    edge_count++;
+    if (status_refresh !== refresh_previous)
+      step_time = edge_previous;
+    loaded = loaded_word(word, echo, sent);
+
+    // the model's CORE_STATUS word against the sends
+    if (model_on)
+      check(model_word === (loaded ? word : 4'b0000),
+            $sformatf("model word %h, sends give %h", model_word, loaded ? word : 4'b0000));
+
+    for (int b = 0; b < 2; b++) begin
+      // judge the last prediction
+      if (model_on && rule_predicted[b]) begin
+        if (rule_expect[b] === 1'b1)
+          check(releasing_now[b] === 1'b1,
+                rule_edges[b] < RELEASE_CYCLES
+                  ? $sformatf("bank %0d release ended after %0d cycles", b, rule_edges[b])
+                  : $sformatf("bank %0d release ended before a loaded answer to its refresh showed BANK%0d_SEEN 0",
+                              b, b));
+        else
+          check(releasing_now[b] === 1'b0,
+                rule_reason[b] == END_APB_RESET
+                  ? $sformatf("bank %0d release survived an APB reset", b)
+                  : $sformatf("bank %0d release still on after %0d cycles with %s", b, rule_edges[b],
+                              rule_reason[b] == END_CORE_RESET ? "the core in reset"
+                                                              : "its refresh answered"));
+        if (rule_expect[b] === 1'b0 && releasing_now[b] === 1'b0) begin
+          if (rule_reason[b] == END_ANSWER) begin
+            releases_answered++;
+            if (rule_start_edge[b] - disturbed_edge > 15) begin
+              if (rule_edges[b] > release_longest)
+                release_longest = rule_edges[b];
+              check(rule_edges[b] <= RELEASE_LIMIT,
+                    $sformatf("bank %0d release with both clocks running took %0d cycles", b, rule_edges[b]));
+            end
+          end else if (rule_reason[b] == END_CORE_RESET) begin
+            releases_in_reset++;
+          end
+        end
+      end
+      rule_predicted[b] = 1'b0;
+
+      // count the release
+      if (releasing_now[b] === 1'b1 && rule_releasing[b] !== 1'b1) begin
+        rule_start[b]      = edge_previous;
+        rule_start_edge[b] = edge_count - 1;
+        rule_edges[b]      = 0;
+      end
+      if (releasing_now[b] === 1'b1)
+        rule_edges[b]++;
+      rule_releasing[b] = releasing_now[b];
+
+      // predict this edge
+      if (model_on && releasing_now[b] === 1'b1) begin
+        rule_predicted[b] = 1'b1;
+        answered = loaded && step_time >= rule_start[b] && sent > step_time &&
+                   echo === status_refresh && word[2 + b] === 1'b0;
+        if (apb_rst)
+          rule_reason[b] = END_APB_RESET;
+        else if (rule_edges[b] < RELEASE_CYCLES)
+          rule_reason[b] = END_NONE;
+        else if (core_in_reset)
+          rule_reason[b] = END_CORE_RESET;
+        else if (answered)
+          rule_reason[b] = END_ANSWER;
+        else
+          rule_reason[b] = END_NONE;
+        rule_expect[b] = rule_reason[b] == END_NONE;
+      end
+    end
+
+    // count this edge into the sends
+    foreach (loop_sends[i]) begin
+      if (loop_sends[i].edges < 3 && loop_sends[i].sent < $realtime) begin
+        loop_sends[i].edges++;
+        if (loop_sends[i].edges == 3)
+          loop_sends[i].loaded = $realtime;
+      end
+    end
+    while (loop_sends.size() > 1 && loop_sends[1].edges == 3)
+      void'(loop_sends.pop_front());
+
+    if (apb_rst || core_in_reset)
+      clear_time = $realtime;
+    if (apb_rst || core_in_reset || !core_clock_run || core_hold_seen != 2'b00)
+      disturbed_edge = edge_count;
+    refresh_previous = status_refresh;
+    edge_previous    = $realtime;
+  endtask
+
   always @(posedge apb_clk) begin
     logic [31:0] expected_rdata;
     logic        expected_error;
     int          bank;
     int          offset;
     logic        release_now [2];
+    logic        seen [2];
+    logic        clear;
+    logic        arrival;
+    logic        open;
+    logic        want;
+    logic        step;
+
+    release_rules();
+
+    // loop state before this edge
+    clear   = apb_rst | core_in_reset;
+    arrival = model_toggle_seen != model_taken;
+    open    = model_refresh != model_answered;
+    release_now = '{1'b0, 1'b0};
 
     if (model_on) begin
       check(apb_ready === !apb_rst, "apb_ready is not the inverse of apb_rst");
+      check(status_taken === model_taken,
+            $sformatf("status_taken = %b, model %b", status_taken, model_taken));
+      check(status_refresh === model_refresh,
+            $sformatf("status_refresh = %b, model %b", status_refresh, model_refresh));
       for (int b = 0; b < 2; b++) begin
         check(bank_commit[b] === model_committed[b],
               $sformatf("bank_commit[%0d] = %b, model %b", b, bank_commit[b], model_committed[b]));
         check(bank_cfg[b] === model_cfg(b),
               $sformatf("bank_cfg[%0d] = %h, model %h", b, bank_cfg[b], model_cfg(b)));
-        release_now[b] = 1'b0;
       end
 
       // judge and apply a completed transfer
@@ -223,43 +523,66 @@ module apb_regs_tb;
       end else begin
         check(apb_slverr === 1'b0, "apb_slverr high outside a completing access");
       end
+    end
 
-      // advance releases with the status seen in this cycle
-      for (int b = 0; b < 2; b++) begin
-        if (model_releasing[b] && !release_now[b]) begin
-          if (model_count[b] >= 5) begin
-            if (!(model_stage2[2 + b] && !core_in_reset)) begin
-              model_releasing[b] = 1'b0;
-              releases_done++;
-            end else begin
-              releases_held++;
-            end
+    // refresh step, wanted after a clear and by every RELEASE
+    want = model_wanted | (model_cleared & !clear) | release_now[0] | release_now[1] |
+           model_waiting[0] | model_waiting[1];
+    step = want && !open && !clear;
+
+    // advance releases with the word loaded before this edge
+    for (int b = 0; b < 2; b++) begin
+      seen[b] = model_asked[b] && !open && model_loaded && !model_word[2 + b];
+      if (model_on && release_now[b]) begin
+        model_waiting[b] = !step;
+        model_asked[b]   = step;
+      end else if (model_on && model_releasing[b]) begin
+        if (model_waiting[b] && step) begin
+          model_waiting[b] = 1'b0;
+          model_asked[b]   = 1'b1;
+        end
+        if (model_count[b] >= RELEASE_CYCLES - 1) begin
+          if (core_in_reset || seen[b]) begin
+            model_releasing[b] = 1'b0;
+            model_waiting[b]   = 1'b0;
+            model_asked[b]     = 1'b0;
+            releases_done++;
           end else begin
-            model_count[b]++;
+            releases_held++;
           end
+        end else begin
+          model_count[b]++;
         end
       end
     end
 
+    // APB side of the loop
+    if (clear) begin
+      model_loaded = 1'b0;
+      model_word   = '0;
+    end else if (arrival) begin
+      model_loaded = 1'b1;
+      model_word   = status_held;
+    end
+    if (apb_rst) begin
+      model_answered = 1'b0;
+      model_refresh  = 1'b0;
+      model_wanted   = 1'b0;
+    end else begin
+      if (arrival)
+        model_answered = status_echo;
+      if (step)
+        model_refresh = !model_refresh;
+      model_wanted = (model_wanted | (model_cleared & !clear)) & !step;
+    end
+    model_cleared      = clear;
+    model_taken        = model_toggle_seen;
+    model_toggle_seen  = model_toggle_stage;
+    model_toggle_stage = status_toggle;
+
     if (apb_rst) begin
       model_reset();
       model_on = 1'b1;
-    end
-    model_stage2 = model_stage1;
-    model_stage1 = core_status;
-  end
-
-  // Fake core
-  // Its bank-seen levels follow bank_commit after random delays and drop
-  // during a core reset, as the core's own registers would.
-  always @(posedge apb_clk) begin
-    if (fake_core_on) begin
-      for (int b = 0; b < 2; b++) begin
-        if (core_status[2 + b] !== (bank_commit[b] & ~core_in_reset) && $urandom_range(2) == 0)
-          core_status[2 + b] <= bank_commit[b] & ~core_in_reset;
-      end
-      if ($urandom_range(7) == 0)
-        core_status[1:0] <= core_in_reset ? 2'b00 : 2'($urandom);
     end
   end
 
@@ -322,7 +645,6 @@ module apb_regs_tb;
   endfunction
 
   // Directed tests
-
   task automatic test_reset_values();
     $display("apb_regs_tb: reset values");
     for (int bank = 0; bank < 2; bank++)
@@ -446,6 +768,7 @@ module apb_regs_tb;
     write_reg(bank_addr(bank, CTRL), 32'd0, 1'b0);
     read_reg(bank_addr(bank, CTRL), COMMITTED, 1'b0);
     check(bank_commit[bank] === 1'b1, "bank_commit fell while committed");
+    read_reg(CORE_STATUS, 32'(1 << (2 + bank)), 1'b0);
 
     // the other bank stays free and writable
     write_reg(bank_addr(other, THRESHOLD), 32'h0000_0077, 1'b0);
@@ -453,7 +776,7 @@ module apb_regs_tb;
     read_reg(bank_addr(other, CTRL), FREE, 1'b0);
 
     // release, with the core holding the bank seen
-    core_status[2 + bank] <= 1'b1;
+    core_hold_seen[bank] <= 1'b1;
     idle(3);
     write_reg(bank_addr(bank, CTRL), 32'd2, 1'b0);
     #1;
@@ -468,52 +791,170 @@ module apb_regs_tb;
     read_reg(CORE_STATUS, 32'(1 << (2 + bank)), 1'b0);
 
     // the core lets go
-    core_status[2 + bank] <= 1'b0;
+    core_hold_seen[bank] <= 1'b0;
     idle(6);
     read_reg(bank_addr(bank, CTRL), FREE, 1'b0);
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
     write_reg(bank_addr(bank, CARRIER), 32'h0000_0005, 1'b0);
     read_reg(bank_addr(bank, CARRIER), 32'h0000_0005, 1'b0);
   endtask
 
-  // STATE read at access cycle d after the RELEASE access, core never seeing the bank
+  // STATE read at access cycle d after the RELEASE access. The core sees the
+  // COMMIT, so the answer to the release's refresh waits for that word.
   task automatic test_release_minimum();
     $display("apb_regs_tb: release lasts six cycles");
     for (int distance = 2; distance <= 9; distance++) begin
       write_reg(CTRL, 32'd1, 1'b0);
       write_reg(CTRL, 32'd2, 1'b0);
       idle(distance - 2);
-      read_reg(CTRL, distance <= 6 ? RELEASING : FREE, 1'b0);
+      read_reg(CTRL, distance <= RELEASE_CYCLES ? RELEASING : FREE, 1'b0);
       idle(8);
       read_reg(CTRL, FREE, 1'b0);
     end
   endtask
 
-  // STATE read j cycles after BANK1_SEEN falls at the core
+  // The core's word changes within two clk edges of the drop, and its toggle
+  // change is loaded at the third apb_clk edge, so the release ends at the
+  // fourth.
   task automatic test_release_follows_seen();
-    $display("apb_regs_tb: release waits for the synchronized BANK1_SEEN");
+    $display("apb_regs_tb: release waits for a loaded word with BANK1_SEEN 0");
     for (int delay = 0; delay <= 4; delay++) begin
       write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
-      core_status[3] <= 1'b1;
+      core_hold_seen[1] <= 1'b1;
       idle(2);
       write_reg(bank_addr(1, CTRL), 32'd2, 1'b0);
       idle(10);
-      core_status[3] <= 1'b0;
+      core_hold_seen[1] <= 1'b0;
       idle(delay);
-      read_reg(bank_addr(1, CTRL), delay < 2 ? RELEASING : FREE, 1'b0);
+      read_reg(bank_addr(1, CTRL), delay < 3 ? RELEASING : FREE, 1'b0);
       idle(4);
     end
 
-    // a brief sighting after the release still holds it
+    // A sighting in the answer holds the release until the next word. The
+    // answer leaves once the COMMIT's word is taken, and the next word once
+    // the answer is taken.
     write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
     write_reg(bank_addr(1, CTRL), 32'd2, 1'b0);
-    idle(3);
-    core_status[3] <= 1'b1;
-    idle(1);
-    core_status[3] <= 1'b0;
-    idle(1);
+    core_hold_seen[1] <= 1'b1;
+    idle(2);
+    core_hold_seen[1] <= 1'b0;
     read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
-    idle(1);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
     read_reg(bank_addr(1, CTRL), FREE, 1'b0);
+  endtask
+
+  task automatic test_status_word();
+    $display("apb_regs_tb: CORE_STATUS reads the loaded word");
+    core_busy <= 1'b1;
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_0001, 1'b0);
+    core_busy  <= 1'b0;
+    core_ready <= 1'b1;
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_0002, 1'b0);
+
+    // the word held before a stop stays
+    stop_core_clock();
+    core_busy <= 1'b1;
+    idle(30);
+    read_reg(CORE_STATUS, 32'h0000_0002, 1'b0);
+    start_core_clock();
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_0003, 1'b0);
+    core_busy  <= 1'b0;
+    core_ready <= 1'b0;
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_0000, 1'b0);
+  endtask
+
+  // After the restart the refresh reaches the core's send logic at its fourth
+  // clk edge and the answer leaves at the fifth, within one apb_clk cycle, so
+  // it is loaded at the third apb_clk edge and the release ends at the fourth.
+  task automatic test_release_clock_stopped();
+    logic level;
+    $display("apb_regs_tb: release with the core clock stopped");
+
+    // COMMIT and RELEASE unseen by the core
+    idle(10);
+    stop_core_clock();
+    write_reg(CTRL, 32'd1, 1'b0);
+    write_reg(CTRL, 32'd2, 1'b0);
+    idle(40);
+    read_reg(CTRL, RELEASING, 1'b0);
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
+    start_core_clock();
+    read_reg(CTRL, RELEASING, 1'b0);
+    read_reg(CTRL, RELEASING, 1'b0);
+    read_reg(CTRL, FREE, 1'b0);
+
+    // RELEASE of a bank that the core sees
+    write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
+    idle(10);
+    read_reg(CORE_STATUS, 32'h0000_0008, 1'b0);
+    stop_core_clock();
+    write_reg(bank_addr(1, CTRL), 32'd2, 1'b0);
+    idle(40);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    read_reg(CORE_STATUS, 32'h0000_0008, 1'b0);
+    start_core_clock();
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(1, CTRL), FREE, 1'b0);
+    idle(4);
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
+
+    // A second RELEASE waits for the first one's answer before its own step,
+    // then for the answer to that step.
+    write_reg(bank_addr(0, CTRL), 32'd1, 1'b0);
+    write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
+    idle(10);
+    stop_core_clock();
+    write_reg(bank_addr(0, CTRL), 32'd2, 1'b0);
+    write_reg(bank_addr(1, CTRL), 32'd2, 1'b0);
+    idle(40);
+    read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    start_core_clock();
+    read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(0, CTRL), FREE, 1'b0);
+    read_reg(bank_addr(1, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(1, CTRL), FREE, 1'b0);
+
+    // A core reset ends a release past its six cycles at once. The clear
+    // ends with the release's refresh open, so the refresh that the clear
+    // asks for goes once the core has answered.
+    stop_core_clock();
+    write_reg(CTRL, 32'd1, 1'b0);
+    write_reg(CTRL, 32'd2, 1'b0);
+    idle(10);
+    read_reg(CTRL, RELEASING, 1'b0);
+    core_in_reset <= 1'b1;
+    idle(3);
+    core_in_reset <= 1'b0;
+    read_reg(CTRL, FREE, 1'b0);
+    level = status_refresh;
+    idle(10);
+    check(status_refresh === level, "refresh stepped while the core clock was stopped");
+    start_core_clock();
+    idle(20);
+    check(status_refresh === !level, "no refresh after a core reset that ended with the refresh open");
+
+    // an APB reset while the clock is stopped frees a seen bank for good
+    write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
+    idle(10);
+    read_reg(CORE_STATUS, 32'h0000_0008, 1'b0);
+    stop_core_clock();
+    apb_rst <= 1'b1;
+    idle(8);
+    apb_rst <= 1'b0;
+    idle(1);
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
+    idle(10);
+    start_core_clock();
+    for (int i = 0; i < 8; i++)
+      read_reg(CORE_STATUS, 32'd0, 1'b0);
   endtask
 
   task automatic test_core_reset();
@@ -521,13 +962,14 @@ module apb_regs_tb;
     logic        slverr;
     int          waits;
     $display("apb_regs_tb: CORE_STATUS during a core reset");
-    core_status <= 4'b1011;
-    idle(3);
+    write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
+    core_busy  <= 1'b1;
+    core_ready <= 1'b1;
+    idle(7);
     read_reg(CORE_STATUS, 32'h0000_000B, 1'b0);
     read_reg(STATUS, 32'd0, 1'b0);
 
     core_in_reset <= 1'b1;
-    core_status   <= 4'b1111;
     idle(1);
     read_reg(CORE_STATUS, 32'd0, 1'b1);
     read_reg(STATUS, 32'd1, 1'b0);
@@ -540,13 +982,16 @@ module apb_regs_tb;
     write_reg(bank_addr(0, CTRL), 32'd2, 1'b0);
     idle(4);
     read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
-    write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
     write_reg(bank_addr(1, CTRL), 32'd2, 1'b0);
     idle(5);
     read_reg(bank_addr(1, CTRL), FREE, 1'b0);
     read_reg(bank_addr(0, CTRL), FREE, 1'b0);
+    write_reg(bank_addr(0, CTRL), 32'd1, 1'b0);
+    write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
+    idle(8);
 
-    // access phase in the first cycle after the core reset
+    // The clear holds the word at 0 into the first cycle after the core
+    // reset, and the core's word arrives within 10 cycles.
     apb_sel    <= 1'b1;
     apb_enable <= 1'b0;
     apb_write  <= 1'b0;
@@ -555,21 +1000,46 @@ module apb_regs_tb;
     core_in_reset <= 1'b0;
     apb_enable    <= 1'b1;
     @(negedge apb_clk);
-    check(apb_ready === 1'b1 && apb_slverr === 1'b0 && apb_rdata === 32'h0000_000F,
+    check(apb_ready === 1'b1 && apb_slverr === 1'b0 && apb_rdata === 32'd0,
           "CORE_STATUS read in the first cycle after a core reset");
     @(posedge apb_clk);
     apb_sel    <= 1'b0;
     apb_enable <= 1'b0;
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_000F, 1'b0);
 
     // setup phase in the first cycle after the core reset
     core_in_reset <= 1'b1;
     idle(3);
     core_in_reset <= 1'b0;
     transfer(1'b0, CORE_STATUS, '0, rdata, slverr, waits);
-    check(slverr === 1'b0 && rdata === 32'h0000_000F && waits == 0,
+    check(slverr === 1'b0 && rdata === 32'd0 && waits == 0,
           "CORE_STATUS transfer offered in the first cycle after a core reset");
-    core_status <= 4'b0000;
-    idle(3);
+    idle(6);
+    read_reg(CORE_STATUS, 32'h0000_000F, 1'b0);
+
+    core_busy  <= 1'b0;
+    core_ready <= 1'b0;
+    write_reg(bank_addr(0, CTRL), 32'd2, 1'b0);
+    write_reg(bank_addr(1, CTRL), 32'd2, 1'b0);
+    idle(12);
+    read_reg(bank_addr(0, CTRL), FREE, 1'b0);
+    read_reg(bank_addr(1, CTRL), FREE, 1'b0);
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
+
+    // A core reset from the release's second cycle to its sixth takes the
+    // answer to the release's refresh unloaded, so the release waits for the
+    // answer to the refresh that the clear asks for.
+    write_reg(bank_addr(0, CTRL), 32'd1, 1'b0);
+    idle(8);
+    write_reg(bank_addr(0, CTRL), 32'd2, 1'b0);
+    idle(1);
+    core_in_reset <= 1'b1;
+    idle(4);
+    core_in_reset <= 1'b0;
+    read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(0, CTRL), FREE, 1'b0);
   endtask
 
   task automatic test_apb_reset();
@@ -580,7 +1050,8 @@ module apb_regs_tb;
     write_reg(bank_addr(0, NID0), 32'hCAFE_F00D, 1'b0);
     write_reg(bank_addr(1, COEF), 32'h1234_5678, 1'b0);
     write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
-    core_status[3] <= 1'b1;
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_0008, 1'b0);
 
     // a read waits through the reset and completes after it
     apb_rst <= 1'b1;
@@ -601,9 +1072,9 @@ module apb_regs_tb;
     check(bank_cfg === '0, "bank_cfg after an APB reset");
     read_reg(bank_addr(1, COEF), 32'd0, 1'b0);
     read_reg(bank_addr(1, CTRL), FREE, 1'b0);
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
 
     // a write and a commit wait through the reset and take effect after it
-    core_status[3] <= 1'b0;
     apb_rst <= 1'b1;
     fork
       begin
@@ -630,6 +1101,8 @@ module apb_regs_tb;
     join
     #1;
     check(bank_commit === 2'b10, "COMMIT after an APB reset");
+    idle(7);
+    read_reg(CORE_STATUS, 32'h0000_0008, 1'b0);
 
     // a transfer offered in the first cycle after the reset
     apb_rst <= 1'b1;
@@ -639,6 +1112,7 @@ module apb_regs_tb;
     check(waits == 0 && slverr === 1'b0 && rdata === LANES,
           "transfer offered in the first cycle after an APB reset");
     check(bank_commit === 2'b00, "bank_commit after the last APB reset");
+    read_reg(CORE_STATUS, 32'd0, 1'b0);
   endtask
 
   // gated clock edges of one bank
@@ -701,27 +1175,34 @@ module apb_regs_tb;
     return $urandom;
   endfunction
 
+  // An APB reset lasts at least eight cycles, as the core's side of the loop
+  // needs.
   task automatic test_random();
     logic [31:0] rdata;
     logic        slverr;
     int          waits;
     logic [11:0] addr;
     $display("apb_regs_tb: %0d random transfers against the model", RANDOM_TRANSFERS);
-    fake_core_on = 1'b1;
+    core_churn = 1'b1;
     fork
-      begin : resets
+      begin : disturbances
         forever begin
           idle($urandom_range(400, 40));
-          case ($urandom_range(2))
+          case ($urandom_range(3))
             0: begin
               apb_rst <= 1'b1;
-              idle($urandom_range(10, 1));
+              idle($urandom_range(12, 8));
               apb_rst <= 1'b0;
             end
             1: begin
               core_in_reset <= 1'b1;
               idle($urandom_range(30, 1));
               core_in_reset <= 1'b0;
+            end
+            2: begin
+              stop_core_clock();
+              idle($urandom_range(60, 1));
+              start_core_clock();
             end
             default: begin
               scan_en <= 1'b1;
@@ -744,8 +1225,9 @@ module apb_regs_tb;
     apb_rst       <= 1'b0;
     core_in_reset <= 1'b0;
     scan_en       <= 1'b0;
-    fake_core_on = 1'b0;
-    idle(2);
+    start_core_clock();
+    core_churn = 1'b0;
+    idle(20);
   endtask
 
   // watchdog
@@ -755,7 +1237,7 @@ module apb_regs_tb;
   end
 
   initial begin
-    $timeformat(-9, 1, " ns", 0);
+    $timeformat(-9, 3, " ns", 0);
     $display("apb_regs_tb: LANES = %0d", LANES);
     idle(8);
     apb_rst <= 1'b0;
@@ -768,13 +1250,18 @@ module apb_regs_tb;
     test_commit_release(1);
     test_release_minimum();
     test_release_follows_seen();
+    test_status_word();
+    test_release_clock_stopped();
     test_core_reset();
     test_apb_reset();
     test_gating();
     test_random();
 
-    $display("apb_regs_tb: %0d transfers, %0d refused, %0d commits, %0d releases, %0d cycles held by the core",
+    $display("apb_regs_tb: %0d transfers, %0d refused, %0d commits, %0d releases, %0d cycles held past six",
              transfers_done, refusals_done, commits_done, releases_done, releases_held);
+    $display("apb_regs_tb: %0d words sent, %0d releases ended on an answer, %0d in a core reset, %0d clock stops",
+             sends_done, releases_answered, releases_in_reset, clock_stops);
+    $display("apb_regs_tb: longest release with both clocks running %0d cycles", release_longest);
     $display("apb_regs_tb: %0d passed, %0d failed", passes, failures);
     if (failures == 0)
       $display("apb_regs_tb: PASS");
