@@ -84,7 +84,7 @@ $(FLOW)/equivalence_final/passed: $(FLOW)/6_final.v $(FLOW)/synth.sig
 	$(call equivalence,$(FLOW)/equivalence_final,$(FLOW)/6_final.v,$(TOP),$(RTL),$(FLOW)/synth/stages,$(SLOW_LIBS))
 	@touch $@
 
-.PHONY: synth floorplan place equivalence equivalence-final bench model-test unit-test own-checks signoff-early check-floorplan lane-paths compare-builds picture ci ci-three ci-four clean-flow
+.PHONY: synth floorplan place equivalence equivalence-final bench loop-bench model-test unit-test own-checks signoff-early check-floorplan lane-paths compare-builds picture ci ci-three ci-four clean-flow
 
 synth: $(FLOW)/synth/synth.v
 floorplan: $(FLOW)/2_4_pdn.odb
@@ -95,6 +95,37 @@ equivalence-final: $(FLOW)/equivalence_final/passed
 # Sign-off checks, each group in a folder of its own
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Status loop bench, with the random synchronizer model in place of sync_2ff
+LOOP_RUNS := coherence,1,1 coherence,2,0 core_reset,3,1 core_reset,4,0 apb_reset,5,1 apb_reset,6,0 \
+  release,7,1 release,8,0 clock_stop,9,1 clock_stop,10,0 restart,11,0 restart,12,0
+LOOP_MODELS := sim/models/fakeram_256x128.v sim/models/ICGx1_ASAP7_75t_R.v
+LOOP_THREADS ?= 3
+
+# Build and run it: $(1) folder, $(2) RTL files, $(3) testbench files, $(4) lane count, $(5) top
+define loop_bench
+@mkdir -p $(1)
+@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(LOOP_THREADS) \
+  -DELDFELL_LANES=$(4) -DELDFELL_TOP=$(5) --top-module status_loop_tb --Mdir $(1)/obj -o status_loop_tb \
+  $(LOOP_MODELS) $(filter-out %/sync_2ff.sv,$(2)) $(3) \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+@status=0; for run in $(LOOP_RUNS); do \
+  IFS=, read test seed model <<< "$$run"; \
+  log=$(1)/$$test-$$seed.log; \
+  $(1)/obj/status_loop_tb +test=$$test +seed=$$seed +model=$$model +period_ns=0.889 > $$log 2>&1; \
+  result=$$(grep -v '^- ' $$log | grep -oE 'BENCH (PASS|FAIL)' | tail -n 1); \
+  checks=$$(grep '^failures by check:' $$log | tail -n 1 | sed 's/^failures by check: *//'); \
+  printf 'loop bench, %s lanes: %-10s seed %2s, model %s: %s, failures: %s\n' $(4) $$test $$seed $$model \
+    "$${result:-no verdict}" "$${checks:-not reported}"; \
+  [ "$$result" = "BENCH PASS" ] || status=1; \
+done; exit $$status
+endef
+
+LOOP_TB := tb/sync_2ff_random.sv tb/status_loop_tb.sv tb/status_loop_checks.sv
+
+loop-bench:
+	@echo "loop bench: three lanes"
+	$(call loop_bench,build/loop_bench,$(RTL),$(LOOP_TB),3,eldfell_ce)
 
 # Reference model and unit tests
 model-test:
@@ -122,12 +153,12 @@ lane-paths: place
 	$(call layout,flow/lane_paths.tcl,$(FLOW)/logs/lane_paths.log,REPORT_STAGE=3_2_detail)
 	@grep '^lanes: ' $(FLOW)/logs/lane_paths.log
 
-# Release 1.1's and the ECO's final layouts against another build's (REFERENCE,
-# its build folder): DEF and netlist byte for byte, GDS in geometry, since a
-# stream carries its write time
+# Both final layouts against another build's (REFERENCE, its build folder):
+# DEF and netlist byte for byte, GDS in geometry, since a stream carries its
+# write time
 compare-builds:
 	@test -n "$(REFERENCE)" || { echo "compare: give REFERENCE, another build folder"; exit 2; }
-	@status=0; for layout in flow eco/flow; do \
+	@status=0; for layout in flow ce4/flow; do \
 	  for file in 6_final.def 6_final.v; do \
 	    if cmp -s build/$$layout/$$file $(REFERENCE)/$$layout/$$file; then echo "compare: $$layout/$$file equal byte for byte"; \
 	    else echo "compare: $$layout/$$file differs"; status=1; fi; \
@@ -145,7 +176,7 @@ picture: place
 ci:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-three ci-four
 
-ci-three: model-test unit-test bench eco-bench place equivalence signoff-early check-floorplan own-checks
+ci-three: model-test unit-test bench loop-bench place equivalence signoff-early check-floorplan own-checks
 
 ci-four: ce4-function ce4-loop-bench ce4-place ce4-equivalence ce4-signoff-early ce4-check-floorplan ce4-lane-paths ce4-placed-checks
 
@@ -156,30 +187,27 @@ clean-flow:
 include backend.mk
 include handoff.mk
 include power.mk
-include eco/eco.mk
 include ce4/ce4.mk
 
-# Whole sign-off: every stage to GDS, the hand-off views, release 1.1's layout
-# and its ECO each with their sign-off run, the four-lane derivative with its
-# own, and the project's own checks on the three routed designs. Every step
-# runs, and the target fails if any of them failed. The two three-lane
-# sign-off runs go side by side, each in its own folder, while the own checks
-# run. The derivative's follows them alone, since all three together would not
-# fit the machine's memory.
+# Whole sign-off: every stage to GDS and the hand-off views of the three-lane
+# block, the four-lane derivative's layout, both sign-off runs and the
+# project's own checks on both routed designs. Every step runs, and the target
+# fails if any of them failed. The two sign-off runs go side by side, each in
+# its own folder, while the own checks run.
 ROUTED_POWER := build/power_routed
 
-# SIGNOFF_FLAGS passes --record or --release to the sign-off runs, and
-# ECO_SIGNOFF_FLAGS to the ECO's alone when it differs.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs, and
+# CE4_SIGNOFF_FLAGS to the derivative's alone when it differs.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+CE4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth ce4-backend ce4-synth
+signoff: backend handoff synth ce4-backend ce4-synth
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(TOP).log 2>&1 & base_run=$$!; \
-	signoff run $(ECO_CONFIG) -j 3 --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) \
-	  > build/signoff/$(TOP)_eco.log 2>&1 & eco_run=$$!; \
-	echo "signoff: release 1.1's layout and the ECO's running, logs in build/signoff"; \
+	signoff run $(CE4_CONFIG) -j 3 --out $(CE4_SIGNOFF) $(CE4_SIGNOFF_FLAGS) \
+	  > build/signoff/eldfell_ce4.log 2>&1 & ce4_run=$$!; \
+	echo "signoff: both layouts running, logs in build/signoff"; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	python3 scripts/slvt_share.py $(FLOW)/6_final.v || status=1; \
 	python3 scripts/clock_gating.py $(FLOW)/6_final.v || status=1; \
@@ -187,17 +215,12 @@ signoff: backend handoff eco-gds eco-scan-shift eco-handoff eco-synth ce4-backen
 	python3 scripts/hold_buffers.py --netlist $(FLOW)/6_final.v --def $(FLOW)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory -j 2 power POWER_BUILD=$(ROUTED_POWER) POWER_NETLIST=$(FLOW)/6_final.v \
 	  POWER_SPEF=$(FLOW)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory ce4-own-checks || status=1; \
 	wait $$base_run || status=1; \
 	tail -n 3 build/signoff/$(TOP).log; \
-	wait $$eco_run || status=1; \
-	tail -n 3 build/signoff/$(TOP)_eco.log; \
-	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-handoff-check-signoff || status=1; \
-	echo "signoff: the four-lane derivative's run, log in build/signoff"; \
-	signoff run $(CE4_CONFIG) -j 6 --out $(CE4_SIGNOFF) $(CE4_SIGNOFF_FLAGS) > build/signoff/eldfell_ce4.log 2>&1 || status=1; \
+	wait $$ce4_run || status=1; \
 	tail -n 3 build/signoff/eldfell_ce4.log; \
+	$(MAKE) --no-print-directory handoff-check-signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff

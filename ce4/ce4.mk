@@ -1,26 +1,27 @@
 # Eldfell-CE4: the four-lane derivative
-# Included by the Makefile. Its sources are release 1.2's patched copy, the
+# Included by the Makefile. Its sources are a copy of the project's with the
 # four-lane top and the derivative's own patches; its flow runs the same
-# stages as release 1.1's in a build folder of its own, with its own settings.
+# stages as the three-lane block's in a build folder of its own, with its own
+# settings.
 
 CE4 := build/ce4
 CE4_SRC := $(CE4)/src
 CE4_FLOW := $(CE4)/flow
 # The top adds the level u_core, so names in the constraints take it too.
 # The derivative's exceptions each name their own endpoints.
-CE4_PATCHES := ce4/hierarchy.patch ce4/constraints.patch ce4/loop_bench.patch
+CE4_PATCHES := ce4/hierarchy.patch ce4/constraints.patch
 CE4_DESIGN := ce4/design.json
 CE4_CONFIG := signoff/eldfell_ce4.toml
 CE4_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CE4_DESIGN)"))["files"]))' 2>/dev/null)
 
-# Copy of release 1.2's sources with the four-lane top
-$(CE4)/src.sig: $(ECO_SRC)/applied FORCE
-	$(call sign,$(ECO_RTL) $(ECO_SRC)/constraints/func.sdc $(ECO_SHIFT_SDC) ce4/eldfell_ce4.sv $(CE4_PATCHES),)
+# Copy of the sources with the four-lane top
+$(CE4)/src.sig: FORCE
+	$(call sign,$(RTL) constraints/func.sdc constraints/shift.sdc $(wildcard tb/*.sv) ce4/eldfell_ce4.sv $(CE4_PATCHES),)
 
 $(CE4_SRC)/applied: $(CE4)/src.sig
-	@echo "ce4: copying release 1.2's sources with the four-lane top"
+	@echo "ce4: copying the sources with the four-lane top"
 	@rm -rf $(CE4_SRC) && mkdir -p $(CE4_SRC)
-	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/constraints $(ECO_SRC)/tb $(CE4_SRC)/
+	@cp -r rtl constraints tb $(CE4_SRC)/
 	@cp ce4/eldfell_ce4.sv $(CE4_SRC)/rtl/
 	@for patch in $(CE4_PATCHES); do patch -s -p1 -d $(CE4_SRC) < $$patch || exit 1; done
 	@touch $@

@@ -23,6 +23,7 @@ module status_loop_checks (
   bit         core_clearing = 1'b0;
   logic       toggle_last = 1'b0;
   logic [3:0] held_last = '0;
+  logic       refreshed_last = 1'b0;
   bit         in_flight = 1'b0;
   bit         cleared_flight = 1'b0;
   logic       cleared_level = 1'b0;
@@ -36,6 +37,13 @@ module status_loop_checks (
     status_loop_record::loop_failures++;
     if (status_loop_record::loop_failures <= 10)
       $display("MISMATCH at %0.3f ns: in-flight: %s", $realtime, message);
+  endtask
+
+  // A send carries a changed word or answers a refresh, never the held word again
+  task automatic send_fail(string message);
+    status_loop_record::send_failures++;
+    if (status_loop_record::send_failures <= 10)
+      $display("MISMATCH at %0.3f ns: send rule: %s", $realtime, message);
   endtask
 
   function automatic int phase_now();
@@ -56,6 +64,7 @@ module status_loop_checks (
     status_loop_record::loop_bound = 1'b1;
     toggle_last = status_toggle;
     held_last = status_held;
+    refreshed_last = status_refreshed;
   end
 
   // The core side is sampled at the falling edge, after the rising edge that
@@ -79,6 +88,9 @@ module status_loop_checks (
         if (in_flight)
           loop_fail($sformatf("send at %0.3f ns before the APB side took toggle level %b sent at %0.3f ns",
                               core_edge, flight_level, flight_time));
+        if (status_held === held_last && status_refreshed === refreshed_last)
+          send_fail($sformatf("send at %0.3f ns of %h, the word already held, with no refresh to answer", core_edge,
+                              status_held));
         status_loop_record::note_send(core_edge, status_held);
         in_flight = 1'b1;
         flight_level = status_toggle;
@@ -95,6 +107,7 @@ module status_loop_checks (
     end
     toggle_last = status_toggle;
     held_last = status_held;
+    refreshed_last = status_refreshed;
     status_loop_record::loop_phase = phase_now();
   end
 

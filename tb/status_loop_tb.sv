@@ -22,7 +22,10 @@ package status_loop_record;
   int         ready_unseen_words = 0;
 
   // sends and loads
+  localparam int SENDS_KEPT = 8;
   realtime send_last [16] = '{default: NEVER};
+  realtime send_times [$];
+  logic [3:0] send_words [$];
   realtime seen_clear_load [2] = '{default: NEVER};
   int      sends = 0;
   int      loads = 0;
@@ -31,6 +34,7 @@ package status_loop_record;
   int      cleared_flights = 0;
   int      cleared_loads = 0;
   int      loop_failures = 0;
+  int      send_failures = 0;
   int      loop_phase = 0;
 
   // the APB side's clear
@@ -64,9 +68,17 @@ package status_loop_record;
     word_known = 1'b1;
   endfunction
 
+  // Keep the last few sends however old, so that a word sent long ago
+  // and loaded since is still known.
   function automatic void note_send(realtime at, logic [3:0] value);
     send_last[value] = at;
     sends++;
+    send_times.push_back(at);
+    send_words.push_back(value);
+    while (send_times.size() > SENDS_KEPT && send_times[0] < at - KEEP_NS) begin
+      void'(send_times.pop_front());
+      void'(send_words.pop_front());
+    end
   endfunction
 
   function automatic void note_load(realtime at, logic [3:0] value);
@@ -163,11 +175,19 @@ module status_clear_watch (
 
 endmodule
 
+// Lane count and top of the variant under test
+`ifndef ELDFELL_LANES
+`define ELDFELL_LANES 3
+`endif
+`ifndef ELDFELL_TOP
+`define ELDFELL_TOP eldfell_ce
+`endif
+
 module status_loop_tb;
 
   import status_loop_record::NEVER;
 
-  localparam int LANES = 3;
+  localparam int LANES = `ELDFELL_LANES;
   localparam int PILOT_BITS = 32 * LANES;
   localparam real APB_PERIOD = 5.0;
   localparam real DRIVE_SKEW = 0.1;
@@ -178,6 +198,7 @@ module status_loop_tb;
   int max_errors = 60;
   localparam int PHASES = 6;
   localparam int PLACEMENTS = 3;
+  localparam int RELEASE_LIMIT = 10;
 
   // register map
   localparam int BANK_STRIDE = 'h40;
@@ -237,7 +258,7 @@ module status_loop_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  eldfell_ce dut (
+  `ELDFELL_TOP dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .apb_clk      (apb_clk),
@@ -309,6 +330,7 @@ module status_loop_tb;
   int min_stopped_releases = 0;
   int min_stops = 0;
   int min_per_phase = 0;
+  int min_timed_releases = 0;
 
   // random streams
   logic [31:0] rng_job = 32'h1;
@@ -339,6 +361,11 @@ module status_loop_tb;
   int stopped_release_count = 0;
   int release_polls = 0;
   int stopped_polls = 0;
+  int timed_releases = 0;
+  int untimed_releases = 0;
+  real max_release = 0.0;
+  int sent_word_reads = 0;
+  int sent_zero_reads = 0;
   int jobs_started = 0;
   int jobs_done = 0;
   int jobs_lost = 0;
@@ -362,6 +389,11 @@ module status_loop_tb;
   bit bank_read_free [2] = '{1'b1, 1'b1};
   realtime bank_free_at [2] = '{NEVER, NEVER};
 
+  // release timing: end of each RELEASE write's access, and of the last access
+  realtime release_write_at [2] = '{NEVER, NEVER};
+  realtime last_access_done = NEVER;
+  realtime apb_edge_at = NEVER;
+
   // errors
 
   function automatic string tag_counts();
@@ -374,9 +406,11 @@ module status_loop_tb;
 
   function automatic void finish_run(string reason);
     int total;
-    total = errors + status_loop_record::loop_failures;
+    total = errors + status_loop_record::loop_failures + status_loop_record::send_failures;
     if (status_loop_record::loop_failures > 0)
       tag_errors["in-flight"] = status_loop_record::loop_failures;
+    if (status_loop_record::send_failures > 0)
+      tag_errors["send rule"] = status_loop_record::send_failures;
     $display("failures by check:%s", tag_counts());
     if (total == 0 && reason == "") begin
       $display("BENCH PASS");
@@ -447,6 +481,9 @@ module status_loop_tb;
     #(0.05 + real'((phase_seed * 1723 + 311) % 4900) / 1000.0);
     forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
   end
+
+  always @(posedge apb_clk)
+    apb_edge_at = $realtime;
 
   task automatic clk_step();
     @(posedge clk);
@@ -555,6 +592,61 @@ module status_loop_tb;
 
   // CORE_STATUS checks
 
+  // The APB side takes a toggle level at the third apb_clk edge after the
+  // send, or the fourth with the model. An edge at the very instant of the
+  // send may already see it, so the earliest edge counts it.
+  function automatic realtime load_edge(realtime at, bit at_latest);
+    realtime edge_before;
+    edge_before = apb_edge_at + APB_PERIOD * $floor((at - apb_edge_at) / APB_PERIOD + 0.0002);
+    if (at_latest)
+      return edge_before + (model == 1 ? 4 : 3) * APB_PERIOD;
+    return edge_before + (at - edge_before < 0.0015 ? 2 : 3) * APB_PERIOD;
+  endfunction
+
+  // A read returns the word left by the loads up to the edge before the one
+  // that ends it: that of the last send surely loaded since the latest clear,
+  // or of a later send that may already be loaded, and 0 only while no send is
+  // surely loaded since the clear. A send taken at or before the clear's last
+  // edge is passed on unloaded.
+  function automatic void check_sent_word(logic [3:0] word, realtime done_at);
+    realtime last_edge;
+    realtime clear_end;
+    realtime earliest_load;
+    realtime latest_load;
+    logic [15:0] allowed;
+    bit loaded;
+    string words;
+
+    last_edge = done_at - APB_PERIOD;
+    clear_end = status_loop_record::clear_end;
+    allowed = '0;
+    loaded = 1'b0;
+    for (int index = 0; index < status_loop_record::send_times.size(); index++) begin
+      earliest_load = load_edge(status_loop_record::send_times[index], 1'b0);
+      latest_load = load_edge(status_loop_record::send_times[index], 1'b1);
+      if (latest_load < clear_end + 0.01 || earliest_load > last_edge + 0.01)
+        continue;
+      if (earliest_load > clear_end + 0.01 && latest_load < last_edge + 0.01) begin
+        allowed = '0;
+        loaded = 1'b1;
+      end
+      allowed[status_loop_record::send_words[index]] = 1'b1;
+    end
+    if (!loaded)
+      allowed[0] = 1'b1;
+    sent_word_reads++;
+    if (loaded && word == 4'd0 && allowed[0])
+      sent_zero_reads++;
+    if (!allowed[word]) begin
+      words = "";
+      for (int value = 0; value < 16; value++)
+        if (allowed[value])
+          words = {words, $sformatf(" %h", 4'(value))};
+      fail("sent word", $sformatf("%s read, but the sends loaded by %0.3f ns since the clear that ended at %0.3f ns leave only%s",
+                                  word_text(word), last_edge, clear_end, words));
+    end
+  endfunction
+
   // Every figure is taken at done_at, the edge that ends the access phase.
   // Times are counted with the core clock running, so a stop adds nothing
   // to a word's age or to the time it has been stable.
@@ -605,6 +697,12 @@ module status_loop_tb;
     // coherence
     if (word[1] && word[3:2] == 2'b00)
       fail("coherence", $sformatf("%s: READY 1 with both BANKb_SEEN 0", word_text(word)));
+
+    // The core side sees an APB reset first and may hand over a cleared 0,
+    // which no send carries.
+    if (status_loop_record::loop_bound &&
+        !(word == 4'd0 && last_apb_fall > status_loop_record::clear_begin && done_at - last_apb_fall <= 3 * APB_PERIOD))
+      check_sent_word(word, done_at);
 
     // the cleared word, until the first word after the clear arrives
     clear_end = status_loop_record::clear_end;
@@ -681,6 +779,7 @@ module status_loop_tb;
         if (checks_armed)
           check_core_status(access_read_data, access_error, core_in_reset, done_at);
       end
+      last_access_done = done_at;
       access_pending = 1'b0;
     end
   end
@@ -691,8 +790,50 @@ module status_loop_tb;
     return 12'(bank * BANK_STRIDE) + offset;
   endfunction
 
+  // Time a release only while both clocks run and no reset is near. With the
+  // core clock stopped it lasts until the word that shows it arrives, and
+  // after a clear until the first word does.
+  function automatic bit release_timed(realtime from_time, realtime to_time);
+    if (status_loop_record::stop_on || status_loop_record::running_time(from_time, to_time) < to_time - from_time - 0.01)
+      return 1'b0;
+    if (status_loop_record::clear_on || status_loop_record::clear_end > from_time - reset_cycles * APB_PERIOD)
+      return 1'b0;
+    return last_core_fall < from_time - reset_cycles * APB_PERIOD &&
+           last_apb_fall < from_time - reset_cycles * APB_PERIOD;
+  endfunction
+
+  function automatic void check_release_time(int bank, logic [31:0] state, realtime done_at);
+    real cycles;
+    if (release_write_at[bank] <= NEVER || state == STATE_COMMITTED)
+      return;
+    cycles = (done_at - release_write_at[bank]) / APB_PERIOD;
+    if (!release_timed(release_write_at[bank], done_at)) begin
+      if (state == STATE_FREE) begin
+        untimed_releases++;
+        release_write_at[bank] = NEVER;
+      end
+      return;
+    end
+    if (state == STATE_FREE) begin
+      timed_releases++;
+      release_write_at[bank] = NEVER;
+      return;
+    end
+    if (cycles > max_release)
+      max_release = cycles;
+    if (cycles > RELEASE_LIMIT + 0.5)
+      fail("release bound", $sformatf("bank %0d still releasing %0.1f apb_clk cycles after RELEASE at %0.3f ns with both clocks running, limit %0d",
+                                      bank, cycles, release_write_at[bank], RELEASE_LIMIT));
+  endfunction
+
+  task automatic note_release(int bank, logic error);
+    if (error === 1'b0)
+      release_write_at[bank] = last_access_done;
+  endtask
+
   task automatic read_state(int bank, output logic [31:0] state);
     apb_read_reg(bank_address(bank, REG_CTRL), state);
+    check_release_time(bank, state, last_access_done);
     if (state == STATE_FREE && !bank_read_free[bank]) begin
       bank_read_free[bank] = 1'b1;
       bank_free_at[bank] = $realtime;
@@ -724,8 +865,10 @@ module status_loop_tb;
       read_state(bank, state);
       if (state != STATE_FREE) begin
         bank_committed[bank] = 1'b0;
-        if (state == STATE_COMMITTED)
+        if (state == STATE_COMMITTED) begin
           apb_write_reg(bank_address(bank, REG_CTRL), 32'd2, error);
+          note_release(bank, error);
+        end
         wait_bank_free(bank);
       end
       any_error = 1'b0;
@@ -819,6 +962,7 @@ module status_loop_tb;
       stop_clock(stop_at);
     bank_committed[bank] = 1'b0;
     apb_write_reg(bank_address(bank, REG_CTRL), 32'd2, error);
+    note_release(bank, error);
     release_at = $realtime;
     stopped = core_clock_halted;
     if (error !== 1'b0)
@@ -1174,7 +1318,8 @@ module status_loop_tb;
 
     reason = "";
     $display("summary of run %s, seed %0d, model %0d, clk period %0.3f ns", test_name, seed, model, period_ns);
-    $display("  mismatches: %0d bench, %0d in flight", errors, status_loop_record::loop_failures);
+    $display("  mismatches: %0d bench, %0d in flight, %0d of the send rule", errors, status_loop_record::loop_failures,
+             status_loop_record::send_failures);
     missing = shortfall("CORE_STATUS reads", reads, min_reads);
     if (missing != "") reason = missing;
     $display("  %-48s %6d", "reads checked for age and freshness", checked_reads);
@@ -1188,6 +1333,8 @@ module status_loop_tb;
     figure("age limit, apb_clk cycles", age_ns / APB_PERIOD);
     figure("largest stable time of an older word read, cycles", max_stale_stable / APB_PERIOD);
     figure("freshness limit F, apb_clk cycles", fresh_ns / APB_PERIOD);
+    $display("  %-48s %6d", "reads checked against the record of sends", sent_word_reads);
+    $display("  %-48s %6d", "reads of a word 0 that the core sent", sent_zero_reads);
     missing = shortfall("changes of the word read", read_changes, min_read_changes);
     if (missing != "") reason = missing;
     $display("  %-48s %6d", "changes of core_status", status_loop_record::word_changes);
@@ -1258,6 +1405,11 @@ module status_loop_tb;
       if (missing != "") reason = missing;
       $display("  %-48s %6d", "STATE and CORE_STATUS polls in releases", release_polls);
       $display("  %-48s %6d", "polls with the core clock stopped", stopped_polls);
+      missing = shortfall("releases timed with both clocks running", timed_releases, min_timed_releases);
+      if (missing != "") reason = missing;
+      $display("  %-48s %6d", "releases not timed (clock stopped, reset near)", untimed_releases);
+      figure("latest read of releasing after RELEASE, cycles", max_release);
+      figure("release limit, apb_clk cycles", RELEASE_LIMIT);
     end
     return reason;
   endfunction
@@ -1354,6 +1506,7 @@ module status_loop_tb;
         min_read_changes = 300;
         min_releases = 60;
         min_stopped_releases = 24;
+        min_timed_releases = 24;
         min_stops = 24;
         min_per_phase = 2;
       end
