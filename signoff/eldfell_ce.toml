@@ -119,4 +119,67 @@ from = [
   "u_apb_regs.g_bank[*].two_symbols",
 ]
 to = ["u_seq_ctrl.job_cfg"]
-reason = "bank fields are static while the bank is committed, and the core copies them only while its synchronized commit level is high"
+reason = "bank fields are static while the bank is committed, and the core copies them only while its synchronized commit level is high and it sees the APB domain out of reset"
+
+# Loop faults, each planted in a copy of the sources; the status loop's bench
+# (make loop-bench) or the register file's unit test must catch every one
+
+[[fault]]
+name = "send_before_taken"
+patch = "tests/faults/send_before_taken.patch"
+command = "make loop-bench"
+says = "in-flight"
+
+[[fault]]
+name = "held_changes_in_flight"
+patch = "tests/faults/held_changes_in_flight.patch"
+command = "make loop-bench"
+says = "in-flight"
+
+[[fault]]
+name = "no_refresh"
+patch = "tests/faults/no_refresh.patch"
+command = "make loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "no_clear_apb_reset"
+patch = "tests/faults/no_clear_apb_reset.patch"
+command = "make loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "no_clear_core_reset"
+patch = "tests/faults/no_clear_core_reset.patch"
+command = "make loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "release_on_level"
+patch = "tests/faults/release_on_level.patch"
+command = "make loop-bench"
+says = "DR-23"
+
+[[fault]]
+name = "no_slverr_core_reset"
+patch = "tests/faults/no_slverr_core_reset.patch"
+command = "make loop-bench"
+says = "reset read"
+
+[[fault]]
+name = "release_stuck"
+patch = "tests/faults/release_stuck.patch"
+command = "make loop-bench"
+says = "deadlock"
+
+[[fault]]
+name = "refresh_seen_stuck"
+patch = "tests/faults/refresh_seen_stuck.patch"
+command = "make loop-bench"
+says = "reset word"
+
+[[fault]]
+name = "refresh_always_wanted"
+patch = "tests/faults/refresh_always_wanted.patch"
+command = "bash tests/unit/apb_regs/run.sh"
+says = "status_refresh"
