@@ -151,7 +151,7 @@ Eldfell-CE verification document.
 
 The plan of release 1.2 (a coherent CORE_STATUS by ECO) was reviewed in the same way against the
 release 1.1 RTL, interface, flow document, testbench and sign-off configuration. Loop bench runs are
-named as in ``make eco-loop-bench``. DR-23 to DR-26 come from the review of the plan's revision after
+named as in ``make loop-bench``. DR-23 to DR-26 come from the review of the plan's revision after
 the first ECO run, and DR-18 to DR-20 name the first loop where the revised one differs.
 
 .. list-table::
@@ -189,22 +189,25 @@ the first ECO run, and DR-18 to DR-20 name the first loop where the revised one 
      - high
      - The random model acts on the loop's and CORE_STATUS's synchronizers only, and lives in the
        bench's file list alone.
-     - ``make eco-loop-bench``: the model's runs fail on release 1.1's RTL and pass on release
-       1.2's, and the locked bench runs on the patched RTL without the model.
+     - ``make loop-bench``: the model's runs pass on the present RTL, and the locked bench runs on it
+       without the model. The model's runs that fail on release 1.1's RTL ran in the release 1.2
+       ECO's loop bench at commit 27e8337.
    * - DR-21
      - The start layout is filled, so new cells replace fill, repair may resize start cells, and the
        loop replaces BUSY and READY's synchronizers, each a start cell moved or removed.
      - high
      - ``[frozen]`` ``except`` names the renamed synchronizers and the removed logic with a reason.
        Sign-off's frozen check counts no fill cell.
-     - The ECO's whole sign-off run, frozen check and its figures.
+     - The frozen check and its figures in the whole sign-off run of the release 1.2 ECO, at commit
+       27e8337.
    * - DR-22
      - The routed repair pads hold to 0 ps, and in shift the links into ``apb_clk`` flops carry
        150 ps of hold uncertainty, so the new ends would miss at sign-off.
      - high
      - The new and changed ends are repaired to the recovery stage's guards in all four scenes,
        with 2 ps more at the new ends so that sign-off hold stays at release 1.1's.
-     - The ECO's whole sign-off run at both corners in both modes.
+     - The three-lane sign-off run (``signoff/eldfell_ce.toml``) at both corners in both modes. The
+       repair of the new and changed ends ran on the release 1.2 ECO at commit 27e8337.
    * - DR-23
      - Bank 1 is released with the core clock stopped, so its six cycles run out first. After the
        restart the core's BANKb_SEEN falls, READY falls one ``clk`` later and a send follows, but the
@@ -240,10 +243,11 @@ the first ECO run, and DR-18 to DR-20 name the first loop where the revised one 
        stays open.
      - high
      - Spare flops hang from the nearest leaf of their domain's tree with room and slack, directly,
-       and the clusters beside the APB registers from the ``apb_clk`` tree (flow document, section
-       Spare cells).
+       and the clusters beside the APB registers from the ``apb_clk`` tree (flow document at commit
+       27e8337, section Spare cells).
      - ``make eco-unclocked`` on the ECO's final layout (0 in both modes; 24 in each on the first
-       loop's layout), and the ECO's sign-off check of the constraints.
+       loop's layout), and the ECO's sign-off check of the constraints, both on the release 1.2 ECO
+       at commit 27e8337.
 
 DR-27 to DR-30 come from the review of the four-lane derivative ``eldfell_ce4`` (specification,
 section Four-lane derivative).

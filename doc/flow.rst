@@ -22,10 +22,12 @@ Command                      What it does
 ``make signoff-early``       runs ``signoff run --early`` on the placed DEF
 ``make check-floorplan``     holds the placed DEF to the floorplan targets below
 ``make picture``             draws the placement into ``runs/placement.png``
-``make ci``                  the bench, the flow through placement and all checks
+``make loop-bench``          the status loop bench at three lanes, in ``build/loop_bench``
+``make ci``                  tests, benches, the flow through placement and all checks, at
+                             three and four lanes side by side
 ``make backend``             scan chains to GDS, and the scan shift of the routed netlist
 ``make handoff``             the hand-off views in ``build/handoff``, with their checks
-``make signoff``             back end, hand-off views, the whole sign-off run and own checks
+``make signoff``             both layouts, hand-off views, both sign-off runs and own checks
 ``make power``               gate-level power runs, on a synthesized netlist of their own
 ===========================  ==================================================
 
@@ -98,8 +100,7 @@ The die stays under the sign-off goal on die area (at most 45,630 um2).
 ``flow/settings.tcl`` holds the core as numbers (``core_width`` and
 ``core_height``), and the floorplan stage does not size it. It lays out this
 outline for any netlist and reports the utilization that the netlist gives in
-it. The present synthesis, which names the bits of unpacked arrays
-differently, gives 103,812 cells and 54.0%.
+it. Synthesis of the present RTL gives 103,074 cells and 54.0%.
 
 The outline is the corrected planned size. The plan estimated about 50,000
 placed cells (9,000 um2) and eight SRAMs for four lanes. The first synthesis
@@ -278,9 +279,11 @@ Scan
 After the floorplan, every plain flop is swapped for the scan flop of the same
 drive (``DFFHQN`` to ``SDFH``), under the same name. Each scan enable is tied
 to ``scan_en``, and until the chains are stitched each scan input reads its
-own flop's output. With ``scan_en`` low the swapped design is equal to the
-synthesized one, which ``make equivalence`` proves. The chains are stitched
-by location after the first placement.
+own flop's output. The two flops of the core's view of the APB reset
+(``u_apb_reset_to_core``) have an asynchronous clear and no scan twin, so they
+stay plain flops and off the chains. With ``scan_en`` low the swapped design
+is equal to the synthesized one, which ``make equivalence`` proves. The chains
+are stitched by location after the first placement.
 
 Placement
 ---------
@@ -340,9 +343,12 @@ From the clock tree on, each stage times the functional mode
 (``constraints/func.sdc``) and scan shift (``constraints/shift.sdc``) at the
 slow corner and at the fast corner, whose libraries are the FF twins of the
 slow ones. Shift runs both clocks from one tester edge, so the paths between
-the domains get a hold check there that the functional mode leaves out. Once
-the tree is built, both files count the port budgets from the registers' mean
-clock arrival and propagate the clocks.
+the domains get a hold check there that the functional mode leaves out. The
+D pins of the first synchronizer stages that read the other clock, and of the
+status loop's qualified inputs (``status_word`` and ``status_answered``), take
+SI in shift, so ``constraints/shift.sdc`` drops their hold checks in that
+mode. Once the tree is built, both files count the port budgets from the
+registers' mean clock arrival and propagate the clocks.
 
 ===============  ============  ==================================================
 Stage            Setup margin  Hold margin
@@ -428,7 +434,7 @@ functional path crosses the domains.
 
 The script takes out the lockup latches of stitching, writes
 ``build/flow/scan_chains.tsv`` again and legalizes the new latches. The
-chains keep their lengths (2,647 flops) and their ports.
+chains keep their lengths (2,649 and 2,650 flops) and their ports.
 
 Routing
 ~~~~~~~
@@ -589,203 +595,67 @@ and fast sessions write their models on that SPEF. Each session reads its
 corner's libraries alone, because with several corners loaded every model gets
 the slow corner's clock-to-output.
 
-``make signoff`` builds the back end, the views and the ECO of release 1.2
-below, then runs the whole sign-off of release 1.1's layout
-(``signoff/eldfell_ce.toml``) and of the ECO's (``signoff/eldfell_ce_eco.toml``)
-side by side, and on both layouts the routed netlist's equivalence, the SLVT
-share, clock gating, X-propagation, the hold-buffer census, the routed power
-runs and the views against the sign-off run. Each step runs even after one
-fails, and the target fails if any failed. The sign-off configurations read
-``build/flow`` and ``build/eco/flow`` by name, so keep ``FLOW`` at its
-default. ``make signoff-between`` runs only sign-off's timing checks.
+``make signoff`` builds the back end and the views of the three-lane block
+and the derivative's back end, then runs the whole sign-off of both layouts
+side by side (``signoff/eldfell_ce.toml`` and ``signoff/eldfell_ce4.toml``).
+While they run, it runs the own checks of both layouts: the routed netlist's
+equivalence, the SLVT share, clock gating, X-propagation, the hold-buffer
+census and the routed power runs, and on the derivative also the floorplan
+check. Once both runs end, the views are checked against the three-lane
+sign-off run. Each step runs even after one fails, and the target fails if
+any failed. ``SIGNOFF_FLAGS`` passes ``--record`` or ``--release`` to both
+runs, and ``CE4_SIGNOFF_FLAGS`` to the derivative's alone. The sign-off
+configurations read ``build/flow`` and ``build/ce4/flow`` by name, so keep
+``FLOW`` at its default. ``make signoff-between`` runs only sign-off's timing
+checks.
+
+Each sign-off run also plants the status loop's faults, each in a copy of the
+project, and the test that a fault names must fail on it. The three-lane
+faults are patches in ``tests/faults/``, caught by ``make loop-bench`` except
+one, which the register file's unit test catches. The derivative's three are
+in ``ce4/faults/`` and caught by ``make ce4-loop-bench``.
 
 ECO of release 1.2
 ------------------
 
-Release 1.2 adds the status loop of the specification (section Status loop)
-as an ECO on release 1.1's final layout. Release 1.1's sources, constraints and
-scripts stay as they are, so ``make`` still builds its layout, and
-``eco/eco.mk`` works on copies:
-
-==============================  ===========================================================
-Step                            Files
-==============================  ===========================================================
-patched sources                 ``eco/status_loop.patch`` (RTL),
-                                ``eco/status_loop_bench.patch`` (the loop's bench) and
-                                ``eco/constraints.patch`` on a copy in ``build/eco/src``
-synthesis of the copy           ``build/eco/flow/synth``, the reference of equivalence
-spare clusters' leaves          ``eco/spare_leaves.tcl``, giving
-                                ``build/eco/flow/spare_clusters.tsv``
-ECO on the final layout         ``eco/status_loop.tcl``, giving ``build/eco/flow/7_1_eco.odb``
-fill and final checks           ``eco/finish.tcl``, giving ``build/eco/flow/6_final.*``
-GDS, scan shift, views          the back end's own steps, on ``build/eco/flow``; the hand-off
-                                script is a copy patched by ``eco/handoff.patch``, so that
-                                the views carry the ECO's own constraints
-==============================  ===========================================================
-
-``make eco-layout``, ``eco-gds``, ``eco-scan-shift``, ``eco-unclocked``,
-``eco-handoff`` and ``eco-signoff`` run the steps alone.
-
-The patch
-~~~~~~~~~
-
-No tool computes a functional patch, so ``eco/status_loop.tcl`` writes the
-loop's cells itself, gate by gate, under the register names of the
-synthesized copy. Synthesis keeps every register in its own polarity, so each
-QN pin gives its register's complement and the reset synchronizers' QN pins
-give the asserted resets. The stage:
-
-- finds the two loads of BANK0_SEEN's and BANK1_SEEN's synchronizer outputs
-  whose cones reach a bank's ``releasing`` flop, and moves them to
-  ``~status_word[b] & status_loaded``, so that a release ends on the loaded
-  word. The read of CORE_STATUS keeps its loads on the same flops;
-- renames CORE_STATUS's eight synchronizer flops in their places and chain
-  positions to the APB side's registers (``u_status_toggle_sync``,
-  ``status_taken``, ``status_loaded`` and ``status_word[3:0]``), and sweeps
-  the 8 inverters and 18 hold buffers that fed only their old inputs;
-- adds ``status_cleared`` and ``status_refresh`` beside the APB registers and
-  the core side's twelve flops beside ``core_status``, with 51 gates between
-  them (65 cells). BANKb_SEEN's two ``core_status`` flops keep their places
-  and take their D from the new ``commit_seen_late`` flops;
-- takes each reset from the copy of its buffer tree with a pin nearest the new gate, never the
-  tree's root when another copy lies within 40 um, because a first try on the root of ``rst`` in the
-  first loop of this release slowed six ends of the core to 8.7 ps;
-- puts the two new APB flops into chain 3 behind ``status_word[0]``, and the twelve core flops into
-  the nearest link between two core flops away from any synchronizer, so that no lockup latch is
-  added. Chain 3 grows from 2,647 to 2,661 flops (0.53%), the others not at all;
-- takes the fill off around the new cells, legalizes them with every other cell locked, routes the
-  changed nets, and repairs the new and changed ends on extracted wires to the recovery stage's
-  guards (setup 20 ps, hold 6 ps) in all four scenes. The APB clock holds 150 ps of hold
-  uncertainty in both modes, so the new APB ends take hold buffers. For the repair the hold
-  uncertainty of the 26 new and changed ends is raised by 2 ps, because on the first loop's first
-  build a new chain link into the core read 6.0 ps here and 4.5 ps at sign-off, under release 1.1's
-  4.9 ps.
-
-The loop's first synchronizer stages into ``clk`` and the status word read
-the other clock at D. In shift every scan flop takes SI, so
-``eco/constraints.patch`` drops their hold checks in that mode, as release 1.1
-does for its synchronizers, and moves the APB synchronizer entry to the toggle
-synchronizer.
-
-Spare cells
-~~~~~~~~~~~
-
-A metal-only fix of this block changes a condition, adds a stage, or mends a
-polarity or a drive, within one lane, the sequencer or the APB registers.
-Such a fix needs up to six gates and one flop near the logic that it mends:
-two-input gates and an AND-OR or OR-AND gate for a term of an enable or a
-state transition, an inverter for a polarity, an XOR for a compare, a buffer
-for a load, and a scan flop for a register. Each cluster holds that set:
-
-============  =====  ============================================
-Cell          Count  Use
-============  =====  ============================================
-NAND2x1       2      terms of a condition
-NOR2x1        2      terms of a condition
-AOI22x1       1      a two-way select
-OAI22x1       1      a product of sums
-INVx2         2      a polarity, a complement for the select
-BUFx2         1      a load or a long wire
-XOR2x1        1      a compare or a toggle
-SDFHx1        1      a register, by metal into a chain
-TIELOx1       1      the cluster's tie-off
-============  =====  ============================================
-
-A new wire must stay short beside the 20 ps setup guard, so every point of
-the core lies within about 30 um of a cluster: the clusters stand on a grid of
-six columns and four rows (42 um pitch), and a point on an SRAM moves
-sideways off it. That gives 24 clusters of 12 cells, 288 cells, about 0.25%
-of the block's cells. Each lane has six to eight clusters in reach, and the
-sequencer and the APB registers share three. The cells are RVT, the lowest
-leakage. Every input of a cluster but the flop's clock is tied to the
-cluster's TIELO, and the outputs stay open, so the spares never switch.
-
-The timer treats a tied clock pin, or a clock gate with its enable tied low,
-as unclocked, and a metal fix that used such a flop would need a clock route
-that no tree balances. The spare flops therefore hang from the clock trees.
-``eco/spare_leaves.tcl`` reads release 1.1's final layout with its
-parasitics and gives each cluster a leaf:
-
-- A cluster with an APB register within its 30 um reach takes ``apb_clk``,
-  the others ``clk``. Two clusters stand beside the APB registers.
-- The leaf is the nearest of that domain that drives flops alone (no clock
-  gate, SRAM or lockup latch), has fewer than 24 pins, carries no other
-  spare, and whose flops are at least 28 ps from setup as launch and 10 ps
-  from hold as capture in all four scenes. One more pin and a wire of up to
-  about 40 um delay a leaf by a few picoseconds, which keeps such a leaf above
-  release 1.1's sign-off margins (+22.8 ps and +4.9 ps). A spare flop hangs
-  from its leaf directly, without a spare clock gate.
-
-22 of the 24 clusters find a leaf within 31 um and the farthest lies 38.4 um
-away; the list of clusters, leaves, distances and slacks is
-``build/eco/flow/spare_clusters.tsv``.
-``make eco-unclocked`` counts the register clock pins that no clock reaches on
-the ECO's final layout in both modes and fails on any. On the first loop's
-layout, with its tied spare clocks, it counted 24 in each mode and failed.
-
-The spares count in the block's own figures as cells of the layout. The SLVT
-share counts them among the cells, which lowers it slightly. The
-clock-gating figure counts a spare flop on a gated leaf as a gated flop, as
-it would be once a fix uses it: 22 of the 24 hang from gated leaves, and
-``spare_2_3`` and ``spare_5_0`` count among the ungated flops. The power run sees their clock pins switch
-on their leaves, and nothing else. They are on no scan chain, so a fix that
-uses one stitches it by metal.
-
-Checks of the ECO
-~~~~~~~~~~~~~~~~~
-
-``signoff/eldfell_ce_eco.toml`` has the same limits as release 1.1 under the
-ECO's name. Its ``[frozen]`` table starts from release 1.1's final DEF and
-keeps ports, placement, pins, pin order and outline. Its ``except`` list names
-the start cells that the ECO renames (CORE_STATUS's eight synchronizer flops)
-or removes (eight inverters and 18 hold buffers that fed only their old
-inputs). Sign-off's frozen check counts no fill cell, so the fill that new
-cells replace needs no entry. The goals bound the frozen check's figures from
-the change:
-
-==============  =====  ==========================================================
-Figure          Bound  From
-==============  =====  ==========================================================
-cells_added     480    65 loop cells, 8 renamed flops and 288 spares (361), and up
-                       to 119 hold buffers, about 4.5 for each of the 26 new and
-                       changed ends
-cells_removed   40     8 renamed flops and up to 32 cells of the eight old inputs'
-                       cones (an inverter and up to three hold buffers each)
-cells_resized   0      the repair resizes no start cell
-cells_moved     0      every start cell is locked
-nets_rerouted   300    the new cells' nets, the clock and scan-enable leaves they
-                       join, the 24 leaves that the spare flops join, and two
-                       rounds of hold buffers
-==============  =====  ==========================================================
-
-The locked testbench runs unchanged on the patched RTL and on both gate-level
-netlists, so bench, coverage, mutants and gate-level runs are judged in the
-ECO's own configuration. The status loop's bench (Eldfell-CE verification,
-section Status loop of release 1.2) runs as ``make eco-loop-bench``, with and
-without its random synchronizer model, and reaches sign-off through the
-configuration's ``[[fault]]`` entries: each plants a loop fault in a copy of
-the patch, which the loop bench must catch.
+Release 1.2 added the status loop of the specification (section Status loop)
+as an ECO on release 1.1's routed layout, with 288 spare cells in 24 clusters,
+and was signed off with ``signoff/eldfell_ce_eco.toml``. Its scripts and
+patches stay in ``eco/``, outside the build and CI. They run at commit
+27e8337, where ``eco/eco.mk`` provides ``make eco-gds``, ``make eco-signoff``
+and the other ``eco-`` steps.
 
 Four-lane derivative
 --------------------
 
 The derivative ``eldfell_ce4`` runs every stage of this flow in its own build
-folder, ``build/ce4``. Its make steps (``ce4/ce4.mk``) carry the step's name
-with ``ce4-`` in front (``make ce4-place``, ``make ce4-backend``,
-``make ce4-signoff``) and call the same targets with the derivative's design
-description, constraints and settings. ``flow/settings.tcl`` ends by reading
-the file that ``LAYOUT_SETTINGS`` names, and ``ce4/settings.tcl`` sets over
-release 1.1's values only the top, the constraints, the outline, the thread
-count of eight and the pass-through hold guard. Unset, the variable leaves
-release 1.1's stages as they were, and release 1.1's and the ECO's final DEF
-and netlist rebuild byte for byte (``make compare-builds``).
+folder, ``build/ce4``. Its sources are a copy of ``rtl/``, ``constraints/``
+and ``tb/`` in ``build/ce4/src``, with the four-lane top
+``ce4/eldfell_ce4.sv`` added and two patches applied. ``ce4/hierarchy.patch``
+puts the instance names of the shift constraints under ``u_core``, and
+``ce4/constraints.patch`` replaces the functional clock-to-clock exceptions
+with the derivative's own, each naming its endpoints under ``u_core``.
+Its make steps (``ce4/ce4.mk``) carry the step's name with ``ce4-`` in front
+(``make ce4-place``, ``make ce4-backend``, ``make ce4-signoff``) and call the
+same targets with the derivative's design description, constraints and
+settings. ``make ce4-loop-bench`` runs the status loop bench at four lanes on
+the copy. ``flow/settings.tcl`` ends by reading the file that
+``LAYOUT_SETTINGS`` names, and ``ce4/settings.tcl`` sets over the three-lane
+values only the top, the constraints, the outline, the thread count of eight
+and the pass-through hold guard. Unset, the variable leaves the three-lane
+stages as they are.
+
+``make compare-builds REFERENCE=DIR`` compares both final layouts
+(``build/flow`` and ``build/ce4/flow``) with those of another build folder
+``DIR``: the DEF and the netlist byte for byte, and the GDS in geometry, since
+a stream carries its write time.
 
 Every position in the floorplan, pin, grid, scan and clock tree scripts
 follows from the SRAMs that the floorplan finds and from the outline, so they
 take four lanes unchanged. At four lanes the strips are 6.156 and 6.316 um
 wide and the four lane gaps 36.450 um, the grid has 18 strap pairs, the scan
-stage cuts eight chains of 3,324 flops, and the clock tree hangs each SRAM's
-clock pin on a register leaf as at three lanes.
+stage cuts eight chains of 3,324 and 3,325 flops, and the clock tree hangs
+each SRAM's clock pin on a register leaf as at three lanes.
 
 ``make lane-paths`` (``flow/lane_paths.tcl``) groups, on the placed layout,
 each lane's tap-word registers to ``est_out``, ``est_out`` to the lane and the
