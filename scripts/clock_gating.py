@@ -11,7 +11,7 @@ from verilog_netlist import NetlistError, hierarchy_prefix, read_flat_netlist
 LIMIT = 0.90
 EXCLUDED = "u_pass_through"
 
-FLOP = re.compile(r"(DFFH|DFFL|SDFH|SDFL|ASYNC_DFF)\w*_ASAP7_")
+FLOP = re.compile(r"(DFFH|DFFL|DFFASR|SDFH|SDFL|ASYNC_DFF)\w*_ASAP7_")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_")
 BUFFER = re.compile(r"(BUF|INV|CKINVDC|HB\d)\w*_ASAP7_")
 
