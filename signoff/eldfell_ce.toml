@@ -183,3 +183,24 @@ name = "refresh_always_wanted"
 patch = "tests/faults/refresh_always_wanted.patch"
 command = "bash tests/unit/apb_regs/run.sh"
 says = "status_refresh"
+
+# Repair faults, each putting back one defect that the release 1.2 RTL had
+# at a core clock stop or a core reset
+
+[[fault]]
+name = "stale_release"
+patch = "tests/faults/stale_release.patch"
+command = "make loop-bench"
+says = "stale release"
+
+[[fault]]
+name = "apb_reset_unseen"
+patch = "tests/faults/apb_reset_unseen.patch"
+command = "make loop-bench"
+says = "APB reset unseen"
+
+[[fault]]
+name = "ready_in_reset"
+patch = "tests/faults/ready_in_reset.patch"
+command = "make -f tools/bench.mk bench"
+says = "ready in reset"

@@ -26,6 +26,7 @@ module status_loop_checks (
   logic       refreshed_last = 1'b0;
   bit         in_flight = 1'b0;
   bit         cleared_flight = 1'b0;
+  bit         level_from_clear = 1'b0;
   logic       cleared_level = 1'b0;
   logic       flight_level = 1'b0;
   logic [3:0] flight_word = '0;
@@ -78,6 +79,8 @@ module status_loop_checks (
   always @(negedge clk) begin
     if (status_toggle !== toggle_last || status_held !== held_last) begin
       if (core_clearing) begin
+        if (status_toggle !== toggle_last)
+          level_from_clear = 1'b1;
         if (in_flight) begin
           status_loop_record::cleared_flights++;
           cleared_flight = 1'b1;
@@ -92,6 +95,7 @@ module status_loop_checks (
           send_fail($sformatf("send at %0.3f ns of %h, the word already held, with no refresh to answer", core_edge,
                               status_held));
         status_loop_record::note_send(core_edge, status_held);
+        level_from_clear = 1'b0;
         in_flight = 1'b1;
         flight_level = status_toggle;
         flight_word = status_held;
@@ -137,10 +141,12 @@ module status_loop_checks (
         end
       end else if (!clear) begin
         // A level that the core side's clear made or overtook is loaded only
-        // as the cleared word, and only before the APB side's own clear.
+        // as the cleared word, and only before the APB side's own clear. With
+        // the core clock stopped through an APB reset, the core's clear comes
+        // after the APB side's, and the level that it made is loaded then.
         status_loop_record::cleared_loads++;
         status_loop_record::note_load($realtime, status_held);
-        if (status_held !== 4'd0 || !apb_in_reset)
+        if (status_held !== 4'd0 || !(apb_in_reset || level_from_clear))
           loop_fail($sformatf("loaded %h for toggle level %b, which no send is waiting on, with the core side %s",
                               status_held, status_toggle_seen, apb_in_reset ? "in its clear" : "out of its clear"));
       end

@@ -202,7 +202,9 @@ module status_loop_tb;
 
   // register map
   localparam int BANK_STRIDE = 'h40;
+  localparam int FIELD_REGISTERS = 8;
   localparam logic [11:0] REG_CARRIER = 12'h000;
+  localparam logic [11:0] REG_SLOT = 12'h004;
   localparam logic [11:0] REG_MASK = 12'h014;
   localparam logic [11:0] REG_CTRL = 12'h020;
   localparam logic [11:0] REG_CORE_STATUS = 12'h084;
@@ -309,6 +311,7 @@ module status_loop_tb;
   bit apb_resets = 1'b0;
   bit releases = 1'b0;
   bit stops = 1'b0;
+  bit restarts = 1'b0;
   bit running = 1'b1;
   int drivers_done = 0;
   bit checks_armed = 1'b0;
@@ -331,6 +334,8 @@ module status_loop_tb;
   int min_stops = 0;
   int min_per_phase = 0;
   int min_timed_releases = 0;
+  int min_stale_rounds = 0;
+  int min_unseen_rounds = 0;
 
   // random streams
   logic [31:0] rng_job = 32'h1;
@@ -371,6 +376,10 @@ module status_loop_tb;
   int jobs_lost = 0;
   int beats_checked = 0;
   int maybe_empty_jobs = 0;
+  int case_jobs = 0;
+  int waited_jobs = 0;
+  int stale_rounds = 0;
+  int unseen_rounds = 0;
 
   // reset and clock history
   realtime last_core_fall = NEVER;
@@ -656,6 +665,7 @@ module status_loop_tb;
     realtime clear_end;
     realtime age;
     realtime stable;
+    realtime since_clear;
     bit after_clear;
     bit near_stop;
 
@@ -704,17 +714,19 @@ module status_loop_tb;
         !(word == 4'd0 && last_apb_fall > status_loop_record::clear_begin && done_at - last_apb_fall <= 3 * APB_PERIOD))
       check_sent_word(word, done_at);
 
-    // the cleared word, until the first word after the clear arrives
+    // the cleared word, until the first word after the clear arrives, which
+    // takes the core clock running
     clear_end = status_loop_record::clear_end;
     after_clear = clear_end > NEVER && done_at > clear_end;
-    if (word == 4'd0 && after_clear && done_at - clear_end <= (reset_cycles + 1) * APB_PERIOD) begin
+    since_clear = after_clear ? status_loop_record::running_time(clear_end, done_at) : 0.0;
+    if (word == 4'd0 && after_clear && since_clear <= (reset_cycles + 1) * APB_PERIOD) begin
       cleared_reads++;
       return;
     end
 
     if (word == 4'd0 && after_clear && !status_loop_record::sent_since(word, status_loop_record::clear_fall - APB_PERIOD)) begin
       fail("reset word", $sformatf("the cleared word is still read %0.1f apb_clk cycles after the clear that ended at %0.3f ns; core_status holds %s",
-                                   (done_at - clear_end) / APB_PERIOD, clear_end, word_text(current)));
+                                   since_clear / APB_PERIOD, clear_end, word_text(current)));
       return;
     end
     // The core side sees an APB reset first and clears its held word, so the
@@ -741,7 +753,7 @@ module status_loop_tb;
     // cycle of margin for an extra synchronizer edge)
     if (after_clear && !status_loop_record::sent_since(word, status_loop_record::clear_fall - APB_PERIOD))
       fail("reset word", $sformatf("%s read at %0.1f apb_clk cycles after the clear that ended at %0.3f ns, but not sent since the reset pin fell at %0.3f ns",
-                                   word_text(word), (done_at - clear_end) / APB_PERIOD, clear_end,
+                                   word_text(word), since_clear / APB_PERIOD, clear_end,
                                    status_loop_record::clear_fall));
 
     // freshness
@@ -752,7 +764,7 @@ module status_loop_tb;
         max_stale_stable = stable;
     end
     if (stable >= fresh_ns && (clear_end < status_loop_record::word_since ||
-                               done_at - clear_end >= reset_cycles * APB_PERIOD)) begin
+                               since_clear >= reset_cycles * APB_PERIOD)) begin
       fresh_required++;
       if (word !== current)
         fail("freshness", $sformatf("%s read, but core_status has held %s for %0.1f ns (since %0.3f ns), limit %0.1f ns",
@@ -1018,6 +1030,10 @@ module status_loop_tb;
     logic [31:0] status;
     int rounds;
     int polls;
+    if (restarts) begin
+      drive_restarts();
+      return;
+    end
     program_bank(0);
     wait_bank_seen(0);
     rounds = 0;
@@ -1128,9 +1144,17 @@ module status_loop_tb;
 
   // jobs
 
+  // check tags of a job's estimates
+  localparam int CHECK_JOBS = 0;
+  localparam int CHECK_STALE = 1;
+  localparam int CHECK_UNSEEN = 2;
+  string check_names [3] = '{"jobs", "stale release", "APB reset unseen"};
+
   typedef struct packed {
     logic       empty;
     logic       maybe_empty;
+    logic       from_case;
+    logic [1:0] check;
     logic [4:0] chunk;
     logic [3:0] tag;
   } job_t;
@@ -1140,6 +1164,7 @@ module status_loop_tb;
   bit loading = 1'b0;
   bit loading_maybe_empty = 1'b0;
   int beat_index = 0;
+  bit beat_failed = 1'b0;
   int core_reset_cycles = 0;
 
   // Offer one job: a small one or an empty one (chunk beyond the carrier)
@@ -1154,6 +1179,8 @@ module status_loop_tb;
     rng_job = xorshift(rng_job);
     job.empty = !small_jobs || rng_job[1:0] != 2'd0;
     job.maybe_empty = 1'b0;
+    job.from_case = 1'b0;
+    job.check = 2'(CHECK_JOBS);
     job.chunk = job.empty ? 5'd1 + 5'(rng_job[6:2] % 31) : 5'd0;
     job.tag = rng_job[10:7];
     beats = job.empty ? 1 + int'(rng_job[13:11]) % 6 : SMALL_BEATS;
@@ -1194,6 +1221,8 @@ module status_loop_tb;
   endtask
 
   task automatic drive_jobs();
+    if (restarts)
+      return;
     while (running) begin
       while (rst_n !== 1'b1)
         clk_step();
@@ -1204,6 +1233,368 @@ module status_loop_tb;
     end
   endtask
 
+  // case job
+
+  // One job of the reference model's apb_reset case: 96 pilot beats, slot 7,
+  // first symbol 2, two symbols, two identities, two rounds
+  localparam int CASE_JOB = 1;
+  localparam int CASE_FIELDS = 26;
+  localparam int CASE_LINES = 2048;
+  localparam int F_CHUNK = 1;
+  localparam int F_TAG = 2;
+  localparam int F_SLOT = 5;
+  localparam int F_IN_BEATS = 23;
+  localparam int F_OUT_BEATS = 24;
+
+  int case_field [CASE_FIELDS];
+  int case_in_base = 0;
+  int case_out_base = 0;
+  logic [PILOT_BITS+3:0] case_in [CASE_LINES];
+  logic [159:0] case_out [CASE_LINES];
+  bit case_offering = 1'b0;
+  bit case_first_taken = 1'b0;
+
+  task automatic load_case();
+    string folder;
+    int fd;
+    int value;
+    int count;
+    int job;
+    int field;
+
+    folder = LANES == 3 ? "tests/cases/apb_reset" : $sformatf("tests/cases/lanes%0d/apb_reset", LANES);
+    fd = $fopen({folder, "/jobs.txt"}, "r");
+    if (fd == 0)
+      finish_run({"no case file ", folder, "/jobs.txt"});
+    count = 0;
+    while ($fscanf(fd, "%d", value) == 1) begin
+      job = count / CASE_FIELDS;
+      field = count % CASE_FIELDS;
+      if (job == CASE_JOB)
+        case_field[field] = value;
+      else if (job < CASE_JOB && field == F_IN_BEATS)
+        case_in_base += value;
+      else if (job < CASE_JOB && field == F_OUT_BEATS)
+        case_out_base += value;
+      count++;
+    end
+    $fclose(fd);
+    if (count < (CASE_JOB + 1) * CASE_FIELDS || case_field[F_IN_BEATS] != 96 ||
+        case_in_base + case_field[F_IN_BEATS] > CASE_LINES || case_out_base + case_field[F_OUT_BEATS] > CASE_LINES)
+      finish_run($sformatf("%s/jobs.txt has no 96-beat job %0d", folder, CASE_JOB));
+    $readmemh({folder, "/in.hex"}, case_in);
+    $readmemh({folder, "/out.hex"}, case_out);
+    if (case_in[case_in_base + case_field[F_IN_BEATS] - 1][PILOT_BITS] !== 1'b1 ||
+        case_out[case_out_base + case_field[F_OUT_BEATS] - 1][148] !== 1'b1)
+      finish_run($sformatf("%s: in.hex or out.hex does not end job %0d where jobs.txt does", folder, CASE_JOB));
+    $display("case job %0d of %s: slot %0d, %0d pilot beats, %0d estimate beats", CASE_JOB, folder,
+             case_field[F_SLOT], case_field[F_IN_BEATS], case_field[F_OUT_BEATS]);
+  endtask
+
+  // a field register of the case job, its slot moved on by slot_step
+  function automatic logic [31:0] case_register(int index, int slot_step);
+    case (index)
+      0: return {7'd0, 9'(case_field[4]), 7'd0, 9'(case_field[3])};
+      1: return {12'd0, 1'(case_field[10]), 1'(case_field[9]), 1'(case_field[8]), 1'(case_field[7]), 4'd0,
+                 4'(case_field[6]), 8'(case_field[F_SLOT] + slot_step)};
+      2: return {16'(case_field[12]), 16'(case_field[11])};
+      3: return {16'(case_field[14]), 16'(case_field[13])};
+      4: return {30'd0, 1'(case_field[16]), 1'(case_field[15])};
+      5: return {11'd0, 5'(case_field[18]), 16'(case_field[17])};
+      6: return {2'd0, 10'(case_field[21]), 10'(case_field[20]), 10'(case_field[19])};
+      default: return {16'd0, 16'(case_field[22])};
+    endcase
+  endfunction
+
+  task automatic write_case_bank(int bank, int slot_step, output logic any_error);
+    logic error;
+    any_error = 1'b0;
+    for (int index = 0; index < FIELD_REGISTERS; index++) begin
+      apb_write_reg(bank_address(bank, 12'(4 * index)), case_register(index, slot_step), error);
+      any_error |= error;
+    end
+  endtask
+
+  // Offer the case job on bank 0 with pilot_valid high in every cycle. With
+  // the core clock stopped no falling edge comes before the restart, so the
+  // handshake is sampled at once.
+  task automatic run_case_job(int check);
+    job_t job;
+    bit taken;
+    int index;
+
+    job.empty = 1'b0;
+    job.maybe_empty = 1'b0;
+    job.from_case = 1'b1;
+    job.check = 2'(check);
+    job.chunk = 5'(case_field[F_CHUNK]);
+    job.tag = 4'(case_field[F_TAG]);
+    for (int beat = 0; beat < case_field[F_IN_BEATS]; beat++) begin
+      index = case_in_base + beat;
+      pilot_valid <= 1'b1;
+      pilot_data <= case_in[index][PILOT_BITS-1:0];
+      pilot_last <= case_in[index][PILOT_BITS];
+      pilot_chunk <= job.chunk;
+      pilot_bank <= 1'b0;
+      pilot_tag <= job.tag;
+      loading_job <= job;
+      taken = 1'b0;
+      while (!taken) begin
+        if (!core_clock_halted)
+          @(negedge clk);
+        taken = pilot_ready === 1'b1;
+        clk_step();
+      end
+      case_first_taken = 1'b1;
+    end
+    pilot_valid <= 1'b0;
+    pilot_last <= 1'b0;
+    case_offering = 1'b0;
+  endtask
+
+  // The flags are set before the fork, so that the caller never sees those
+  // of the last job
+  task automatic start_case_job(int check);
+    case_offering = 1'b1;
+    case_first_taken = 1'b0;
+    fork
+      run_case_job(check);
+    join_none
+  endtask
+
+  task automatic wait_case_job();
+    realtime limit;
+    limit = $realtime + 20000.0;
+    while ((case_offering || loading || jobs_due.size() != 0) && $realtime < limit)
+      clk_step();
+    if ($realtime >= limit)
+      fail("deadlock", $sformatf("case job not done after 20 us: %0d jobs due, at estimate beat %0d", jobs_due.size(),
+                                 beat_index));
+  endtask
+
+  // restarts
+
+  realtime commit_setup_edge = NEVER;
+
+  task automatic halt_clock();
+    wait (clk === 1'b1);
+    core_clock_stop = 1'b1;
+    wait (core_clock_halted);
+    stop_count++;
+  endtask
+
+  // Nine steps keep the pin low for nine apb_clk edges
+  task automatic pulse_apb_reset();
+    apb_rst_n <= 1'b0;
+    last_apb_fall = $realtime;
+    status_loop_record::reset_fall = last_apb_fall;
+    bank_committed = '{1'b0, 1'b0};
+    apb_reset_count++;
+    repeat (9)
+      apb_step();
+    apb_rst_n <= 1'b1;
+    last_apb_rise = $realtime;
+  endtask
+
+  task automatic free_bank(int bank);
+    logic [31:0] state;
+    logic error;
+    read_state(bank, state);
+    if (state == STATE_COMMITTED) begin
+      bank_committed[bank] = 1'b0;
+      apb_write_reg(bank_address(bank, REG_CTRL), 32'd2, error);
+      note_release(bank, error);
+    end
+    if (state != STATE_FREE)
+      wait_bank_free(bank);
+  endtask
+
+  // Commit bank 0 with bank 1 committed, and stop the core clock after the
+  // given number of its rising edges past the COMMIT's last apb_clk edge, or
+  // before that edge for none. The next access releases bank 0. Its STATE
+  // must read releasing and a SLOT write must be refused while the clock is
+  // stopped, and the job offered at the restart copies it as committed or is
+  // empty.
+  task automatic stale_release_round(int edges);
+    logic [31:0] state;
+    logic error;
+    realtime release_at;
+    bit reported;
+    int empties;
+    string outcome;
+
+    if (!bank_committed[1]) begin
+      program_bank(1);
+      wait_bank_seen(1);
+    end
+    free_bank(0);
+    write_case_bank(0, 0, error);
+    if (error !== 1'b0)
+      fail("apb", "a field write to free bank 0 gave apb_slverr");
+    rng_apb = xorshift(rng_apb);
+    repeat (rng_apb[2:0])
+      apb_step();
+
+    // COMMIT, the stop placed against its last edge
+    fork
+      begin
+        @(posedge apb_clk);
+        commit_setup_edge = $realtime;
+        if (edges == 0) begin
+          wait (clk === 1'b1);
+        end else begin
+          @(posedge apb_clk);
+          repeat (edges)
+            @(posedge clk);
+        end
+        core_clock_stop = 1'b1;
+      end
+    join_none
+    bank_read_free[0] = 1'b0;
+    apb_write_reg(bank_address(0, REG_CTRL), 32'd1, error);
+    bank_committed[0] = error === 1'b0;
+    wait (core_clock_halted);
+    stop_count++;
+    if (error !== 1'b0 || last_access_done > commit_setup_edge + APB_PERIOD + 0.01)
+      fail("apb", $sformatf("COMMIT of bank 0 gave apb_slverr %b or waited, so the stop is misplaced", error));
+
+    // RELEASE with the clock stopped
+    bank_committed[0] = 1'b0;
+    apb_write_reg(bank_address(0, REG_CTRL), 32'd2, error);
+    note_release(0, error);
+    release_at = last_access_done;
+    if (error !== 1'b0)
+      fail("apb", "RELEASE of bank 0 gave apb_slverr");
+
+    reported = 1'b0;
+    for (int poll = 0; poll < 10; poll++) begin
+      read_state(0, state);
+      if (state != STATE_RELEASING && !reported) begin
+        fail("stale release", $sformatf("bank 0 STATE reads %0d %0.0f apb_clk cycles after RELEASE, with the core clock stopped %0d clk edges after COMMIT; expected releasing",
+                                        state, (last_access_done - release_at) / APB_PERIOD, edges));
+        reported = 1'b1;
+      end
+    end
+    apb_write_reg(bank_address(0, REG_SLOT), case_register(1, 2), error);
+    if (error !== 1'b1)
+      fail("stale release", $sformatf("SLOT write to bank 0 %0.0f apb_clk cycles after RELEASE, with the core clock stopped, gave apb_slverr %b; expected 1",
+                                      (last_access_done - release_at) / APB_PERIOD, error));
+
+    // restart with the job's first beat on the port
+    empties = maybe_empty_jobs;
+    start_case_job(CHECK_STALE);
+    #(1.0);
+    core_clock_stop = 1'b0;
+    wait_bank_free(0);
+    wait_case_job();
+    stale_rounds++;
+    outcome = maybe_empty_jobs != empties ? "empty" : "copied";
+    $display("stale release round %0d: COMMIT then %0d clk edges, RELEASE at %0.3f ns, clock stopped from %0.3f to %0.3f ns, free at %0.3f ns, job %s",
+             stale_rounds, edges, release_at, stop_start, stop_end, bank_free_at[0], outcome);
+  endtask
+
+  // Commit bank 0 and stop the core clock with the core idle (job_cycles
+  // below 0) or that many edges after a job's first beat. An APB reset and a
+  // rewrite of bank 0 without COMMIT follow with the clock stopped. No read
+  // may show bank 0 seen after the reset, and a job offered at the restart
+  // must be empty or wait for a commit.
+  task automatic reset_unseen_round(int job_cycles);
+    logic [31:0] state;
+    logic [31:0] status;
+    logic error;
+    realtime restart_at;
+    bit reported;
+    bit waited;
+    int empties;
+    string place;
+    string outcome;
+
+    free_bank(0);
+    write_case_bank(0, 0, error);
+    bank_read_free[0] = 1'b0;
+    apb_write_reg(bank_address(0, REG_CTRL), 32'd1, error);
+    bank_committed[0] = error === 1'b0;
+    if (error !== 1'b0)
+      fail("apb", "a write or COMMIT of free bank 0 gave apb_slverr");
+    wait_bank_seen(0);
+    repeat (24)
+      clk_step();
+    if (pilot_ready !== 1'b1)
+      fail("deadlock", "pilot_ready low with bank 0 committed and seen");
+
+    // the stop, idle or in a job's load
+    empties = maybe_empty_jobs;
+    if (job_cycles >= 0) begin
+      start_case_job(CHECK_UNSEEN);
+      wait (case_first_taken);
+      repeat (job_cycles)
+        @(posedge clk);
+    end
+    halt_clock();
+
+    // APB reset and a rewrite with the clock stopped
+    pulse_apb_reset();
+    write_case_bank(0, 2, error);
+    if (error !== 1'b0)
+      fail("apb", "a field write after the APB reset gave apb_slverr");
+    read_state(0, state);
+    if (state != STATE_FREE)
+      fail("APB reset unseen", $sformatf("bank 0 STATE reads %0d after the APB reset; expected free", state));
+
+    // restart, the idle case with the job's first beat on the port
+    reported = 1'b0;
+    if (job_cycles < 0)
+      start_case_job(CHECK_UNSEEN);
+    #(1.0);
+    core_clock_stop = 1'b0;
+    restart_at = $realtime;
+    for (int poll = 0; poll < 24; poll++) begin
+      read_core_status(status);
+      if (status[2] === 1'b1 && !reported) begin
+        fail("APB reset unseen", $sformatf("%s read %0.1f apb_clk cycles after the restart, but the APB reset with the core clock stopped freed bank 0",
+                                           word_text(status[3:0]), (last_access_done - restart_at) / APB_PERIOD));
+        reported = 1'b1;
+      end
+    end
+
+    // A job that waits is given the case job's own fields
+    waited = !case_first_taken;
+    if (waited) begin
+      apb_write_reg(bank_address(0, REG_SLOT), case_register(1, 0), error);
+      bank_read_free[0] = 1'b0;
+      apb_write_reg(bank_address(0, REG_CTRL), 32'd1, error);
+      bank_committed[0] = error === 1'b0;
+      waited_jobs++;
+    end
+    wait_case_job();
+    if (job_cycles < 0 && !waited && maybe_empty_jobs == empties)
+      fail("APB reset unseen", "the job taken at the restart was not empty, though the APB reset had freed bank 0");
+    unseen_rounds++;
+    if (job_cycles < 0)
+      place = "idle";
+    else
+      place = $sformatf("%0d edges into a job", job_cycles);
+    if (waited)
+      outcome = "waited for COMMIT";
+    else if (maybe_empty_jobs != empties)
+      outcome = "empty";
+    else
+      outcome = "copied";
+    $display("APB reset round %0d: clock stopped %s from %0.3f to %0.3f ns, job %s", unseen_rounds, place, stop_start,
+             stop_end, outcome);
+  endtask
+
+  task automatic drive_restarts();
+    int job_cycles [4] = '{0, 2, 5, 10};
+    load_case();
+    for (int edges = 0; edges <= 4; edges++)
+      stale_release_round(edges);
+    reset_unseen_round(-1);
+    foreach (job_cycles[index])
+      reset_unseen_round(job_cycles[index]);
+    running = 1'b0;
+  endtask
+
   // est_ready with drops and longer stalls
   always @(posedge clk) begin
     #(DRIVE_SKEW);
@@ -1211,14 +1602,17 @@ module status_loop_tb;
     est_ready <= rng_est[2:0] != 3'd0;
   end
 
+  function automatic string beat_text(logic [159:0] word);
+    return $sformatf("last %b error %b chunk %0d tag %0d lane %0d n %0d identity %b comb %b data %0h", word[148],
+                     word[149], word[132:128], word[136:133], word[139:137], word[145:140], word[147], word[146],
+                     word[127:0]);
+  endfunction
+
+  // Beats are compared in the layout of the case files' out.hex
   function automatic void take_beat();
     job_t job;
-    logic [127:0] data;
-    bit last;
-    bit error;
-    logic [2:0] lane;
-    logic [5:0] n;
-    bit comb;
+    logic [159:0] got;
+    logic [159:0] expected;
     string kind;
 
     if (jobs_due.size() == 0) begin
@@ -1226,43 +1620,46 @@ module status_loop_tb;
       return;
     end
     job = jobs_due[0];
-    data = '0;
-    lane = '0;
+    got = {10'd0, est_error, est_last, est_identity, est_comb, est_n, est_lane, est_tag, est_chunk, est_data};
+
     // A job that starts as its bank is released may be an empty job
     if (job.maybe_empty && beat_index == 0 && est_error === 1'b1 && est_last === 1'b1) begin
       job.empty = 1'b1;
+      jobs_due[0] = job;
       maybe_empty_jobs++;
     end
-    if (job.empty) begin
-      last = 1'b1;
-      error = 1'b1;
-      n = '0;
-      comb = 1'b0;
-    end else begin
-      last = beat_index == SMALL_ESTIMATES - 1;
-      error = 1'b0;
-      n = 6'(beat_index / 2);
-      comb = 1'(beat_index % 2);
-    end
-    beats_checked++;
-    kind = "small";
     if (job.empty)
-      kind = "empty";
-    if ({est_data, est_last, est_error, est_chunk, est_tag, est_lane, est_n, est_identity, est_comb} !==
-        {data, last, error, job.chunk, job.tag, lane, n, 1'b0, comb})
-      fail("jobs", $sformatf("estimate beat %0d of the %s job of chunk %0d tag %0d: got last %b error %b chunk %0d tag %0d lane %0d n %0d identity %b comb %b data %0h",
-                             beat_index, kind, job.chunk, job.tag, est_last, est_error, est_chunk,
-                             est_tag, est_lane, est_n, est_identity, est_comb, est_data));
+      expected = {10'd0, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, 3'd0, job.tag, job.chunk, 128'd0};
+    else if (job.from_case)
+      expected = case_out[case_out_base + beat_index];
+    else
+      expected = {10'd0, 1'b0, 1'(beat_index == SMALL_ESTIMATES - 1), 1'b0, 1'(beat_index % 2), 6'(beat_index / 2),
+                  3'd0, job.tag, job.chunk, 128'd0};
+    kind = job.empty ? "empty" : job.from_case ? "case" : "small";
+    beats_checked++;
+
+    // report a case job once, at its first wrong beat
+    if (got !== expected && !beat_failed) begin
+      fail(check_names[job.check], $sformatf("estimate beat %0d of the %s job of chunk %0d tag %0d: got %s; expected %s",
+                                             beat_index, kind, job.chunk, job.tag, beat_text(got),
+                                             beat_text(expected)));
+      beat_failed = job.from_case;
+    end
     beat_index++;
-    if (est_last === 1'b1 || last) begin
+    if (est_last === 1'b1 || expected[148]) begin
       void'(jobs_due.pop_front());
       beat_index = 0;
+      beat_failed = 1'b0;
       jobs_done++;
+      if (job.from_case)
+        case_jobs++;
     end
   endfunction
 
   // Sample the streams on the falling edge. A core reset drops every job in
   // flight, but beats may still leave in its first three cycles.
+  // The bench may change pilot_valid while the core clock is stopped, so the
+  // pilot handshake before a stop is sampled at the restart instead.
   always @(negedge clk) begin
     if (checks_armed) begin
       if (rst_n === 1'b0) begin
@@ -1275,9 +1672,15 @@ module status_loop_tb;
         jobs_due.delete();
         loading = 1'b0;
         beat_index = 0;
+        beat_failed = 1'b0;
         core_reset_cycles = 0;
       end
 
+      if (est_valid === 1'b1 && est_ready === 1'b1)
+        take_beat();
+
+      if (core_clock_stop)
+        wait (!core_clock_stop);
       if (pilot_valid === 1'b1 && pilot_ready === 1'b1) begin
         if (!loading) begin
           loading = 1'b1;
@@ -1292,8 +1695,6 @@ module status_loop_tb;
           jobs_due.push_back(job);
         end
       end
-      if (est_valid === 1'b1 && est_ready === 1'b1)
-        take_beat();
     end
   end
 
@@ -1411,6 +1812,14 @@ module status_loop_tb;
       figure("latest read of releasing after RELEASE, cycles", max_release);
       figure("release limit, apb_clk cycles", RELEASE_LIMIT);
     end
+    if (restarts) begin
+      missing = shortfall("releases with the clock stopped after COMMIT", stale_rounds, min_stale_rounds);
+      if (missing != "") reason = missing;
+      missing = shortfall("APB resets with the clock stopped", unseen_rounds, min_unseen_rounds);
+      if (missing != "") reason = missing;
+      $display("  %-48s %6d", "case jobs checked", case_jobs);
+      $display("  %-48s %6d", "case jobs that waited for COMMIT", waited_jobs);
+    end
     return reason;
   endfunction
 
@@ -1422,7 +1831,7 @@ module status_loop_tb;
   endtask
 
   task automatic report_progress();
-    while ($realtime < run_ns) begin
+    while ($realtime < run_ns && running) begin
       #(10000.0);
       $display("%0.1f us: %0d reads, %0d loads, %0d jobs, %0d core and %0d APB resets, %0d stops, %0d releases, %0d mismatches",
                $realtime / 1000.0, reads, status_loop_record::loads, jobs_done, core_reset_count, apb_reset_count,
@@ -1509,6 +1918,13 @@ module status_loop_tb;
         min_timed_releases = 24;
         min_stops = 24;
         min_per_phase = 2;
+      end
+      "restart": begin
+        run_us = 60;
+        restarts = 1'b1;
+        min_reads = 100;
+        min_stale_rounds = 5;
+        min_unseen_rounds = 5;
       end
       "clock_stop": begin
         run_us = 80;
