@@ -205,11 +205,14 @@ to your data paths.
 Resets
 ------
 
-``rst_n`` resets the core and ``apb_rst_n`` the register file. Both are active low and assert
-asynchronously. Each is released through a two-stage synchronizer into its own domain and into the
-other, so you need not align its release with either clock, and the constraints bound the reset paths
-by 889 ps with no hold check. You must hold a reset low for at least 8 cycles of its own clock, with
-that clock running.
+``rst_n`` resets the core and ``apb_rst_n`` the register file. Both are active low. Each reaches its
+logic through a two-stage synchronizer in its own domain and in the other, so it asserts there within
+two or three edges of that domain's clock, and you need not align its release with either clock. The
+core's view of ``apb_rst_n`` is the exception: the pin clears its synchronizer directly, so the core
+sees an APB reset at once, even one that begins and ends while ``clk`` is stopped, and it is released
+at the second ``clk`` edge after the pin rises. The constraints bound the reset paths by 889 ps with
+no hold check. You must hold a reset low for at least 8 cycles of its own clock, with that clock
+running.
 
 The Eldfell-CE interface (section Resets) gives what each reset does at the ports and how soon. It
 also gives how each domain behaves while the other is in reset, so the block asks for no order
@@ -220,12 +223,11 @@ In scan shift both resets must be held high.
 Software
 --------
 
-Driver software polls CORE_STATUS (0x84) to learn whether the core would take the next job. From
-release 1.2 on, one read is enough: the four bits come as one word that the core held in one core
-cycle, so a read never returns some of them old and the others new, and READY never reads 1 while
-both BANKb_SEEN read 0. A word is at most 10 ``apb_clk`` cycles old with both clocks running.
-Release 1.1 synchronized the bits one by one, and software there had to read twice when BUSY and
-READY disagreed. A driver written for release 1.1 still works, since the second read only costs time.
+Driver software polls CORE_STATUS (0x84) to learn whether the core would take the next job. One read
+is enough: the four bits come as one word that the core held in one core cycle, so a read never
+returns some of them old and the others new, and READY never reads 1 while both BANKb_SEEN read 0. A
+word is at most 10 ``apb_clk`` cycles old with both clocks running. A driver that reads twice when
+BUSY and READY disagree still works, since the second read only costs time.
 
 After a core or APB reset, CORE_STATUS reads 0 until the core's current word arrives, within 10
 ``apb_clk`` cycles of the end of the reset as the APB side sees it (12 when a synchronizer takes an
@@ -233,17 +235,20 @@ extra edge). Treat 0 as "not ready yet" and poll
 again. A CORE_STATUS read while the core is in reset completes with ``apb_slverr`` and reads 0, as
 before.
 
-To reuse a bank, write RELEASE and poll its CTRL until STATE reads free, as in release 1.1. The
-release now ends on the word that the APB side has loaded, so once STATE reads free no read returns
-that bank's BANKb_SEEN 1, or READY 1 from before the core saw the release. With both clocks running a
-release takes six ``apb_clk`` cycles, or up to four more while the core's previous word is still in
-flight.
+To reuse a bank, write RELEASE and poll its CTRL until STATE reads free. The release ends on a word
+that the core formed after it could have seen the RELEASE, so once STATE reads free no job can copy
+the bank, and no read returns that bank's BANKb_SEEN 1, or READY 1 from before the core saw the
+release. With both clocks running a release takes six ``apb_clk`` cycles, up to 10 while the core's
+previous word is still in flight, and up to 14 while a word that an earlier release or a reset asked
+for is outstanding.
 
-If you stop the core clock, note the stop rule. A read returns a word that the core held, but a change
-that the core made within one round trip (10 ``apb_clk`` cycles) before the stop may arrive only after
-the clock runs again. A bank released while the core clock is stopped stays releasing until the clock
-runs and the core's word that shows the release arrives, so do not wait for STATE free with the core
-clock stopped.
+If you stop the core clock, note the stop rules. A read returns a word that the core held, but a
+change that the core made within one round trip (10 ``apb_clk`` cycles) before the stop may arrive
+only after the clock runs again. A bank released while the core clock is stopped stays releasing
+until the clock runs and the core's word that answers the release arrives, so do not wait for STATE
+free with the core clock stopped. An APB reset made while the core clock is stopped frees both
+banks at once, and the core sees it at once: after the restart CORE_STATUS reads 0 until the core's
+first word arrives, and a job whose first beat is taken at the first ``clk`` edge is an empty job.
 
 Timing models
 -------------

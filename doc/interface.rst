@@ -51,6 +51,9 @@ scan_in[7:0]           in    clk         scan chain inputs
 scan_out[7:0]          out   clk         scan chain outputs, 0 in functional use
 =====================  ====  ==========  ===========================================================
 
+The figures of this document hold with ``clk`` at 1.125 GHz and ``apb_clk`` at 200 MHz, the only
+frequencies supported. ``clk`` may also be stopped (Eldfell-CE integration, section Software).
+
 Both streams transfer a beat in every cycle in which valid and ready are both high. A source holds
 valid, data and sideband until the beat is taken.
 
@@ -72,8 +75,9 @@ subcarrier ``k`` for every lane. Bits of a lane outside ``LANE_MASK`` are ignore
 ``pilot_ready`` is high while the block is idle, out of reset, sees the APB domain out of reset and
 sees at least one committed bank, and during the load of a job until ``pilot_last`` is accepted. It
 is low from the beat with ``pilot_last`` until the job's last estimate beat has been accepted, so
-that jobs never overlap. After an early ``pilot_last`` the block takes one cycle per missing RE to
-fill zeros.
+that jobs never overlap. It rises again by the second ``clk`` edge after that beat is accepted, when
+the core sees a committed bank. After an early ``pilot_last`` the block takes one cycle per missing
+RE to fill zeros.
 
 A job is empty when its chunk starts at or beyond the carrier (``16 * pilot_chunk >= PRBS``), its bank
 is not committed as the core sees it, or ``LANE_MASK`` has no lane below ``LANES``. The block accepts
@@ -136,7 +140,7 @@ offset   register    bits    reset  field
 0x18     COEF        9:0     0      C0, signed, 8 fraction bits
                      19:10   0      C1
                      29:20   0      C2
-0x1C     THRESHOLD   15:0    0      layer threshold per estimate and per lane
+0x1C     THRESHOLD   15:0    0      unsigned layer threshold per estimate and per lane
 0x20     CTRL        0       none   write 1: COMMIT
                      1       none   write 1: RELEASE
                      1:0     0      read: STATE (0 free, 1 committed, 2 releasing)
@@ -155,22 +159,27 @@ offset   register      bits    field
 0x88     PARAMS        3:0     LANES
 =======  ============  ======  ===============================================================
 
+Writes to the status page complete without ``apb_slverr`` and change nothing.
+
 STATUS is a level from the core through a two-stage synchronizer, so it lags the core by up to three
 ``apb_clk`` cycles. CORE_STATUS bits 3:0 are read as one word that the core held in a single ``clk``
 cycle, and its bits change together, so READY never reads 1 with both BANKb_SEEN bits 0. Once the core
 has held a word for 10 ``apb_clk`` cycles with both clocks running, every read returns it, and no read
-returns a word that the core last held more than 10 cycles before (release 1.1 synchronized the four
-bits one by one, each up to 3 cycles old). While either reset is seen by the APB side, CORE_STATUS
-reads 0, and so can a read in the first two ``apb_clk`` cycles of an APB reset. The core's current
-word arrives within 10 ``apb_clk`` cycles after the reset as the APB side sees it, or 12 when a
-synchronizer takes an extra edge. With the core
-clock stopped a read returns a word that the core held before the stop, or 0 after a reset.
+returns a word that the core last held more than 10 cycles before. While either reset is seen by the
+APB side, CORE_STATUS reads 0, and so can a read in the first two ``apb_clk`` cycles of an APB reset.
+The core's current word arrives within 10 ``apb_clk`` cycles after the reset as the APB side sees it,
+or 12 when a synchronizer takes an extra edge. With the core clock stopped a read returns a word that
+the core held before the stop. After an APB reset, reads return 0 until a word that the core formed
+after it has seen the reset arrives, which with the core clock stopped is after the clock runs again,
+so no read shows a bank that the reset freed as seen.
 
 Bank commit and release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank is written while it is free, then committed. The core starts jobs only on a bank that it sees
-committed, and copies it in the cycle in which the job's first beat is accepted.
+committed, and copies it in the cycle in which the job's first beat is accepted. A job whose first
+beat is accepted at the fourth ``clk`` edge after the ``apb_clk`` edge that completes the COMMIT, or
+later, copies the bank.
 
 CTRL compares the whole written word, so its reserved bits do not apply to writes.
 
@@ -185,20 +194,25 @@ any         any other value, COMMIT when not free, or     unchanged   yes
 ==========  ============================================  ==========  =========
 
 A bank leaves releasing for free once it has been releasing for at least six ``apb_clk`` cycles and
-the CORE_STATUS word that the APB side has loaded shows its ``BANKb_SEEN`` 0. With both clocks running
-that takes six cycles, or up to four more when the core's previous word is still in flight. A bank
-released while the core clock is stopped stays releasing until the clock runs and the core's word that
-shows the release arrives. The six cycles cover the round trip of a commit that the core saw only
-briefly, so that no job can copy a bank after you may write it. A write to registers 0x00 to 0x1C of
-a committed or releasing bank is refused: it completes with ``apb_slverr`` and changes nothing. Reads
-are always allowed. When a job names a bank in the same cycle as that bank is released, the job
-either copies the bank as it was committed or is an empty job, and never sees a partly written bank.
+a CORE_STATUS word that the core formed after it could have seen the RELEASE has been loaded and
+shows its ``BANKb_SEEN`` 0. The RELEASE asks the core for such a word (Eldfell-CE specification,
+section Status loop). With both clocks running the release takes six cycles, up to 10 when the core's
+previous word is still in flight, and up to 14 when a word that an earlier release or a reset asked
+for is still outstanding. A bank released while the core clock is stopped stays releasing until the
+clock runs again and that word arrives, however the stop falls against the COMMIT. While the core is
+in reset a release ends after its six cycles. No job can therefore copy a bank after you may write
+it. A write to registers 0x00 to 0x1C of a committed or releasing bank is refused: it completes
+with ``apb_slverr`` and changes nothing. Reads are always allowed. When a job names a bank in the
+same cycle as that bank is released, the job either copies the bank as it was committed or is an
+empty job, and never sees a partly written bank.
 
 Resets
 ------
 
-Each reset pin is synchronized into its own domain and also into the other. Hold a reset low for at
-least 8 cycles of its own clock, with that clock running.
+Each reset pin is synchronized into its own domain and also into the other. The core's view of the
+APB reset also asserts at the pin, without a ``clk`` edge, so that the core sees an APB reset that
+begins and ends while its clock is stopped. Hold a reset low for at least 8 cycles of its own clock,
+with that clock running.
 
 While the core is in reset:
 
@@ -215,14 +229,18 @@ While the APB domain is in reset:
 - ``apb_ready`` is low, so an access waits until the reset has ended and then completes normally.
 - both banks return to free with all fields 0, so the core sees no committed bank.
 - the core finishes the job that it has copied and starts no new one, holding ``pilot_ready`` low.
+  After an APB reset made while the core clock is stopped, a job whose first beat is accepted at the
+  first edge after the clock runs again is an empty job.
 
-The reset takes effect at the ports within these times, which the testbench holds the block to:
+The reset takes effect at the ports within these times, which the testbench holds the block to.
+Cycle 1 is the ``clk`` cycle that begins at the first ``clk`` edge after the pin changes.
 
 =============================================  ==================================================
 event                                          effect
 =============================================  ==================================================
 ``rst_n`` falls                                ``pilot_ready`` and ``est_valid`` low from the
-                                               fourth ``clk`` cycle
+                                               second ``clk`` cycle, or the third when the
+                                               synchronizer takes an extra edge
 ``rst_n`` rises                                ``pilot_ready`` high within 8 ``clk`` cycles when a
                                                bank is committed
 ``apb_rst_n`` low at two ``apb_clk`` edges     ``pilot_ready`` low, outside a load, from the third
@@ -242,9 +260,9 @@ Requests that meet
 - ``est_ready`` low with beats in flight: every beat is held in order.
 - A CORE_STATUS read while a job starts or ends: every bit of the word changes in the same core
   cycle, and a read returns the four bits as they were together in one core cycle, never some old
-  and some new. A single read is enough to decide whether the core would accept a job. In release
-  1.1 they were synchronized one by one, so a read could return BUSY and READY both set or both clear
-  for one ``apb_clk`` cycle.
+  and some new. A single read is enough to decide whether the core would accept a job. When a job
+  starts as the core stops seeing its last committed bank, the word can read 0 for one ``clk`` cycle
+  before BUSY rises.
 - A CORE_STATUS read while a bank is released: the release ends on the word that the APB side has
   loaded, so once a bank's STATE reads free no later read returns its BANKb_SEEN 1, or READY 1 from
   before the core saw the release.

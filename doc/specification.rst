@@ -360,67 +360,100 @@ Clocks, resets and test
 ``clk`` clocks everything but the APB slave. ``apb_clk`` is asynchronous to it. The crossings are the
 bank state and configuration (APB to core), the core status (core to APB), and the two resets. Bank
 configuration registers are static while their bank is committed, and the core copies them only
-while its synchronized copy of the commit level is high, so they cross as qualified data. Every
-single-bit level crosses through ``sync_2ff``. The CORE_STATUS word crosses whole through the status
+while its synchronized copy of the commit level is high and it sees the APB domain out of reset, so
+they cross as qualified data. Every single-bit level crosses through ``sync_2ff``. The CORE_STATUS word crosses whole through the status
 loop below.
 
 Each reset pin is synchronized into its own domain and also into the other, so each side knows when
 the other is in reset. Registers use the synchronized reset synchronously, because ASAP7's scan flop
-has no reset pin. A reset must be held low for at least 8 cycles of its own clock with that clock
-running. While a domain's synchronized reset is asserted, every clock gate of that domain, at both
-levels, is held open, so that every register behind it sees its reset.
+has no reset pin. The one exception is the core's view of the APB reset (``u_apb_reset_to_core``, a
+``reset_sync``), whose two flops the pin clears asynchronously so that the core sees an APB reset made
+while ``clk`` is stopped. They are the block's only flops with a reset pin and stay out of the scan
+chains. A reset must be held low for at least 8 cycles of its own clock with that clock running.
+While a domain's synchronized reset is asserted, every clock gate of that domain, at both levels, is
+held open, so that every register behind it sees its reset. The core's port handshakes
+(``pilot_ready``, ``est_valid``) are registers gated by the synchronized core reset itself, so they are
+low in every cycle in which it is asserted, before the registers are cleared.
 
 Status loop
 ~~~~~~~~~~~
 
-Since release 1.2 a CORE_STATUS read returns bits 3:0 (BUSY, READY, BANK0_SEEN, BANK1_SEEN) as one
-word that ``core_status`` held in a single ``clk`` cycle. The core forms the word so that its bits
-change in the same cycle: BANKb_SEEN is taken from ``commit_seen`` one cycle late, as READY is (READY
-comes through ``accept_allowed``, a register of ``commit_seen``), so READY is 1 only in a word with a
-BANKb_SEEN bit 1. The core sends the word across by a toggle and an acknowledge, with one send in
-flight at a time, and a bank's release ends on the word that the APB side has loaded.
+A CORE_STATUS read returns bits 3:0 (BUSY, READY, BANK0_SEEN, BANK1_SEEN) as one word that
+``core_status`` held in a single ``clk`` cycle. The core forms the word so that its bits change in the
+same cycle: BANKb_SEEN is taken from ``commit_valid`` one cycle late, as READY is (READY comes through
+``accept_allowed``, a register of ``commit_valid``), so READY is 1 only in a word with a BANKb_SEEN bit
+1. ``commit_valid`` is ``commit_seen`` while ``apb_in_reset`` is 0, and 0 otherwise. The core sends the
+word across by a toggle and an acknowledge, with one send in flight at a time. The APB side can ask
+for a fresh word by inverting a refresh level, and the core returns with every word the refresh level
+that it had answered when it formed the word, its echo. A bank's release ends on a word that echoes a
+refresh made for that release.
 
 =========================================  ======  ========================================================
 register                                   clock   next value
 =========================================  ======  ========================================================
-``u_seq_ctrl.commit_seen_late[1:0]``       clk     ``commit_seen``
-``u_seq_ctrl.core_status[3:0]``            clk     {``commit_seen_late``, READY, BUSY}, READY and BUSY as in
-                                                   release 1.1
+``u_seq_ctrl.commit_seen_late[1:0]``       clk     ``commit_valid``
+``u_seq_ctrl.core_status[3:0]``            clk     {``commit_seen_late``, READY, BUSY}
+``u_seq_ctrl.status_refresh_late[1:0]``    clk     ``status_refresh_seen``, two cycles late; 0 in
+                                                   ``apb_in_reset``
 ``u_seq_ctrl.status_toggle``               clk     inverted at each send; 0 in ``apb_in_reset``
 ``u_seq_ctrl.status_held[3:0]``            clk     ``core_status`` at each send; 0 in ``apb_in_reset``
-``u_seq_ctrl.status_refreshed``            clk     ``status_refresh_seen`` at each send; 0 in ``apb_in_reset``
+``u_seq_ctrl.status_refreshed``            clk     ``status_refresh_late[1]`` at each send; 0 in
+                                                   ``apb_in_reset``. It leaves the core as ``status_echo``.
 ``u_seq_ctrl.u_status_taken_sync``         clk     ``sync_2ff`` of ``status_taken``, giving ``status_taken_seen``
 ``u_seq_ctrl.u_status_refresh_sync``       clk     ``sync_2ff`` of ``status_refresh``, giving
                                                    ``status_refresh_seen``
 ``u_apb_regs.u_status_toggle_sync``        apb     ``sync_2ff`` of ``status_toggle``, giving
                                                    ``status_toggle_seen``
 ``u_apb_regs.status_taken``                apb     ``status_toggle_seen``, in every cycle
-``u_apb_regs.status_word[3:0]``            apb     0 in a clear; else ``status_held`` when
-                                                   ``status_toggle_seen`` differs from ``status_taken``
-``u_apb_regs.status_loaded``               apb     0 in a clear; else 1 at each load
+``u_apb_regs.status_word[3:0]``            apb     0 in a clear; else ``status_held`` at each arrival
+``u_apb_regs.status_loaded``               apb     0 in a clear; else 1 at each arrival
+``u_apb_regs.status_answered``             apb     0 in ``apb_rst``; else ``status_echo`` at each arrival,
+                                                   in a clear too
 ``u_apb_regs.status_cleared``              apb     the clear, one cycle late
-``u_apb_regs.status_refresh``              apb     0 in ``apb_rst``; else inverted in the first cycle after
-                                                   a clear
+``u_apb_regs.refresh_wanted``              apb     0 in ``apb_rst``; set in the first cycle after a clear,
+                                                   until the refresh steps
+``u_apb_regs.status_refresh``              apb     0 in ``apb_rst``; else inverted at each refresh step
+``g_bank[b].release_waiting``              apb     1 from a RELEASE until the refresh steps for it
+``g_bank[b].release_asked``                apb     1 once the refresh has stepped for the RELEASE
 =========================================  ======  ========================================================
 
-The clear is ``apb_rst | core_in_reset``, the APB side's view of either reset. A send happens in a
-``clk`` cycle, outside ``apb_in_reset``, in which ``status_taken_seen`` equals ``status_toggle`` (no send
-in flight) and either ``core_status`` differs from ``status_held`` or ``status_refresh_seen`` differs from
-``status_refreshed`` (a refresh to answer). Outside an APB reset the core changes ``status_held`` only
-at a send, and a send waits until the APB side has taken the previous toggle level, so
-``status_held`` is static from a toggle's change until the APB side has loaded it: ``status_word`` is a
-qualified crossing behind ``u_status_toggle_sync``. CORE_STATUS bits 3:0 read ``status_word``.
+The clear is ``apb_rst | core_in_reset``, the APB side's view of either reset. An arrival is a cycle in
+which ``status_toggle_seen`` differs from ``status_taken``. A send happens in a ``clk`` cycle, outside
+``apb_in_reset``, in which ``status_taken_seen`` equals ``status_toggle`` (no send in flight) and either
+``core_status`` differs from ``status_held`` or ``status_refresh_late[1]`` differs from
+``status_refreshed`` (a refresh to answer). Outside an APB reset the core changes ``status_held`` and
+``status_refreshed`` only at a send, and a send waits until the APB side has taken the previous toggle
+level, so both are static from a toggle's change until the APB side has loaded them:
+``status_word`` and ``status_answered`` are a qualified crossing behind ``u_status_toggle_sync``.
+CORE_STATUS bits 3:0 read ``status_word``.
 
-Bank release. A bank counts as seen while ``core_in_reset`` is 0 and either ``status_loaded`` is 0 or
-``status_word`` shows its BANKb_SEEN 1. A releasing bank becomes free once it has been releasing for six
-``apb_clk`` cycles and is not seen, so STATE never reads free while a later read could still return the
-bank's BANKb_SEEN 1 or READY 1 from before the core saw the release. During a core reset a release ends
-after its six cycles, as in release 1.1.
+Refresh. The refresh is open while ``status_refresh`` differs from ``status_answered``, that is until a
+word that echoes its present level has arrived. It steps (inverts) in a cycle outside the clear in
+which it is not open and is wanted: by ``refresh_wanted``, or by a bank's RELEASE in the cycle of the
+write or later (``release_waiting``). Since it never steps while open, the core sees every level, and
+a word that echoes the present level was formed after the core saw the last step. The core takes the
+refresh from ``status_refresh_late[1]``, two cycles after its synchronizer, as many as a commit level
+takes from ``commit_seen`` to ``core_status``. The word that answers a step therefore shows each bank's
+commit level as ``u_commit_sync`` sampled it at the same ``clk`` edge as ``u_status_refresh_sync``
+first sampled the new refresh level, or later. An APB reset returns both sides to level 0.
+
+Bank release. A releasing bank becomes free once it has been releasing for six ``apb_clk`` cycles and
+either ``core_in_reset`` is 1, or ``release_asked`` is 1, the refresh is not open, a word has been loaded
+and ``status_word`` shows its BANKb_SEEN 0. ``committed`` falls at the RELEASE, no later than the
+refresh step for it, so the word that answers that step shows the bank unseen once the core's
+synchronizer has sampled the release, and from then on ``commit_seen`` stays 0 for that bank. STATE
+therefore never reads free while the core could still copy the bank or a later read could return
+the bank's BANKb_SEEN 1 or READY 1 from before the core saw the release, whether or not ``clk`` ran
+between the COMMIT and the RELEASE. A level that settled while ``clk`` was stopped is sampled by both
+synchronizers at the same edge. A commit level that changes with the refresh in the same edge can show
+the bank seen in the answer, which only delays the release to the core's next word.
 
 Timing. Let ``P`` be the ``apb_clk`` period (5 ns) and ``p`` the ``clk`` period (0.889 ns). A toggle's
 change is loaded at the third ``apb_clk`` edge after it (two synchronizer stages and the load); the
 taken level reaches the core's send logic at the second ``clk`` edge after it and the next send goes at
-the third. One more edge at a synchronizer, as metastability can cost, adds one cycle of its clock.
+the third. A refresh step reaches the core's send logic at the fourth ``clk`` edge after it and its
+answer goes at the fifth. One more edge at a synchronizer, as metastability can cost, adds one cycle of
+its clock.
 
 - Freshness: once ``core_status`` has held a word for F ``apb_clk`` cycles, measured from the ``clk`` edge
   that set it to the edge that ends a read's access phase, every read returns it. A send already in
@@ -431,39 +464,47 @@ the third. One more edge at a synchronizer, as metastability can cost, adds one 
   that ends its access phase, or 9P + 4p (48.6 ns, 10 cycles) with one more edge at every
   synchronizer. The word loaded by a send was held by the core at the send, and the next send starts
   within 3p of the load (or when the word changes, if later), and is read within 4P of its start.
-- Release: with both clocks running the core's word shows a release within 6p of RELEASE, and it is
-  loaded within 3P more, or within 6P + 3p more while a send is in flight, against 2P after the core's
-  change in release 1.1. A release with both clocks running therefore still ends after its six
-  cycles unless a send is in flight, and then up to four cycles later than in release 1.1.
+- Release, both clocks running: with no send in flight and the refresh not open, the step goes with
+  the RELEASE, its answer leaves within 5p and is loaded within 3P more, so the bank is free after its
+  six cycles. With a send in flight the answer waits for that send's load (3P) and taken level (3p):
+  6P + 3p = 32.7 ns, so the release ends within 7 cycles, or 10 with one more edge at every
+  synchronizer. When an earlier step is still open, the step waits for its answer (up to 6P + 3p),
+  then goes one cycle later and is answered within 3P + 5p: 10P + 8p = 57.1 ns, 12 cycles, or 14 with
+  one more edge at every synchronizer.
 - Core clock stopped: a read returns a word the core held, or 0 after a clear until the core's word
-  arrives once the clock runs again. A change that the core made less than one
-  round trip (F cycles) before the stop may arrive only after the restart. A bank released while the
-  core clock is stopped stays releasing until, after the restart, the word that shows its release
-  arrives.
+  arrives once the clock runs again. A change that the core made less than one round trip (F cycles)
+  before the stop may arrive only after the restart. A bank released while the core clock is stopped
+  stays releasing until, after the restart, the word that answers its refresh arrives.
 
 Resets:
 
 - While the clear is asserted, the APB side holds ``status_word`` and ``status_loaded`` at 0, so
   CORE_STATUS reads 0, and it passes every toggle level on to ``status_taken`` without loading it, so a
-  send in flight completes. In the first cycle after the clear it inverts ``status_refresh``; the core
-  answers the refresh with its current word, and that and every later answer is loaded. No answer is
-  discarded. The first word arrives within 10 ``apb_clk`` cycles of the clear's end, or 12 with one more
-  edge at every synchronizer, and the clear ends two or three ``apb_clk`` edges after the reset pin
-  rises.
-- An APB reset also resets ``status_refresh``, and the core's view of it (``apb_in_reset``) clears the
-  core side's toggle, held word and refreshed level. The core sees the APB reset first and its end
-  first, and sends nothing while it lasts (at least 8 ``apb_clk`` cycles). A toggle that the core
-  clears while a send is in flight can therefore be loaded, as a static word 0, before the APB side's
-  clear begins, so a read that completes in the two ``apb_clk`` edges after ``apb_rst_n`` falls can
-  return 0. The held word and toggle change in the same ``clk`` edge, and the load follows at least
-  two ``apb_clk`` edges later.
+  send in flight completes, but takes its echo. In the first cycle after the clear the refresh is
+  wanted; the core answers its step with its current word, and that and every later word is loaded.
+  The first word arrives within 10 ``apb_clk`` cycles of the clear's end, or 12 with one more edge at
+  every synchronizer, when no step is open at the clear's end. The clear ends two or three ``apb_clk``
+  edges after the reset pin rises.
+- An APB reset also resets ``status_refresh``, ``status_answered`` and ``refresh_wanted``. The core's
+  view of it (``apb_in_reset``) comes from ``reset_sync``, whose stages ``apb_rst_n`` clears at once, so
+  it is asserted whenever the pin is low, with or without ``clk`` edges, and for the first two
+  ``clk`` edges after the pin rises. It clears the core side's toggle, held word, echo and late
+  refresh, and holds ``commit_valid`` at 0. After an APB reset made while ``clk`` is stopped, the core
+  therefore clears its side at the first edges after the restart, copies no bank and sends no word
+  until the reset is released, and its first word shows the banks as sampled after the restart. The
+  core sees the APB reset first and its end first, and sends nothing while it lasts (at least 8
+  ``apb_clk`` cycles). A toggle that the core clears while a send is in flight can therefore be loaded,
+  as a static word 0, before the APB side's clear begins, so a read that completes in the two
+  ``apb_clk`` edges after ``apb_rst_n`` falls can return 0. The held word and toggle change in the same
+  ``clk`` edge, and the load follows at least two ``apb_clk`` edges later.
 - A core reset leaves the loop's core side running: the core goes on sending its word, which reads
-  BUSY 0 and READY 0 in the reset. The APB side sees a core reset two or three ``apb_clk`` edges after the
-  pin falls and ends its clear two or three edges after it rises, so a core reset of 8 ``clk`` cycles
-  (7.1 ns) can end in the core before the APB side sees it begin. The loop needs no order between the
-  two: every toggle level is passed or loaded, and the refresh after the clear brings the core's current
-  word. A CORE_STATUS read while ``core_in_reset`` is 1 completes with ``apb_slverr`` and reads 0, as in
-  release 1.1. A read between the pin's fall and the APB side's view of it returns the last word loaded.
+  BUSY 0 and READY 0 in the reset. The APB side sees a core reset two or three ``apb_clk`` edges after
+  the pin falls and ends its clear two or three edges after it rises, so a core reset of 8 ``clk``
+  cycles (7.1 ns) can end in the core before the APB side sees it begin. The loop needs no order
+  between the two: every toggle level is passed or loaded, and the refresh after the clear brings the
+  core's current word. A CORE_STATUS read while ``core_in_reset`` is 1 completes with ``apb_slverr``
+  and reads 0. A read between the pin's fall and the APB side's view of it returns the last word
+  loaded.
 
 Clock gating has two levels. A lane gate stops a whole lane (its leaf gates' clock pins included)
 while the lane is masked or the block is idle, and a shared gate does the same for the shared units.
@@ -681,7 +722,6 @@ the core held (Eldfell-CE design review, DR-30).
 Build and release
 ~~~~~~~~~~~~~~~~~
 
-``make signoff`` rebuilds and signs off three configurations from one clean checkout:
-``eldfell_ce`` (release 1.1's layout), ``eldfell_ce_eco`` (the release 1.2 ECO) and ``eldfell_ce4``.
-The three-lane layouts must come out unchanged (Eldfell-CE design review, DR-27 and DR-29). The
-derivative's first release will be release 2.0. It is not signed off yet.
+``make signoff`` rebuilds and signs off two configurations from one clean checkout, both from the
+same RTL: ``eldfell_ce`` (three lanes) and ``eldfell_ce4``. The derivative's first release will be
+release 2.0.
