@@ -24,8 +24,8 @@ idle          clocks running, no job, pass-through quiet
 stalls        random ``est_ready`` with single-cycle drops, gaps in ``pilot_valid``
 core_reset    a core reset alone in mid-traffic, then an access on every port in the first cycle
               after it ends. The pass-through is checked at exactly two cycles through the reset.
-              Twelve short resets follow in the passes of a replayed job (section Core resets
-              in the passes).
+              Twelve short resets follow in the passes of a replayed job, and 24 in its load and
+              drain (section Core resets in the passes).
 apb_reset     an APB reset alone in mid-traffic, then an access on every port in the first cycle
               after it ends
 banks         bank alternation with different slots and masks, a write to a committed bank, a
@@ -69,6 +69,15 @@ committed through the reset, so no APB access delays the replay.
 The replay before them, with a reset of 200 cycles and the register checks during it, stops the job
 in its ranking.
 
+Then the same job is replayed 24 more times in pairs, the first of each pair with a 10-cycle core
+reset at one of twelve beats of its 96-beat load, with ``pilot_valid`` high in every cycle, or at one
+of twelve points of its drain, where ``est_valid`` is high. Cycle n of a reset begins at the n-th
+``clk`` edge after ``rst_n`` falls, and ``pilot_ready`` and ``est_valid`` must be low from cycle 2 on
+(``ready in reset``), so that no beat is taken or sent at the third edge or later. The estimate
+beats that leave before a reset in the drain are counted as the job's. Over the run's 38 resets both
+are low from cycle 2 at the latest. The fault ``ready_in_reset`` shows the check failing (section
+Status loop bench).
+
 Lane start-up
 -------------
 
@@ -88,9 +97,14 @@ assertion (run record Mutants answered, section Lane start-up).
 Mutants
 -------
 
-The sign-off mutant check leaves four survivors. Each changes no output of the block in any cycle under
-the interface's rules, so no test can catch it. The argument for each is below, and the run record
-Mutants answered gives the twin simulations that back it.
+The sign-off mutant check leaves five survivors. Four change no output of the block in any cycle under
+the interface's rules, so no test of the main testbench can catch them. The argument for each is
+below, and the run record Mutants answered gives the twin simulations that back it. The fifth,
+whole set 29, makes the refresh wanted in every cycle outside the first after a clear, so the loop
+asks the core for a fresh word whenever the last one is answered. Every word and release still
+keeps the interface's bounds at the ports, and the unit test of ``apb_regs``, which compares
+``status_refresh`` with the specification's register table in every cycle, catches it; the
+configuration plants it as the fault ``refresh_always_wanted``.
 
 ==========================================  ===============================================================
 mutant                                      why no output changes
@@ -183,107 +197,135 @@ bits       field
 149        ``est_error``
 =========  ==============
 
-Status loop of release 1.2
---------------------------
+Status loop bench
+-----------------
 
-Release 1.2's status loop (specification, section Status loop) has a testbench of its own,
-``status_loop_tb``, in ``eco/status_loop_bench.patch``. It runs jobs so that the CORE_STATUS word
-changes often, polls CORE_STATUS and the banks' CTRL as a driver would, stops the core clock, and
-resets either domain at chosen phases of a send. Bound checkers record every word that
-``core_status`` held and every send and load of the loop (``status_loop_checks.sv``), so that the
-bench itself drives and reads only ports. Each failure carries a tag, and each run ends with its
-failures by tag:
+The status loop (specification, section Status loop) has a testbench of its own, ``status_loop_tb``
+in ``tb/``. It runs jobs so that the CORE_STATUS word changes often, polls CORE_STATUS and the banks'
+CTRL as a driver would, stops the core clock, and resets either domain at chosen phases of a send.
+Bound checkers record every word that ``core_status`` held and every send and load of the loop
+(``status_loop_checks.sv``), so that the bench itself drives and reads only ports. Each failure
+carries a tag, and each run ends with its failures by tag:
 
-==============  ===================================================================================
-tag             check
-==============  ===================================================================================
-coherence       every read returns a word that ``core_status`` held in one ``clk`` cycle, and READY
-                1 never comes with both BANKb_SEEN 0
-age             the word read is no older than 7P + 3p (37.7 ns), or 9P + 4p (48.6 ns) with the model
-freshness       a word that the core has held for F cycles (8, or 10 with the model) is what every
-                read returns
-DR-23           after a bank's STATE reads free, no read returns READY 1 or that bank's BANKb_SEEN 1
-                until it is committed again, with the core clock running and stopped
-DR-24           a bank released during a clock stop stays releasing until, after the restart, a
-                word that shows its release has been loaded
-reset word      after every core and APB reset the word read comes to the core's within 10
-                ``apb_clk`` cycles of the clear's end (12 with the model), and no word from before
-                the reset is read after the clear
-reset read      a CORE_STATUS read during a core reset completes with ``apb_slverr`` and 0
-in-flight       ``status_held`` never changes between a toggle's change and the APB side's load or
-                pass of that level (outside an APB reset)
-deadlock        every release ends and every read completes within its poll limit
-jobs, apb       every job's estimates and every APB response, as the locked bench checks them
-==============  ===================================================================================
+================  =================================================================================
+tag               check
+================  =================================================================================
+coherence         every read returns a word that ``core_status`` held in one ``clk`` cycle, and READY
+                  1 never comes with both BANKb_SEEN 0
+age               the word read is no older than 7P + 3p (37.7 ns), or 9P + 4p (48.6 ns) with the model
+freshness         a word that the core has held for F cycles (8, or 10 with the model) is what every
+                  read returns
+DR-23             after a bank's STATE reads free, no read returns READY 1 or that bank's BANKb_SEEN 1
+                  until it is committed again, with the core clock running and stopped
+DR-24             a bank released during a clock stop stays releasing until, after the restart, a
+                  word that shows its release has been loaded
+stale release     with the core clock stopped 0 to 4 edges after a COMMIT and the bank released, STATE
+                  reads releasing throughout the stop, a SLOT write is refused, and the job offered
+                  at the restart carries the committed slot's estimates or is empty
+APB reset unseen  after an APB reset inside a clock stop, idle or 0 to 10 edges into a job, no read
+                  returns BANK0_SEEN 1 until the bank is committed again, and a job offered at the
+                  restart with the core idle is empty or waits for the COMMIT
+reset word        after every core and APB reset the word read comes to the core's within 10
+                  ``apb_clk`` cycles of the clear's end (12 with the model), and no word from before
+                  the reset is read after the clear
+reset read        a CORE_STATUS read during a core reset completes with ``apb_slverr`` and 0
+in-flight         ``status_held`` never changes between a toggle's change and the APB side's load or
+                  pass of that level (outside an APB reset)
+release bound     a bank released with both clocks running reads free within 10 ``apb_clk`` cycles of
+                  its RELEASE write
+sent word         every CORE_STATUS read outside a core reset returns the word that the loads due by
+                  then leave, from the bench's record of sends
+send rule         every send carries a word that differs from the held one or answers a refresh
+deadlock          every release ends and every read completes within its poll limit
+jobs, apb         every job's estimates and every APB response, as the main testbench checks them
+================  =================================================================================
 
-Here P is the ``apb_clk`` period and p the ``clk`` period. The age and freshness bounds count only
-time with the core clock running. The first two cycles of an APB reset may read 0, which the
-specification allows, and the bench counts those reads.
+Here P is the ``apb_clk`` period and p the ``clk`` period. The age, freshness and reset-word windows
+count only time with the core clock running. The first two cycles of an APB reset may read 0, which
+the specification allows, and the bench counts those reads. The restart run takes its estimates from
+job 1 of ``tests/cases/apb_reset`` (slot 7, first symbol 2, two symbols, two identities, two rounds,
+96 beats), since its own case files would be new locked files.
 
 ``sync_2ff_random.sv`` replaces ``sync_2ff`` in this bench's build alone. With ``+model=1`` the
-loop's three synchronizers, and on release 1.1 the four CORE_STATUS synchronizers, take one more
-edge at random when their input changed just before it. Every other synchronizer keeps its timing,
-because the locked bench's reset checks rely on it.
+loop's three synchronizers take one more edge at random when their input changed just before it.
+Every other synchronizer keeps its timing, because the main testbench's reset checks rely on it.
 
-``make eco-loop-bench`` builds the bench twice and runs ten runs on each build. On the patched RTL
-every run must pass. On release 1.1's RTL the five runs with the model must fail, which shows the
-fault that the loop removes. The figures below are from the runs of the bench's development, in
-``apb_clk`` cycles (largest age read, and largest time for which the core had held a word while a
-read still returned an older one):
+A release is timed only while both clocks run and no reset came in the ten ``apb_clk`` cycles
+before it (twelve with the model). With the core clock stopped a release lasts until the word that
+answers it arrives, and after a clear until the first word after it does, so those releases are
+counted but not timed. For the sent word, the APB side takes a send at the third ``apb_clk`` edge
+after the toggle changes, or at the fourth with the model. A read returns the word of the last send
+that is surely loaded since the latest clear, or of a later send that may already be loaded. It
+returns 0 only while no send is surely loaded since the clear.
 
-==============  =====  =========================  ============  ==========================
-run, seed       model  release 1.2                age, stale    release 1.1
-==============  =====  =========================  ============  ==========================
-coherence 1     on     pass                       7.59, 7.59    fail: coherence 74, age 68
-coherence 2     off    pass                       5.68, 5.68    pass
-core_reset 3    on     pass, 325 resets           7.79, 7.79    fail: coherence 91, age 61
-core_reset 4    off    pass, 328 resets           5.62, 5.62    pass
-apb_reset 5     on     pass, 129 resets           7.40, 7.40    fail: coherence 200, age 259
-apb_reset 6     off    pass, 133 resets           5.48, 5.48    pass
-release 7       on     pass, 109 releases, 54     7.64, 7.09    fail: coherence 431, age 213
-                       with the clock stopped
-release 8       off    pass, 106 releases, 53     5.88, 5.55    pass
-                       with the clock stopped
-clock_stop 9    on     pass, 124 stops            7.18, 7.18    fail: coherence 105, age 73
-clock_stop 10   off    pass, 120 stops            5.80, 5.80    pass
-==============  =====  =========================  ============  ==========================
+``make loop-bench`` builds the bench at three lanes on the tree's RTL and runs twelve runs, and
+``make ce4-loop-bench`` runs the same twelve at four lanes on the derivative's copy. Every run must
+pass. The runs of the RTL of commit a1d850c, in ``apb_clk`` cycles (reads checked against the record
+of sends, of them the reads of a word 0 that the core sent, and the largest age read; in the release
+runs the latest STATE read that still found a bank releasing, limit 10):
 
-Four more seeds of each test with both models (40 runs) passed on release 1.2, with 7.96 cycles as
-the largest age and stale time. Resets and clock stops are placed by waiting for each phase of a
-send, and every phase was hit at least five times in each run. On release 1.1 the model's runs read
-words that the core never held. DR-23 never fails on release 1.1, with the model or without it,
-because release 1.1 ends a release on the same per-bit level that its reads return and this APB
-master polls CTRL and CORE_STATUS at least four edges apart. The locked testbench's ``banks`` run
-shows the revised loop's need instead: with the first loop of this release it read READY 1 after a
-release with the clock stopped, and with the revised loop it passes.
+==============  =====  ================================  ================================
+run, seed       model  three lanes                       four lanes
+==============  =====  ================================  ================================
+coherence 1     on     pass, 3,836 reads, age 7.59       pass, 3,864 reads, age 7.51
+coherence 2     off    pass, 3,818 reads, age 5.68       pass, 3,818 reads, age 5.68
+core_reset 3    on     pass, 5,029 reads, age 7.60       pass, 4,971 reads, age 7.43
+core_reset 4    off    pass, 4,974 reads, age 5.79       pass, 4,974 reads, age 5.79
+apb_reset 5     on     pass, 4,485 (194 of 0), 7.27      pass, 4,412 (204 of 0), 7.64
+apb_reset 6     off    pass, 4,418 (233 of 0), 5.64      pass, 4,418 (233 of 0), 5.64
+release 7       on     pass, 5,636 reads, release 7.0    pass, 5,527 reads, release 7.0
+release 8       off    pass, 5,562 reads, release 7.0    pass, 5,562 reads, release 7.0
+clock_stop 9    on     pass, 5,169 reads, age 7.57       pass, 5,245 reads, age 7.75
+clock_stop 10   off    pass, 5,007 reads, age 5.80       pass, 5,007 reads, age 5.80
+restart 11      off    pass, 136 reads, age 2.84         pass, 136 reads, age 2.67
+restart 12      off    pass, 136 reads, age 2.67         pass, 136 reads, age 2.84
+==============  =====  ================================  ================================
 
-The loop bench reaches sign-off through the ECO configuration's ``[[fault]]`` entries. Each plants
-one loop fault in a copy of ``eco/status_loop.patch``, and ``make eco-loop-bench`` must fail on it. The
-last stands for drawn mutant 94, which the locked testbench misses:
+In the restart run's five releases, the job at the restart was empty when the clock stopped 0 or 1
+edges after the COMMIT and copied the committed bank at 2 to 4.
 
-======================  ====================================================================  ==========
+The loop bench reaches sign-off through the ``[[fault]]`` entries of ``signoff/eldfell_ce.toml``
+and ``signoff/eldfell_ce4.toml``. Each plants one fault in a copy of the sources, and the named
+command must fail on it with the named word:
+
+======================  ====================================================================  ===========================
 fault                   deliberate bug                                                        caught by
-======================  ====================================================================  ==========
+======================  ====================================================================  ===========================
 send_before_taken       the core sends before the APB side has taken its toggle level         in-flight
 held_changes_in_flight  the held word follows ``core_status`` while a send is in flight       in-flight
 no_refresh              no refresh after a clear                                              reset word
 no_clear_apb_reset      the word is not cleared in an APB reset                               reset word
 no_clear_core_reset     the word is not cleared in a core reset                               reset word
-release_on_level        a release ends on a per-bit BANKb_SEEN level, as in release 1.1       DR-23
+release_on_level        a release ends on a per-bit synchronized BANKb_SEEN level             DR-23
 no_slverr_core_reset    a read in a core reset completes without ``apb_slverr``               reset read
 release_stuck           a bank counts as seen whenever a word is loaded                       deadlock
-refresh_seen_stuck      the core's synchronized refresh reads 1, as drawn mutant 94 makes it  reset word
-======================  ====================================================================  ==========
+refresh_seen_stuck      the core's late refresh reads 1                                       reset word
+stale_release           a release ends on any loaded word that shows the bank unseen          stale release
+apb_reset_unseen        the core's view of the APB reset asserts only through its             APB reset unseen
+                        synchronizer
+ready_in_reset          ``pilot_ready`` is its register alone, high in the first cycle of     ready in reset (main
+                        the synchronized core reset                                           testbench)
+refresh_always_wanted   the refresh is wanted in every cycle, as drawn mutant 29 makes it     ``status_refresh`` (unit
+                                                                                              test of ``apb_regs``)
+release_count_seen      a release counts its six cycles only while the bank is not seen       release bound (four lanes)
+first_load_dropped      the APB side passes on, unloaded, a toggle level that arrives in      sent word (four lanes)
+                        the first cycle after a clear
+resend_unchanged        the core sends whenever no send is in flight                          send rule (four lanes)
+======================  ====================================================================  ===========================
 
 Known weaknesses of the bench: the reset-word check relies on the bound checkers' record of sends,
 and accepts the cleared word 0 for up to 11 cycles after a clear (13 with the model) and for three
-cycles after an APB reset pin falls, so a fault that loads a wrong 0 inside those windows would pass.
-The release's duration is not held to the specification's bound of four extra cycles, the STATUS
-register is not checked, and the ``apb`` and ``jobs`` checks were not seen to fail on a planted
-fault in this bench.
-
-The locked testbench runs unchanged on the patched RTL, and on the ECO's synthesized and final
-netlists in sign-off's gate-level runs, in ``signoff/eldfell_ce_eco.toml``.
+cycles after an APB reset pin falls. The release bound of 10 cycles is the interface's bound with a
+word in flight; the longer bound with another request outstanding (14 cycles) is not produced by
+any run. A STATE read comes about every four ``apb_clk`` cycles in a release, so a release that
+overruns its bound by less than that can pass unseen once. The STATUS register is not checked. The
+restart run is in the list with the plain synchronizer only: with ``+model=1`` it fails on the
+repaired RTL (in-flight) on every seed tried, because the model takes its extra edge at the first
+edge after a clock stop for an input that settled long before, which a synchronizer does not do.
+The core side's clear after an APB reset inside a stop lasts the two edges of ``reset_sync``, as
+many as the taken level's synchronizer takes, so it has no margin over a synchronizer that took an
+extra edge on a settled input. The loop bench's own core-reset check of the handshakes keeps the
+older bound of three cycles.
 
 Four-lane bench
 ---------------
@@ -323,93 +365,10 @@ interval, which the bench takes as 1,677 cycles plus 193 for each lane (2,256 at
 2,449 at four). All twelve runs pass at four lanes in sign-off's bench check (16 of 16 items), with
 about 2 s of simulation together.
 
-With the defines at their defaults, sign-off's bench check gives 16 of 16 items on release 1.1's
-and on release 1.2's RTL, and every run prints the same lines as with the bench before the defines,
-``FIGURE chunk_cycles 4509`` among them. Only the simulator's own report differs (the source line of
-``$finish`` and the wall time).
+With the defines at their defaults, every run prints the same lines as with the bench before the
+defines, ``FIGURE chunk_cycles 4509`` among them.
 
-Status loop bench at four lanes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``ce4/loop_bench.patch`` takes ``status_loop_tb`` in the derivative's copy to the same two defines
-and adds three checks. ``make ce4-loop-bench`` builds it twice and runs the ten runs of the ECO's loop
-bench on each build: at four lanes on the derivative's copy, and at three lanes on release 1.2's
-RTL. Every run must pass. Release 1.1's RTL has no sends to record, so it is not run with this bench.
-
-===============  ==================================================================================
-tag              check
-===============  ==================================================================================
-release bound    a bank released with both clocks running reads free within 10 ``apb_clk`` cycles
-                 of its RELEASE write (six cycles, or up to four more while a send is in flight)
-sent word        every CORE_STATUS read outside a core reset returns the word that the loads due by
-                 then leave, from the bench's record of sends
-send rule        every send carries a word that differs from the held one or answers a refresh
-                 (specification, section Status loop)
-===============  ==================================================================================
-
-A release is timed only while both clocks run and no reset came in the ten ``apb_clk`` cycles
-before it (twelve with the model). With the core clock stopped a release lasts until the word that
-shows it arrives, and after a clear until the first word after it does, so those releases are
-counted but not timed.
-
-For the sent word, the APB side takes a send at the third ``apb_clk`` edge after the toggle changes,
-or at the fourth with the model. An edge at the same instant as the send may already see it. A send
-whose last possible edge is at or before the clear's last edge is passed on unloaded. A read returns
-the word of the last send that is surely loaded since the latest clear, or of a later send that may
-already be loaded. It returns 0 only while no send is surely loaded since the clear. A cleared word
-is therefore caught once the first word after the clear is due. A true word 0, as after an APB
-reset with the core idle and no bank committed, is a send like any other and passes. The one 0 that
-no send carries, a read within three cycles of ``apb_rst_n`` falling, keeps the exception that the
-reset-word check gives it.
-
-The ten runs at four lanes, and the same runs at three lanes on release 1.2's RTL:
-
-==============  =====  ===================================  ===================================
-run, seed       model  four lanes                           three lanes, release 1.2's RTL
-==============  =====  ===================================  ===================================
-coherence 1     on     pass, 3,864 reads, age 7.51          pass, 3,836 reads, age 7.59
-coherence 2     off    pass, 3,818 reads, age 5.68          pass, 3,818 reads, age 5.68
-core_reset 3    on     pass, 4,969 reads, age 7.62          pass, 5,035 reads, age 7.79
-core_reset 4    off    pass, 4,982 reads, age 5.62          pass, 4,982 reads, age 5.62
-apb_reset 5     on     pass, 4,431 reads (228 of 0), 7.05   pass, 4,474 reads (217 of 0), 7.40
-apb_reset 6     off    pass, 4,448 reads (232 of 0), 5.48   pass, 4,448 reads (232 of 0), 5.48
-release 7       on     pass, 53 releases timed, 7.0         pass, 55 releases timed, 7.0
-release 8       off    pass, 53 releases timed, 7.0         pass, 53 releases timed, 7.0
-clock_stop 9    on     pass, 5,248 reads, age 7.56          pass, 5,266 reads, age 7.18
-clock_stop 10   off    pass, 5,007 reads, age 5.80          pass, 5,007 reads, age 5.80
-==============  =====  ===================================  ===================================
-
-Reads are those checked against the record of sends, "of 0" those that returned a word 0 that the
-core sent, and age the largest age read in ``apb_clk`` cycles. In the release runs the figure is the
-latest STATE read that still found the bank releasing, in cycles after RELEASE (limit 10). Every
-three-lane run reproduces the largest age of release 1.2's runs (section Status loop of release
-1.2), so the generalized bench drives the same traffic. Four more seeds of each test with both
-models (40 runs at four lanes) also passed.
-
-Each new check fails on a deliberate bug, planted by a ``[[fault]]`` entry of
-``signoff/eldfell_ce4.toml`` in the derivative's patched copy. Sign-off's faults check passed with
-all three caught:
-
-==================  ==================================================  ===============
-fault               deliberate bug                                      caught by
-==================  ==================================================  ===============
-release_count_seen  a release counts its six cycles only while the      release bound,
-                    bank is not seen                                    release runs
-first_load_dropped  the APB side passes on, unloaded, a toggle level    sent word,
-                    that arrives in the first cycle after a clear       core_reset runs
-resend_unchanged    the core sends whenever no send is in flight, as    send rule,
-                    drawn mutant 97 makes it                            every run
-==================  ==================================================  ===============
-
-No other check of the loop bench fails on any of them. The first stretches releases by up to six
-cycles (17 and 10 failures in the two release runs). The second leaves the cleared word for a few
-cycles until the refresh answer arrives, which the reset-word check allows (33 and 51 failures in
-the two core_reset runs). The third only sends the held word again, which keeps every read and
-release within the interface's bounds (2,558 to 4,204 failures a run).
-
-A STATE read comes about every four ``apb_clk`` cycles in a release, so a release that overruns its
-bound by less than that can pass unseen once. The sent-word check rests on the bound checkers'
-record of sends, as the reset-word check does.
+The status loop bench takes the same two defines (section Status loop bench).
 
 Mutants at four lanes
 ~~~~~~~~~~~~~~~~~~~~~
