@@ -27,6 +27,10 @@ CE4, first build       placement   -47.3    -216.9   n/a      n/a       n/a    1
 CE4, first build       GDS         +20.9    0        +6.2     0         0      152.4    n/a      Eldfell-CE4: first pass to GDS
 CE4, second build      placement   -33.9    -547.6   n/a      n/a       n/a    148.6    22,673   Eldfell-CE4: first pass to GDS
 CE4, second build      GDS         +20.2    0        +6.3     0         0      154.3    n/a      Eldfell-CE4: first pass to GDS
+repairs, three lanes   placement   -28.5    -54.9    n/a      n/a       n/a    112.5    17,448   Repairs at a core clock stop and in a core reset
+repairs, three lanes   GDS         +20.8    0        +6.2     0         0      119.0    18,349   Repairs at a core clock stop and in a core reset
+repairs, four lanes    placement   -67.0    -1303.2  n/a      n/a       n/a    143.8    22,204   Repairs at a core clock stop and in a core reset
+repairs, four lanes    GDS         +8.4     0        +6.3     0         0      149.4    23,009   Repairs at a core clock stop and in a core reset
 =====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 
 Hold is the worst of both modes at the fast corner. Overflow is the global
