@@ -142,6 +142,7 @@ module apb_regs #(
     logic        release_write;
     logic        release_waiting;
     logic        release_asked;
+    logic        release_answered;
     logic        release_seen;
     logic        ctrl_refused;
     logic        bank_clk;
@@ -188,34 +189,44 @@ module apb_regs #(
     // the core has answered the one before. It ends once it has lasted its
     // minimum time and a word that answers its refresh, or a later one, shows
     // the bank unseen, or at once after the minimum while the core is in reset.
+    // Once the refresh has stepped for this release, it is first closed again
+    // when the word that answers that step has arrived, so the bank marks its
+    // answer there; a step that the other bank makes afterwards reopens the
+    // refresh but does not hold this release.
     assign release_ask[bank] = release_write | release_waiting;
-    assign release_seen      = release_asked & ~refresh_open & status_loaded & ~status_word[2 + bank];
+    assign release_seen      = (release_answered | (release_asked & ~refresh_open)) &
+                               status_loaded & ~status_word[2 + bank];
 
     always_ff @(posedge apb_clk) begin
       if (apb_rst) begin
-        committed       <= 1'b0;
-        releasing       <= 1'b0;
-        release_count   <= '0;
-        release_waiting <= 1'b0;
-        release_asked   <= 1'b0;
+        committed        <= 1'b0;
+        releasing        <= 1'b0;
+        release_count    <= '0;
+        release_waiting  <= 1'b0;
+        release_asked    <= 1'b0;
+        release_answered <= 1'b0;
       end else if (commit_write) begin
         committed <= 1'b1;
       end else if (release_write) begin
-        committed       <= 1'b0;
-        releasing       <= 1'b1;
-        release_count   <= '0;
-        release_waiting <= ~refresh_step;
-        release_asked   <= refresh_step;
+        committed        <= 1'b0;
+        releasing        <= 1'b1;
+        release_count    <= '0;
+        release_waiting  <= ~refresh_step;
+        release_asked    <= refresh_step;
+        release_answered <= 1'b0;
       end else if (releasing) begin
         if (release_waiting && refresh_step) begin
           release_waiting <= 1'b0;
           release_asked   <= 1'b1;
         end
+        if (release_asked && !refresh_open)
+          release_answered <= 1'b1;
         if (release_count == 3'(RELEASE_CYCLES - 1)) begin
           if (core_in_reset || release_seen) begin
-            releasing       <= 1'b0;
-            release_waiting <= 1'b0;
-            release_asked   <= 1'b0;
+            releasing        <= 1'b0;
+            release_waiting  <= 1'b0;
+            release_asked    <= 1'b0;
+            release_answered <= 1'b0;
           end
         end else begin
           release_count <= release_count + 3'd1;
