@@ -204,3 +204,11 @@ name = "ready_in_reset"
 patch = "tests/faults/ready_in_reset.patch"
 command = "make -f tools/bench.mk bench"
 says = "ready in reset"
+
+# Release fault: a release held by a later request of the other bank
+
+[[fault]]
+name = "release_held_by_other_bank"
+patch = "tests/faults/release_held_by_other_bank.patch"
+command = "make loop-bench"
+says = "pair bound"

@@ -142,3 +142,9 @@ name = "resend_unchanged"
 patch = "ce4/faults/resend_unchanged.patch"
 command = "make ce4-loop-bench"
 says = "send rule"
+
+[[fault]]
+name = "release_held_by_other_bank"
+patch = "tests/faults/release_held_by_other_bank.patch"
+command = "make ce4-loop-bench"
+says = "pair bound"
