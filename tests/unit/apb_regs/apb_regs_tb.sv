@@ -232,6 +232,8 @@ module apb_regs_tb;
   int          model_count [2];
   logic        model_waiting [2] = '{1'b0, 1'b0};
   logic        model_asked [2] = '{1'b0, 1'b0};
+  logic        model_step_level [2] = '{1'b0, 1'b0};
+  logic        model_heard [2] = '{1'b0, 1'b0};
 
   // the synchronizer and taken level have no reset
   logic        model_toggle_stage = 1'bx;
@@ -278,6 +280,7 @@ module apb_regs_tb;
       model_count[bank]     = 0;
       model_waiting[bank]   = 1'b0;
       model_asked[bank]     = 1'b0;
+      model_heard[bank]     = 1'b0;
     end
   endfunction
 
@@ -321,17 +324,18 @@ module apb_regs_tb;
 
   // Release rules
   // Checked in every cycle on the bank's releasing flag against the core's
-  // sends. A send is loaded at the third apb_clk edge after its toggle
-  // change, so the word loaded before an edge is the last send counted three
-  // edges in, unless a clear came at or after its load. A release must end
-  // exactly when it has lasted six cycles and either core_in_reset is 1, or
-  // the refresh has stepped since the RELEASE, and the loaded word was sent
-  // after the last step, echoes the present level and shows the bank unseen.
+  // sends. A send arrives at the third apb_clk edge after its toggle change
+  // and is loaded there unless a clear came at or after that edge. The step
+  // made for a release is the first one at or after its RELEASE edge, and
+  // its answer is the first arrival that echoes the level of that step. A
+  // release must end exactly when it has lasted six cycles and either
+  // core_in_reset is 1, or its answer has arrived and the loaded word shows
+  // the bank unseen. An answer that arrives in a clear is not loaded, so the
+  // first word loaded after the clear decides.
 
   typedef enum {END_NONE, END_ANSWER, END_CORE_RESET, END_APB_RESET} end_t;
 
   realtime edge_previous = 0.0;
-  realtime step_time = 0.0;
   realtime clear_time = 0.0;
   logic    refresh_previous = 1'b0;
   int      edge_count = 0;
@@ -342,19 +346,18 @@ module apb_regs_tb;
   end_t    rule_reason [2];
   int      rule_edges [2] = '{0, 0};
   int      rule_start_edge [2] = '{0, 0};
-  realtime rule_start [2] = '{0.0, 0.0};
+  bit      rule_stepped [2] = '{1'b0, 1'b0};
+  logic    rule_level [2] = '{1'b0, 1'b0};
+  bit      rule_heard [2] = '{1'b0, 1'b0};
+  int      release_length [2] = '{0, 0};
 
-  function automatic bit loaded_word(output logic [3:0] word, output logic echo, output realtime sent);
+  function automatic bit loaded_word(output logic [3:0] word);
     word = '0;
-    echo = 1'b0;
-    sent = 0.0;
     for (int i = loop_sends.size() - 1; i >= 0; i--) begin
       if (loop_sends[i].edges == 3) begin
         if (loop_sends[i].loaded <= clear_time)
           return 1'b0;
         word = loop_sends[i].word;
-        echo = loop_sends[i].echo;
-        sent = loop_sends[i].sent;
         return 1'b1;
       end
     end
@@ -364,17 +367,15 @@ module apb_regs_tb;
   task automatic release_rules();
     logic       releasing_now [2];
     logic [3:0] word;
-    logic       echo;
-    realtime    sent;
     bit         loaded;
+    bit         stepped;
     bit         answered;
 
     releasing_now[0] = dut.g_bank[0].releasing;
     releasing_now[1] = dut.g_bank[1].releasing;
     edge_count++;
-    if (status_refresh !== refresh_previous)
-      step_time = edge_previous;
-    loaded = loaded_word(word, echo, sent);
+    stepped = status_refresh !== refresh_previous;
+    loaded  = loaded_word(word);
 
     // the model's CORE_STATUS word against the sends
     if (model_on)
@@ -388,7 +389,7 @@ module apb_regs_tb;
           check(releasing_now[b] === 1'b1,
                 rule_edges[b] < RELEASE_CYCLES
                   ? $sformatf("bank %0d release ended after %0d cycles", b, rule_edges[b])
-                  : $sformatf("bank %0d release ended before a loaded answer to its refresh showed BANK%0d_SEEN 0",
+                  : $sformatf("bank %0d release ended before its answer arrived and a loaded word showed BANK%0d_SEEN 0",
                               b, b));
         else
           check(releasing_now[b] === 1'b0,
@@ -415,19 +416,27 @@ module apb_regs_tb;
 
       // count the release
       if (releasing_now[b] === 1'b1 && rule_releasing[b] !== 1'b1) begin
-        rule_start[b]      = edge_previous;
         rule_start_edge[b] = edge_count - 1;
         rule_edges[b]      = 0;
+        rule_stepped[b]    = 1'b0;
+        rule_heard[b]      = 1'b0;
       end
       if (releasing_now[b] === 1'b1)
         rule_edges[b]++;
+      else if (rule_releasing[b] === 1'b1)
+        release_length[b] = rule_edges[b];
       rule_releasing[b] = releasing_now[b];
+
+      // take the first step at or after the RELEASE edge
+      if (releasing_now[b] === 1'b1 && !rule_stepped[b] && stepped) begin
+        rule_stepped[b] = 1'b1;
+        rule_level[b]   = status_refresh;
+      end
 
       // predict this edge
       if (model_on && releasing_now[b] === 1'b1) begin
         rule_predicted[b] = 1'b1;
-        answered = loaded && step_time >= rule_start[b] && sent > step_time &&
-                   echo === status_refresh && word[2 + b] === 1'b0;
+        answered = rule_heard[b] && loaded && word[2 + b] === 1'b0;
         if (apb_rst)
           rule_reason[b] = END_APB_RESET;
         else if (rule_edges[b] < RELEASE_CYCLES)
@@ -442,12 +451,16 @@ module apb_regs_tb;
       end
     end
 
-    // count this edge into the sends
+    // count this edge into the sends, and mark each release's answer
     foreach (loop_sends[i]) begin
       if (loop_sends[i].edges < 3 && loop_sends[i].sent < $realtime) begin
         loop_sends[i].edges++;
-        if (loop_sends[i].edges == 3)
+        if (loop_sends[i].edges == 3) begin
           loop_sends[i].loaded = $realtime;
+          for (int b = 0; b < 2; b++)
+            if (releasing_now[b] === 1'b1 && rule_stepped[b] && loop_sends[i].echo === rule_level[b])
+              rule_heard[b] = 1'b1;
+        end
       end
     end
     while (loop_sends.size() > 1 && loop_sends[1].edges == 3)
@@ -530,22 +543,30 @@ module apb_regs_tb;
            model_waiting[0] | model_waiting[1];
     step = want && !open && !clear;
 
-    // advance releases with the word loaded before this edge
+    // Releases advance on the word loaded before this edge. A release takes
+    // its answer from the first arrival that echoes the level of its own
+    // step, loaded or not, so a later step of the other bank cannot hold it.
     for (int b = 0; b < 2; b++) begin
-      seen[b] = model_asked[b] && !open && model_loaded && !model_word[2 + b];
+      seen[b] = model_heard[b] && model_loaded && !model_word[2 + b];
       if (model_on && release_now[b]) begin
-        model_waiting[b] = !step;
-        model_asked[b]   = step;
+        model_waiting[b]    = !step;
+        model_asked[b]      = step;
+        model_step_level[b] = !model_refresh;
+        model_heard[b]      = 1'b0;
       end else if (model_on && model_releasing[b]) begin
         if (model_waiting[b] && step) begin
-          model_waiting[b] = 1'b0;
-          model_asked[b]   = 1'b1;
+          model_waiting[b]    = 1'b0;
+          model_asked[b]      = 1'b1;
+          model_step_level[b] = !model_refresh;
         end
+        if (model_asked[b] && arrival && status_echo === model_step_level[b])
+          model_heard[b] = 1'b1;
         if (model_count[b] >= RELEASE_CYCLES - 1) begin
           if (core_in_reset || seen[b]) begin
             model_releasing[b] = 1'b0;
             model_waiting[b]   = 1'b0;
             model_asked[b]     = 1'b0;
+            model_heard[b]     = 1'b0;
             releases_done++;
           end else begin
             releases_held++;
@@ -844,6 +865,53 @@ module apb_regs_tb;
     read_reg(bank_addr(1, CTRL), FREE, 1'b0);
   endtask
 
+  // Both banks released in back-to-back accesses. The first release steps
+  // the refresh at once, so the second waits for its answer and steps after
+  // it. The word in flight is sent just before the first RELEASE's setup
+  // phase. Its answer then arrives one cycle before the second step, so a
+  // first release held by that step runs past its bound.
+  task automatic test_release_pair();
+    int second;
+    int bound;
+    $display("apb_regs_tb: both banks released in consecutive accesses");
+    for (int in_flight = 0; in_flight < 2; in_flight++) begin
+      for (int first = 0; first < 2; first++) begin
+        second = 1 - first;
+        bound  = in_flight ? 10 : 6;
+        write_reg(bank_addr(0, CTRL), 32'd1, 1'b0);
+        write_reg(bank_addr(1, CTRL), 32'd1, 1'b0);
+        idle(10);
+        read_reg(CORE_STATUS, {28'd0, 2'b11, 1'b0, core_busy}, 1'b0);
+        release_length = '{0, 0};
+
+        // release both, with or without a send in flight
+        if (in_flight)
+          core_busy <= !core_busy;
+        write_reg(bank_addr(first, CTRL), 32'd2, 1'b0);
+        #1;
+        check((status_toggle !== status_taken) == in_flight,
+              $sformatf("pair setup: send in flight at the first RELEASE %b, wanted %0d",
+                        status_toggle !== status_taken, in_flight));
+        write_reg(bank_addr(second, CTRL), 32'd2, 1'b0);
+
+        // check each release against its bound
+        idle(20);
+        read_reg(bank_addr(first, CTRL), FREE, 1'b0);
+        read_reg(bank_addr(second, CTRL), FREE, 1'b0);
+        $display("apb_regs_tb: send in flight %0d, bank %0d released in %0d cycles, then bank %0d in %0d",
+                 in_flight, first, release_length[first], second, release_length[second]);
+        check(release_length[first] >= RELEASE_CYCLES && release_length[first] <= bound,
+              $sformatf("pair bound: bank %0d released first %s, bound %0d cycles", first,
+                        release_length[first] ? $sformatf("took %0d cycles", release_length[first])
+                                              : "did not end", bound));
+        check(release_length[second] >= RELEASE_CYCLES && release_length[second] <= 14,
+              $sformatf("pair bound: bank %0d released second %s, bound 14 cycles", second,
+                        release_length[second] ? $sformatf("took %0d cycles", release_length[second])
+                                               : "did not end"));
+      end
+    end
+  endtask
+
   task automatic test_status_word();
     $display("apb_regs_tb: CORE_STATUS reads the loaded word");
     core_busy <= 1'b1;
@@ -1028,8 +1096,10 @@ module apb_regs_tb;
     read_reg(CORE_STATUS, 32'd0, 1'b0);
 
     // A core reset from the release's second cycle to its sixth takes the
-    // answer to the release's refresh unloaded, so the release waits for the
-    // answer to the refresh that the clear asks for.
+    // answer to the release's refresh unloaded, so the release ends on the
+    // first word loaded after the clear. The core's word does not change
+    // here, so that word is the answer to the refresh that the clear asks
+    // for, loaded at the release's ninth edge.
     write_reg(bank_addr(0, CTRL), 32'd1, 1'b0);
     idle(8);
     write_reg(bank_addr(0, CTRL), 32'd2, 1'b0);
@@ -1040,6 +1110,24 @@ module apb_regs_tb;
     read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
     read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
     read_reg(bank_addr(0, CTRL), FREE, 1'b0);
+
+    // Same reset, with BUSY set so that the core sends a word as soon as the
+    // reset ends. That word is loaded at the release's eighth edge, ahead of
+    // the clear's answer, and ends the release at the ninth.
+    write_reg(bank_addr(0, CTRL), 32'd1, 1'b0);
+    idle(8);
+    core_busy <= 1'b1;
+    write_reg(bank_addr(0, CTRL), 32'd2, 1'b0);
+    idle(1);
+    core_in_reset <= 1'b1;
+    idle(4);
+    core_in_reset <= 1'b0;
+    idle(1);
+    read_reg(bank_addr(0, CTRL), RELEASING, 1'b0);
+    read_reg(bank_addr(0, CTRL), FREE, 1'b0);
+    read_reg(CORE_STATUS, 32'h0000_0001, 1'b0);
+    core_busy <= 1'b0;
+    idle(7);
   endtask
 
   task automatic test_apb_reset();
@@ -1250,6 +1338,7 @@ module apb_regs_tb;
     test_commit_release(1);
     test_release_minimum();
     test_release_follows_seen();
+    test_release_pair();
     test_status_word();
     test_release_clock_stopped();
     test_core_reset();
