@@ -98,7 +98,7 @@ bench:
 
 # Status loop bench, with the random synchronizer model in place of sync_2ff
 LOOP_RUNS := coherence,1,1 coherence,2,0 core_reset,3,1 core_reset,4,0 apb_reset,5,1 apb_reset,6,0 \
-  release,7,1 release,8,0 clock_stop,9,1 clock_stop,10,0 restart,11,0 restart,12,0
+  release,7,1 release,8,0 clock_stop,9,1 clock_stop,10,0 restart,11,0 restart,12,0 pair,13,1 pair,14,0
 LOOP_MODELS := sim/models/fakeram_256x128.v sim/models/ICGx1_ASAP7_75t_R.v
 LOOP_THREADS ?= 3
 

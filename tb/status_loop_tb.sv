@@ -27,6 +27,7 @@ package status_loop_record;
   realtime send_times [$];
   logic [3:0] send_words [$];
   realtime seen_clear_load [2] = '{default: NEVER};
+  realtime load_last = NEVER;
   int      sends = 0;
   int      loads = 0;
   int      passes = 0;
@@ -83,6 +84,7 @@ package status_loop_record;
 
   function automatic void note_load(realtime at, logic [3:0] value);
     loads++;
+    load_last = at;
     for (int bank = 0; bank < 2; bank++)
       if (!value[2 + bank])
         seen_clear_load[bank] = at;
@@ -312,6 +314,7 @@ module status_loop_tb;
   bit releases = 1'b0;
   bit stops = 1'b0;
   bit restarts = 1'b0;
+  bit pairs = 1'b0;
   bit running = 1'b1;
   int drivers_done = 0;
   bit checks_armed = 1'b0;
@@ -336,6 +339,7 @@ module status_loop_tb;
   int min_timed_releases = 0;
   int min_stale_rounds = 0;
   int min_unseen_rounds = 0;
+  int min_pairs = 0;
 
   // random streams
   logic [31:0] rng_job = 32'h1;
@@ -381,6 +385,18 @@ module status_loop_tb;
   int stale_rounds = 0;
   int unseen_rounds = 0;
 
+  // pairs by first bank and by a word in flight at the first RELEASE
+  int pair_count [2][2];
+  real pair_first_busy [2][2];
+  real pair_first_free [2][2];
+  real pair_second_busy [2][2];
+  real pair_second_free [2][2];
+  int pair_total = 0;
+  int pair_missed = 0;
+  int pair_untimed = 0;
+  real lead_least = 1.0e9;
+  real lead_most = 0.0;
+
   // reset and clock history
   realtime last_core_fall = NEVER;
   realtime last_core_rise = NEVER;
@@ -400,6 +416,10 @@ module status_loop_tb;
 
   // release timing: end of each RELEASE write's access, and of the last access
   realtime release_write_at [2] = '{NEVER, NEVER};
+  int release_limit [2] = '{RELEASE_LIMIT, RELEASE_LIMIT};
+  string release_case [2] = '{"", ""};
+  real release_busy [2] = '{0.0, 0.0};
+  real release_free [2] = '{-1.0, -1.0};
   realtime last_access_done = NEVER;
   realtime apb_edge_at = NEVER;
 
@@ -828,19 +848,31 @@ module status_loop_tb;
     end
     if (state == STATE_FREE) begin
       timed_releases++;
+      release_free[bank] = cycles;
       release_write_at[bank] = NEVER;
       return;
     end
     if (cycles > max_release)
       max_release = cycles;
-    if (cycles > RELEASE_LIMIT + 0.5)
+    if (cycles > release_busy[bank])
+      release_busy[bank] = cycles;
+    if (cycles <= release_limit[bank] + 0.5)
+      return;
+    if (pairs)
+      fail("pair bound", $sformatf("bank %0d, %s, still releasing %0.1f apb_clk cycles after its RELEASE at %0.3f ns, limit %0d",
+                                   bank, release_case[bank], cycles, release_write_at[bank], release_limit[bank]));
+    else
       fail("release bound", $sformatf("bank %0d still releasing %0.1f apb_clk cycles after RELEASE at %0.3f ns with both clocks running, limit %0d",
                                       bank, cycles, release_write_at[bank], RELEASE_LIMIT));
   endfunction
 
   task automatic note_release(int bank, logic error);
-    if (error === 1'b0)
+    if (error === 1'b0) begin
       release_write_at[bank] = last_access_done;
+      release_limit[bank] = RELEASE_LIMIT;
+      release_busy[bank] = 0.0;
+      release_free[bank] = -1.0;
+    end
   endtask
 
   task automatic read_state(int bank, output logic [31:0] state);
@@ -1026,12 +1058,204 @@ module status_loop_tb;
     release_count++;
   endtask
 
+  // release pairs
+
+  bit pair_job_busy = 1'b0;
+
+  // Offer one job on job_bank, its first beat at the first clk edge at or
+  // after accept_from
+  task automatic run_pair_job(realtime accept_from);
+    clk_step();
+    while ($realtime - DRIVE_SKEW + period_ns < accept_from)
+      clk_step();
+    run_job();
+    pair_job_busy = 1'b0;
+  endtask
+
+  task automatic start_pair_job(realtime accept_from);
+    pair_job_busy = 1'b1;
+    first_beat_at = NEVER;
+    fork
+      run_pair_job(accept_from);
+    join_none
+  endtask
+
+  task automatic wait_pair_job();
+    while (pair_job_busy)
+      apb_step();
+  endtask
+
+  // Wait until the core is idle, every send is loaded and core_status has
+  // been steady for twelve apb_clk cycles. BUSY can stay high for a while
+  // after a job's last estimate beat, so the job's end alone is not enough.
+  task automatic wait_quiet();
+    while (status_loop_record::word_now[0] !== 1'b0 ||
+           (status_loop_record::send_times.size() > 0 &&
+            status_loop_record::send_times[$] > status_loop_record::load_last) ||
+           $realtime - status_loop_record::word_since < 12 * APB_PERIOD)
+      apb_step();
+  endtask
+
+  task automatic wait_pair_free(int bank);
+    logic [31:0] state;
+    for (int poll = 0; poll < POLL_LIMIT; poll++) begin
+      read_state(bank, state);
+      if (state == STATE_FREE)
+        return;
+      if (state != STATE_RELEASING)
+        fail("pair state", $sformatf("bank %0d STATE reads %0d while releasing, %s", bank, state, release_case[bank]));
+    end
+    fail("deadlock", $sformatf("bank %0d not free after %0d polls, %s", bank, POLL_LIMIT, release_case[bank]));
+  endtask
+
+  // Release both banks in consecutive accesses, the first with a word in
+  // flight (flight) or with the loop quiet. The job of a flight pair runs on
+  // the first bank, and its first beat is accepted 8 to 12 clk cycles before
+  // the first RELEASE completes, so that BUSY rising is still in flight there.
+  task automatic pair_round(int first, bit flight, bit slot_job);
+    int second;
+    int lead;
+    logic [31:0] status;
+    logic error;
+    realtime planned_at;
+    realtime first_at;
+    realtime second_at;
+    realtime load_at;
+    realtime send_at;
+    real lead_cycles;
+    bit in_flight;
+    string condition;
+
+    second = 1 - first;
+
+    // program and commit both banks
+    program_bank(first);
+    program_bank(second);
+    wait_bank_seen(first);
+    wait_bank_seen(second);
+    wait_pair_job();
+    job_bank = 1'(first);
+
+    // place the first RELEASE against the loop
+    planned_at = NEVER;
+    if (flight) begin
+      wait_quiet();
+      while (pilot_ready !== 1'b1)
+        apb_step();
+      apb_step();
+      rng_apb = xorshift(rng_apb);
+      lead = 9 + int'(rng_apb[1:0]);
+      planned_at = apb_edge_at + 3 * APB_PERIOD;
+      start_pair_job(planned_at - lead * period_ns);
+      apb_step();
+    end else begin
+      if (slot_job) begin
+        start_pair_job(NEVER);
+        wait_pair_job();
+      end
+      wait_quiet();
+      rng_apb = xorshift(rng_apb);
+      repeat (rng_apb[2:0])
+        apb_step();
+    end
+
+    // both RELEASE writes, back to back
+    bank_committed[first] = 1'b0;
+    apb_write_reg(bank_address(first, REG_CTRL), 32'd2, error);
+    note_release(first, error);
+    first_at = last_access_done;
+    load_at = status_loop_record::load_last;
+    if (error !== 1'b0)
+      fail("apb", $sformatf("RELEASE of bank %0d gave apb_slverr", first));
+    bank_committed[second] = 1'b0;
+    apb_write_reg(bank_address(second, REG_CTRL), 32'd2, error);
+    note_release(second, error);
+    second_at = last_access_done;
+    if (error !== 1'b0)
+      fail("apb", $sformatf("RELEASE of bank %0d gave apb_slverr", second));
+    if (second_at - first_at > 2 * APB_PERIOD + 0.01)
+      fail("pair stimulus", $sformatf("the second RELEASE completed %0.1f apb_clk cycles after the first", (second_at - first_at) / APB_PERIOD));
+
+    // The condition that held at the first RELEASE's edge, from the record.
+    // A word loaded at that very edge still counts as in flight, because the
+    // core sees its taken level only after the edge.
+    send_at = NEVER;
+    for (int index = 0; index < status_loop_record::send_times.size(); index++)
+      if (status_loop_record::send_times[index] <= first_at + 0.001)
+        send_at = status_loop_record::send_times[index];
+    in_flight = send_at > NEVER && (send_at > load_at + 0.001 || load_at > first_at - 0.001);
+    condition = in_flight ? "word in flight" : "no word in flight";
+    if (in_flight != flight)
+      pair_missed++;
+    if (flight) begin
+      lead_cycles = first_beat_at <= NEVER ? -1.0 : (first_at - first_beat_at) / period_ns;
+      if (lead_cycles < lead_least)
+        lead_least = lead_cycles;
+      if (lead_cycles > lead_most)
+        lead_most = lead_cycles;
+      if (lead_cycles < 7.99 || lead_cycles > 12.01 || first_at != planned_at)
+        fail("pair stimulus", $sformatf("first beat accepted %0.2f clk cycles before the RELEASE of bank %0d at %0.3f ns (planned %0.3f ns)",
+                                        lead_cycles, first, first_at, planned_at));
+    end
+    // With the random model the refresh synchronizer can take an extra edge
+    // that the commit synchronizer does not, so the core sends the changed
+    // word before it sees the refresh and the answer waits for that send.
+    release_limit[first] = (in_flight || model == 1) ? 10 : 6;
+    release_limit[second] = 14;
+    release_case[first] = $sformatf("released first, %s", condition);
+    release_case[second] = $sformatf("released second after bank %0d, %s", first, condition);
+
+    // poll each bank until it is free
+    wait_pair_free(first);
+    wait_pair_free(second);
+    if (verbose)
+      $display("%0.3f ns: pair %0d, bank %0d first, %s (last send %0.3f ns, last load %0.3f ns): releasing until %0.1f and %0.1f cycles, free at %0.1f and %0.1f",
+               first_at, pair_total, first, condition, send_at, load_at, release_busy[first], release_busy[second],
+               release_free[first], release_free[second]);
+    pair_total++;
+    release_count += 2;
+    if (release_free[first] < 0.0 || release_free[second] < 0.0) begin
+      pair_untimed++;
+    end else begin
+      pair_count[first][in_flight]++;
+      if (release_busy[first] > pair_first_busy[first][in_flight])
+        pair_first_busy[first][in_flight] = release_busy[first];
+      if (release_free[first] > pair_first_free[first][in_flight])
+        pair_first_free[first][in_flight] = release_free[first];
+      if (release_busy[second] > pair_second_busy[first][in_flight])
+        pair_second_busy[first][in_flight] = release_busy[second];
+      if (release_free[second] > pair_second_free[first][in_flight])
+        pair_second_free[first][in_flight] = release_free[second];
+    end
+
+    // read the settled word with both banks free
+    rng_apb = xorshift(rng_apb);
+    repeat (1 + rng_apb[1:0])
+      read_core_status(status);
+  endtask
+
+  // Pairs cycle through bank 0 and bank 1 first, each quiet and in flight
+  task automatic drive_pairs();
+    int index;
+    index = 0;
+    while (running) begin
+      rng_apb = xorshift(rng_apb);
+      pair_round(index % 2, (index / 2) % 2 == 1, rng_apb[0]);
+      index++;
+    end
+    wait_pair_job();
+  endtask
+
   task automatic drive_apb();
     logic [31:0] status;
     int rounds;
     int polls;
     if (restarts) begin
       drive_restarts();
+      return;
+    end
+    if (pairs) begin
+      drive_pairs();
       return;
     end
     program_bank(0);
@@ -1166,6 +1390,7 @@ module status_loop_tb;
   int beat_index = 0;
   bit beat_failed = 1'b0;
   int core_reset_cycles = 0;
+  realtime first_beat_at = NEVER;
 
   // Offer one job: a small one or an empty one (chunk beyond the carrier)
   // with one to six beats. A core reset drops it.
@@ -1213,6 +1438,8 @@ module status_loop_tb;
         taken = pilot_ready === 1'b1;
         clk_step();
       end
+      if (beat == 0)
+        first_beat_at = $realtime - DRIVE_SKEW;
       pilot_valid <= 1'b0;
     end
 
@@ -1221,7 +1448,7 @@ module status_loop_tb;
   endtask
 
   task automatic drive_jobs();
-    if (restarts)
+    if (restarts || pairs)
       return;
     while (running) begin
       while (rst_n !== 1'b1)
@@ -1820,6 +2047,28 @@ module status_loop_tb;
       $display("  %-48s %6d", "case jobs checked", case_jobs);
       $display("  %-48s %6d", "case jobs that waited for COMMIT", waited_jobs);
     end
+    if (pairs) begin
+      $display("  %-48s %6d", "release pairs", pair_total);
+      $display("  %-48s %6d", "pairs not timed", pair_untimed);
+      $display("  %-48s %6d", "pairs whose intended condition did not hold", pair_missed);
+      figure("least lead of a first beat, clk cycles", lead_least);
+      figure("most lead of a first beat, clk cycles", lead_most);
+      $display("  latest STATE read of releasing / read of free, apb_clk cycles after the bank's RELEASE:");
+      for (int first = 0; first < 2; first++)
+        for (int flight = 0; flight < 2; flight++) begin
+          string condition;
+          if (flight)
+            condition = "word in flight";
+          else
+            condition = "no word in flight";
+          missing = shortfall($sformatf("pairs, bank %0d first, %s", first, condition), pair_count[first][flight],
+                              min_pairs);
+          if (missing != "") reason = missing;
+          $display("    first bank %5.1f / %5.1f (bound %2d), second bank %5.1f / %5.1f (bound 14)",
+                   pair_first_busy[first][flight], pair_first_free[first][flight], (flight || model == 1) ? 10 : 6,
+                   pair_second_busy[first][flight], pair_second_free[first][flight]);
+        end
+    end
     return reason;
   endfunction
 
@@ -1860,6 +2109,14 @@ module status_loop_tb;
     for (int kind = 0; kind < PLACEMENTS; kind++)
       for (int phase = 0; phase < PHASES; phase++)
         placed[kind][phase] = 0;
+    for (int first = 0; first < 2; first++)
+      for (int flight = 0; flight < 2; flight++) begin
+        pair_count[first][flight] = 0;
+        pair_first_busy[first][flight] = 0.0;
+        pair_first_free[first][flight] = 0.0;
+        pair_second_busy[first][flight] = 0.0;
+        pair_second_free[first][flight] = 0.0;
+      end
 
     // set the bounds, one more edge at every loop synchronizer with the model
     // With the model on, the first word after a clear can take 10P + 7p
@@ -1925,6 +2182,15 @@ module status_loop_tb;
         min_reads = 100;
         min_stale_rounds = 5;
         min_unseen_rounds = 5;
+      end
+      "pair": begin
+        run_us = 60;
+        pairs = 1'b1;
+        min_reads = 400;
+        min_loads = 400;
+        min_jobs = 40;
+        min_read_changes = 100;
+        min_pairs = 12;
       end
       "clock_stop": begin
         run_us = 80;
