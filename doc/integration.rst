@@ -239,8 +239,9 @@ To reuse a bank, write RELEASE and poll its CTRL until STATE reads free. The rel
 that the core formed after it could have seen the RELEASE, so once STATE reads free no job can copy
 the bank, and no read returns that bank's BANKb_SEEN 1, or READY 1 from before the core saw the
 release. With both clocks running a release takes six ``apb_clk`` cycles, up to 10 while the core's
-previous word is still in flight, and up to 14 while a word that an earlier release or a reset asked
-for is outstanding.
+previous word is still in flight or when a synchronizer takes an extra edge, and up to 14 while a
+word that an earlier release or a reset asked for is outstanding. When you release both banks in consecutive accesses, the first keeps its six or
+10 cycles and the second takes up to 14, so poll the first bank first.
 
 If you stop the core clock, note the stop rules. A read returns a word that the core held, but a
 change that the core made within one round trip (10 ``apb_clk`` cycles) before the stop may arrive
@@ -248,7 +249,8 @@ only after the clock runs again. A bank released while the core clock is stopped
 until the clock runs and the core's word that answers the release arrives, so do not wait for STATE
 free with the core clock stopped. An APB reset made while the core clock is stopped frees both
 banks at once, and the core sees it at once: after the restart CORE_STATUS reads 0 until the core's
-first word arrives, and a job whose first beat is taken at the first ``clk`` edge is an empty job.
+first word arrives, and a job whose first beat is taken at the first or second ``clk`` edge is an
+empty job.
 
 Timing models
 -------------

@@ -197,14 +197,16 @@ A bank leaves releasing for free once it has been releasing for at least six ``a
 a CORE_STATUS word that the core formed after it could have seen the RELEASE has been loaded and
 shows its ``BANKb_SEEN`` 0. The RELEASE asks the core for such a word (Eldfell-CE specification,
 section Status loop). With both clocks running the release takes six cycles, up to 10 when the core's
-previous word is still in flight, and up to 14 when a word that an earlier release or a reset asked
-for is still outstanding. A bank released while the core clock is stopped stays releasing until the
-clock runs again and that word arrives, however the stop falls against the COMMIT. While the core is
-in reset a release ends after its six cycles. No job can therefore copy a bank after you may write
-it. A write to registers 0x00 to 0x1C of a committed or releasing bank is refused: it completes
-with ``apb_slverr`` and changes nothing. Reads are always allowed. When a job names a bank in the
-same cycle as that bank is released, the job either copies the bank as it was committed or is an
-empty job, and never sees a partly written bank.
+previous word is still in flight or a synchronizer takes an extra edge, and up to 14 when a word that
+an earlier release or a reset asked for is still outstanding. The core answers one such request at a time, so of two banks released in
+consecutive accesses the second takes up to 14 cycles, while the first keeps its six or 10. A RELEASE
+written after yours never lengthens yours. A bank released while the core clock is stopped stays
+releasing until the clock runs again and that word arrives, however the stop falls against the
+COMMIT. While the core is in reset a release ends after its six cycles. No job can therefore copy a
+bank after you may write it. A write to registers 0x00 to 0x1C of a committed or releasing bank is
+refused: it completes with ``apb_slverr`` and changes nothing. Reads are always allowed. When a job
+names a bank in the same cycle as that bank is released, the job either copies the bank as it was
+committed or is an empty job, and never sees a partly written bank.
 
 Resets
 ------
@@ -230,7 +232,7 @@ While the APB domain is in reset:
 - both banks return to free with all fields 0, so the core sees no committed bank.
 - the core finishes the job that it has copied and starts no new one, holding ``pilot_ready`` low.
   After an APB reset made while the core clock is stopped, a job whose first beat is accepted at the
-  first edge after the clock runs again is an empty job.
+  first or second ``clk`` edge after the clock runs again is an empty job.
 
 The reset takes effect at the ports within these times, which the testbench holds the block to.
 Cycle 1 is the ``clk`` cycle that begins at the first ``clk`` edge after the pin changes.
@@ -264,8 +266,10 @@ Requests that meet
   starts as the core stops seeing its last committed bank, the word can read 0 for one ``clk`` cycle
   before BUSY rises.
 - A CORE_STATUS read while a bank is released: the release ends on the word that the APB side has
-  loaded, so once a bank's STATE reads free no later read returns its BANKb_SEEN 1, or READY 1 from
-  before the core saw the release.
+  loaded, which answers the bank's own request or came after that answer, so once a bank's STATE reads
+  free no later read returns its BANKb_SEEN 1, or READY 1 from before the core saw the release. A
+  request that the other bank makes later does not hold the release, which keeps the bounds of section
+  Bank commit and release.
 - The SRAMs of a lane are single-port. The load, the passes and the drain of one job use them in
   separate phases, and jobs never overlap, so no two requests meet on an SRAM port.
 

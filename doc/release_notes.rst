@@ -13,12 +13,17 @@ These changes are on the main line and are not yet a release.
 - A bank released with the core clock stopped no longer frees while it is stopped. A release asks
   the core for a word formed after it could have seen the RELEASE, and ends on that word (Eldfell-CE
   interface, section Bank commit and release). With both clocks running a release takes six
-  ``apb_clk`` cycles, up to 10 with a word in flight and up to 14 with another request outstanding.
+  ``apb_clk`` cycles, up to 10 with a word in flight or an extra synchronizer edge and up to 14 with
+  another request outstanding.
 - The core sees an APB reset at the pin, also one that begins and ends while its clock is stopped: it
   copies no bank until it has sampled the commit levels afresh, and CORE_STATUS shows no bank that the
   reset freed (Eldfell-CE interface, section Resets).
 - ``pilot_ready`` and ``est_valid`` are low in every cycle of the synchronized core reset, from the
   second ``clk`` cycle after ``rst_n`` falls (the third with an extra synchronizer edge).
+- A bank's release is no longer held by a RELEASE of the other bank written after it. Each bank keeps
+  the arrival of the answer to its own request, so of two banks released in consecutive accesses the
+  first ends within six cycles (10 with a word in flight or an extra synchronizer edge), where it
+  took up to 11, and the second within 14.
 - The three-lane block is laid out anew from the repaired RTL by the ordinary flow, and release 1.2's
   ECO leaves the build. Its scripts stay in ``eco/`` and run at commit 27e8337. The four-lane
   derivative is laid out from the same RTL.

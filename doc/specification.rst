@@ -415,6 +415,8 @@ register                                   clock   next value
 ``u_apb_regs.status_refresh``              apb     0 in ``apb_rst``; else inverted at each refresh step
 ``g_bank[b].release_waiting``              apb     1 from a RELEASE until the refresh steps for it
 ``g_bank[b].release_asked``                apb     1 once the refresh has stepped for the RELEASE
+``g_bank[b].release_answered``             apb     1 once the refresh is closed with ``release_asked`` 1,
+                                                   until the release ends
 =========================================  ======  ========================================================
 
 The clear is ``apb_rst | core_in_reset``, the APB side's view of either reset. An arrival is a cycle in
@@ -438,9 +440,16 @@ commit level as ``u_commit_sync`` sampled it at the same ``clk`` edge as ``u_sta
 first sampled the new refresh level, or later. An APB reset returns both sides to level 0.
 
 Bank release. A releasing bank becomes free once it has been releasing for six ``apb_clk`` cycles and
-either ``core_in_reset`` is 1, or ``release_asked`` is 1, the refresh is not open, a word has been loaded
-and ``status_word`` shows its BANKb_SEEN 0. ``committed`` falls at the RELEASE, no later than the
-refresh step for it, so the word that answers that step shows the bank unseen once the core's
+either ``core_in_reset`` is 1, or the word that answers the refresh step made for the release has
+arrived, a word has been loaded and ``status_word`` shows its BANKb_SEEN 0. The answer has arrived
+when the refresh is closed with ``release_asked`` 1, since the step set ``release_asked`` and opened
+the refresh in the same edge and nothing closes it but that answer. ``release_answered`` keeps this,
+because a waiting release of the other bank can step the refresh again in the next cycle, and the
+answer to that step does not hold this release. Every word loaded after the answer was formed after
+it, so the word that ends the release need not echo the present level. An answer that arrives in a
+clear is not loaded, and the release then ends on the first word loaded after the clear.
+``committed`` falls at the RELEASE, no later than the refresh step for it, so the word that answers
+that step shows the bank unseen once the core's
 synchronizer has sampled the release, and from then on ``commit_seen`` stays 0 for that bank. STATE
 therefore never reads free while the core could still copy the bank or a later read could return
 the bank's BANKb_SEEN 1 or READY 1 from before the core saw the release, whether or not ``clk`` ran
@@ -468,9 +477,12 @@ its clock.
   the RELEASE, its answer leaves within 5p and is loaded within 3P more, so the bank is free after its
   six cycles. With a send in flight the answer waits for that send's load (3P) and taken level (3p):
   6P + 3p = 32.7 ns, so the release ends within 7 cycles, or 10 with one more edge at every
-  synchronizer. When an earlier step is still open, the step waits for its answer (up to 6P + 3p),
+  synchronizer. One more edge at the refresh synchronizer alone lets the core see the release one
+  cycle before the refresh, so it sends the changed word without the answer, and the answer waits
+  for that send as above, within 10 cycles. When an earlier step is still open, the step waits for its answer (up to 6P + 3p),
   then goes one cycle later and is answered within 3P + 5p: 10P + 8p = 57.1 ns, 12 cycles, or 14 with
-  one more edge at every synchronizer.
+  one more edge at every synchronizer. Of two banks released in consecutive accesses, the second is
+  in this case and the first is not delayed by it.
 - Core clock stopped: a read returns a word the core held, or 0 after a clear until the core's word
   arrives once the clock runs again. A change that the core made less than one round trip (F cycles)
   before the stop may arrive only after the restart. A bank released while the core clock is stopped
