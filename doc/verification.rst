@@ -94,6 +94,21 @@ The lane's three schedule assertions wait until the synchronized reset has been 
 lane as it was before that change, every one of the four starts fails on a collision or latency
 assertion (run record Mutants answered, section Lane start-up).
 
+Register file unit test
+-----------------------
+
+The unit test of ``apb_regs`` (``tests/unit/apb_regs/run.sh``, also run by ``make unit-test``) drives
+the register file alone at 3, 4 and 5 lanes with two seeds, against a model of the core's side of
+the status loop. It compares the loop's registers with the specification's table in every cycle and
+ends each release by the rule of section Status loop, found from the record of the core's sends: the
+step made for the release, the first arrival that echoes it, and the loaded word. Its pair case
+releases both banks in consecutive accesses, with and without a word in flight, either bank first,
+and holds the first release to 6 or 10 cycles and the second to 14 (``pair bound``). On the present
+RTL the first release takes 6 cycles and the second 8 without a word in flight and 9 with one. The
+model has no synchronizer that takes an extra edge, so the 10 and 14 cycle bounds are not approached
+here. On the register file before the mend and with ``release_held_by_other_bank`` planted, all six
+runs fail, on the pair bound and on a release held after its answer.
+
 Mutants
 -------
 
@@ -232,7 +247,13 @@ reset read        a CORE_STATUS read during a core reset completes with ``apb_sl
 in-flight         ``status_held`` never changes between a toggle's change and the APB side's load or
                   pass of that level (outside an APB reset)
 release bound     a bank released with both clocks running reads free within 10 ``apb_clk`` cycles of
-                  its RELEASE write
+                  its RELEASE write (outside the pair run)
+pair bound        of two banks released in consecutive accesses, the first reads free within 6
+                  ``apb_clk`` cycles of its RELEASE, or 10 with a word in flight at the RELEASE or
+                  with the model, and the second within 14
+pair state        a CTRL read in a pair reads releasing or free
+pair stimulus     the pair run's job starts 8 to 12 ``clk`` cycles before the first RELEASE, and the
+                  two RELEASE writes are back to back
 sent word         every CORE_STATUS read outside a core reset returns the word that the loads due by
                   then leave, from the bench's record of sends
 send rule         every send carries a word that differs from the held one or answers a refresh
@@ -258,11 +279,12 @@ after the toggle changes, or at the fourth with the model. A read returns the wo
 that is surely loaded since the latest clear, or of a later send that may already be loaded. It
 returns 0 only while no send is surely loaded since the clear.
 
-``make loop-bench`` builds the bench at three lanes on the tree's RTL and runs twelve runs, and
-``make ce4-loop-bench`` runs the same twelve at four lanes on the derivative's copy. Every run must
-pass. The runs of the RTL of commit a1d850c, in ``apb_clk`` cycles (reads checked against the record
-of sends, of them the reads of a word 0 that the core sent, and the largest age read; in the release
-runs the latest STATE read that still found a bank releasing, limit 10):
+``make loop-bench`` builds the bench at three lanes on the tree's RTL and runs fourteen runs, and
+``make ce4-loop-bench`` runs the same fourteen at four lanes on the derivative's copy. Every run must
+pass. The runs of commit 02edca9, in ``apb_clk`` cycles (reads checked against the record of sends,
+of them the reads of a word 0 that the core sent, and the largest age read; in the release runs the
+latest STATE read that still found a bank releasing, limit 10; in the pair runs the latest read that
+still found the first bank and the second bank releasing):
 
 ==============  =====  ================================  ================================
 run, seed       model  three lanes                       four lanes
@@ -279,7 +301,18 @@ clock_stop 9    on     pass, 5,169 reads, age 7.57       pass, 5,245 reads, age 
 clock_stop 10   off    pass, 5,007 reads, age 5.80       pass, 5,007 reads, age 5.80
 restart 11      off    pass, 136 reads, age 2.84         pass, 136 reads, age 2.67
 restart 12      off    pass, 136 reads, age 2.67         pass, 136 reads, age 2.84
+pair 13         on     pass, 1,064 reads, 8.0 / 12.0     pass, 1,048 reads, 8.0 / 12.0
+pair 14         off    pass, 967 reads, 6.0 / 8.0        pass, 967 reads, 6.0 / 8.0
 ==============  =====  ================================  ================================
+
+The pair run makes about 210 pairs, at least 12 of each kind (bank 0 or bank 1 first, a word in
+flight at the first RELEASE or not), and counts a pair by the condition that held at the first
+RELEASE's edge. It reads the first bank's CTRL back to back until it reads free, then the second
+bank's, so its figures move in steps of two cycles. With the model, a first release with no word in
+flight lasts up to 8 cycles, because the refresh synchronizer can take an extra edge that the
+commit synchronizer does not, and the core then sends the changed word before it answers the
+refresh. The second release reached 12 of its 14 cycles with the model. On the RTL before the mend
+the first release ran to 8 cycles with no word in flight and 12 with one, and both pair runs fail.
 
 In the restart run's five releases, the job at the restart was empty when the clock stopped 0 or 1
 edges after the COMMIT and copied the committed bank at 2 to 4.
@@ -288,37 +321,40 @@ The loop bench reaches sign-off through the ``[[fault]]`` entries of ``signoff/e
 and ``signoff/eldfell_ce4.toml``. Each plants one fault in a copy of the sources, and the named
 command must fail on it with the named word:
 
-======================  ====================================================================  ===========================
-fault                   deliberate bug                                                        caught by
-======================  ====================================================================  ===========================
-send_before_taken       the core sends before the APB side has taken its toggle level         in-flight
-held_changes_in_flight  the held word follows ``core_status`` while a send is in flight       in-flight
-no_refresh              no refresh after a clear                                              reset word
-no_clear_apb_reset      the word is not cleared in an APB reset                               reset word
-no_clear_core_reset     the word is not cleared in a core reset                               reset word
-release_on_level        a release ends on a per-bit synchronized BANKb_SEEN level             DR-23
-no_slverr_core_reset    a read in a core reset completes without ``apb_slverr``               reset read
-release_stuck           a bank counts as seen whenever a word is loaded                       deadlock
-refresh_seen_stuck      the core's late refresh reads 1                                       reset word
-stale_release           a release ends on any loaded word that shows the bank unseen          stale release
-apb_reset_unseen        the core's view of the APB reset asserts only through its             APB reset unseen
-                        synchronizer
-ready_in_reset          ``pilot_ready`` is its register alone, high in the first cycle of     ready in reset (main
-                        the synchronized core reset                                           testbench)
-refresh_always_wanted   the refresh is wanted in every cycle, as drawn mutant 29 makes it     ``status_refresh`` (unit
-                                                                                              test of ``apb_regs``)
-release_count_seen      a release counts its six cycles only while the bank is not seen       release bound (four lanes)
-first_load_dropped      the APB side passes on, unloaded, a toggle level that arrives in      sent word (four lanes)
-                        the first cycle after a clear
-resend_unchanged        the core sends whenever no send is in flight                          send rule (four lanes)
-======================  ====================================================================  ===========================
+==========================  ====================================================================  ===========================
+fault                       deliberate bug                                                        caught by
+==========================  ====================================================================  ===========================
+send_before_taken           the core sends before the APB side has taken its toggle level         in-flight
+held_changes_in_flight      the held word follows ``core_status`` while a send is in flight       in-flight
+no_refresh                  no refresh after a clear                                              reset word
+no_clear_apb_reset          the word is not cleared in an APB reset                               reset word
+no_clear_core_reset         the word is not cleared in a core reset                               reset word
+release_on_level            a release ends on a per-bit synchronized BANKb_SEEN level             DR-23
+no_slverr_core_reset        a read in a core reset completes without ``apb_slverr``               reset read
+release_stuck               a bank counts as seen whenever a word is loaded                       deadlock
+refresh_seen_stuck          the core's late refresh reads 1                                       reset word
+stale_release               a release ends on any loaded word that shows the bank unseen          stale release
+apb_reset_unseen            the core's view of the APB reset asserts only through its             APB reset unseen
+                            synchronizer
+ready_in_reset              ``pilot_ready`` is its register alone, high in the first cycle of     ready in reset (main
+                            the synchronized core reset                                           testbench)
+refresh_always_wanted       the refresh is wanted in every cycle, as drawn mutant 29 makes it     ``status_refresh`` (unit
+                                                                                                  test of ``apb_regs``)
+release_count_seen          a release counts its six cycles only while the bank is not seen       release bound (four lanes)
+first_load_dropped          the APB side passes on, unloaded, a toggle level that arrives in      sent word (four lanes)
+                            the first cycle after a clear
+resend_unchanged            the core sends whenever no send is in flight                          send rule (four lanes)
+release_held_by_other_bank  a release ends only while the shared refresh is closed, so a later    pair bound (three and
+                            RELEASE of the other bank holds it                                    four lanes)
+==========================  ====================================================================  ===========================
 
 Known weaknesses of the bench: the reset-word check relies on the bound checkers' record of sends,
 and accepts the cleared word 0 for up to 11 cycles after a clear (13 with the model) and for three
-cycles after an APB reset pin falls. The release bound of 10 cycles is the interface's bound with a
-word in flight; the longer bound with another request outstanding (14 cycles) is not produced by
-any run. A STATE read comes about every four ``apb_clk`` cycles in a release, so a release that
-overruns its bound by less than that can pass unseen once. The STATUS register is not checked. The
+cycles after an APB reset pin falls. Outside the pair run the release bound is 10 cycles, the
+interface's bound with a word in flight. The pair run holds the 14-cycle bound of a release made
+while another request is outstanding. A STATE read comes about every four ``apb_clk`` cycles in a
+release outside the pair run, so a release that overruns its bound by less than that can pass
+unseen once. The STATUS register is not checked. The
 restart run is in the list with the plain synchronizer only: with ``+model=1`` it fails on the
 repaired RTL (in-flight) on every seed tried, because the model takes its extra edge at the first
 edge after a clock stop for an input that settled long before, which a synchronizer does not do.
