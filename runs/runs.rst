@@ -31,6 +31,10 @@ repairs, three lanes   placement   -28.5    -54.9    n/a      n/a       n/a    1
 repairs, three lanes   GDS         +20.8    0        +6.2     0         0      119.0    18,349   Repairs at a core clock stop and in a core reset
 repairs, four lanes    placement   -67.0    -1303.2  n/a      n/a       n/a    143.8    22,204   Repairs at a core clock stop and in a core reset
 repairs, four lanes    GDS         +8.4     0        +6.3     0         0      149.4    23,009   Repairs at a core clock stop and in a core reset
+release pair, three    placement   -24.5    -148.9   n/a      n/a       n/a    111.7    17,365   Release of two banks in consecutive accesses
+release pair, three    GDS         +20.9    0        +6.3     0         0      118.0    n/a      Release of two banks in consecutive accesses
+release pair, four     placement   -19.1    -29.4    n/a      n/a       n/a    144.3    22,256   Release of two banks in consecutive accesses
+release pair, four     GDS         +16.2    0        +7.2     0         0      150.2    n/a      Release of two banks in consecutive accesses
 =====================  ==========  =======  =======  =======  ========  =====  =======  =======  ==============================================
 
 Hold is the worst of both modes at the fast corner. Overflow is the global
