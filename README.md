@@ -6,16 +6,18 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: the three-lane block `eldfell_ce` is signed off on the repaired RTL (SIGNOFF PASS, 29 checks passed); the four-lane derivative `eldfell_ce4` passed 29 checks and is not signed off.** The RTL carries three repairs of release 1.2: a bank
+**Status: both configurations are signed off on the present RTL: the three-lane block `eldfell_ce` and the four-lane derivative `eldfell_ce4` each give SIGNOFF PASS (29 checks passed).** The RTL carries four repairs of release 1.2: a bank
 released with the core clock stopped no longer frees while it is stopped, the core sees an APB reset
-made while its clock is stopped, and `pilot_ready` and `est_valid` are low in every cycle of the
-synchronized core reset (`doc/release_notes.rst`, section After release 1.2; run record Repairs at a
-core clock stop and in a core reset). Both configurations were laid out anew from it by the ordinary
-flow: the three-lane block `eldfell_ce` and the four-lane derivative `eldfell_ce4`. The figures below
-come from their sign-off runs at commit a1d850c, side by side, each with `--record`
-(`signoff run signoff/eldfell_ce.toml -j 3 --record` and `signoff run signoff/eldfell_ce4.toml -j 4
---record`, both from 05:50:44, ending 08:49 and 08:36 UTC on 2026-12-23), and the project's own checks on the same layouts.
-`signoff/pending` is removed: its one row (the derivative's first record) no longer applied, and the derivative's run failed its record check only because that row was still listed (section Eldfell-CE4 below).
+made while its clock is stopped, `pilot_ready` and `est_valid` are low in every cycle of the
+synchronized core reset, and a bank's release is no longer held by a RELEASE of the other bank written
+after it (`doc/release_notes.rst`, section After release 1.2; run records Repairs at a core clock stop
+and in a core reset, and Release of two banks in consecutive accesses). Both configurations were laid
+out anew from commit deb5d6e's sources by the ordinary flow. The figures below come from their
+sign-off runs at commit 4d75397, side by side, each with `--record` (`signoff run
+signoff/eldfell_ce.toml -j 4 --record` and `signoff run signoff/eldfell_ce4.toml -j 4 --record`, from
+12:27 UTC on 2026-12-23, ending 14:04 and 14:35), and the project's own checks on the same layouts.
+One own check fails: the three-lane hand-off views read the shift mode's worst setup path 7.7 ps
+apart from sign-off, against a 5 ps tolerance (Open items).
 
 Release 1.2 (abf0122) stays the last release. Its layout was release 1.1's with the status loop
 added by an ECO. The ECO's scripts, patches and configuration stay in `eco/` and
@@ -35,34 +37,34 @@ across them and the north-south M9 straps (black) over the whole die. It was dra
 ## Targets and measured results
 
 Unless a row names another run, every figure comes from the three-lane sign-off run at commit
-a1d850c (`signoff/eldfell_ce.toml`, `--record`) or from the own checks on its layout. Timing
+4d75397 (`signoff/eldfell_ce.toml`, `--record`) or from the own checks on its layout. Timing
 and power rest on the typical-only SRAM view, so they are estimates. "Met" means that the figure
 meets the target.
 
 | target | requirement | measured | run | status |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | sign-off +27.5 (27.538) ps; flow +20.8 ps, TNS 0 | sign-off run, slack check; flow: final stage | met |
-| hold at FF and SS, both modes | 8 ps uncertainty | sign-off +3.1 (3.093) ps; flow +6.2 ps at FF | same | met |
-| sign-off timing | every mode and corner | slack 39 of 39 items, corners 11 of 11, electrical 13 of 13, parasitics 3 of 3, sdc 23 of 23, clocks 16 of 16, constrained 19 of 19, exceptions 3 of 3 (12 exceptions, 1,804 excepted endpoints) | sign-off run | met |
+| core clock, setup at SS | 889 ps, 25 ps uncertainty, 5% OCV | sign-off +19.5 (19.549) ps; flow +20.9 ps, TNS 0 | sign-off run, slack check; flow: final stage | met |
+| hold at FF and SS, both modes | 8 ps uncertainty | sign-off +5.9 (5.916) ps; flow +6.3 ps at FF | same | met |
+| sign-off timing | every mode and corner | slack 39 of 39 items, corners 11 of 11, electrical 13 of 13, parasitics 3 of 3, sdc 23 of 23, clocks 16 of 16, constrained 19 of 19, exceptions 3 of 3 (12 exceptions, 1,812 excepted endpoints) | sign-off run | met |
 | function | routed netlist equal to the RTL | sign-off's equiv 6 of 6 and rtl 7 of 7; equivalence checker: equivalent, placed and routed | sign-off run; `make equivalence equivalence-final` | met |
 | locked testbench | passes on the RTL and both netlists | bench 16 of 16, gatesim 24 of 24 | sign-off run | met |
-| coverage and mutants | sign-off's bars | coverage 7 of 7 items (100% of lines and branches), mutants 2 of 2 items (86.7% and 90.0%) (survivors 1, 2, 11, 29, 95, 102; 29 is caught by the register file's unit test) | sign-off run | met |
-| status loop and the repairs | every loop and repair check fails once on a planted bug | loop bench 12 of 12 runs; faults 13 of 13 planted faults caught | `make loop-bench`, sign-off's faults check | met |
+| coverage and mutants | sign-off's bars | coverage 7 of 7 items (100% of lines and branches), mutants 2 of 2 items (90.0% and 90.0%) (survivors 1, 2, 29, 95, 102; 29 is caught by the register file's unit test) | sign-off run | met |
+| status loop and the repairs | every loop and repair check fails once on a planted bug | loop bench 14 of 14 runs, the pair run among them; faults 14 of 14 planted faults caught | `make loop-bench`, sign-off's faults check | met |
 | clock crossings | every crossing listed and of its scheme | crossings 10 of 10 items | sign-off run | met |
-| SLVT share | at most 25% of cells | 8.15% (9,694 of 118,965) | `scripts/slvt_share.py` on the final netlist | met |
-| clock gating | at least 90% of own flops | 99.06% (19,983 of 20,172) | `scripts/clock_gating.py` on the final netlist | met |
-| idle power | at most 15% of full load | 0.097 (3.058 of 31.433 mW standard cells) | routed power runs | met |
-| partial-load power | at most 55% of full load | 0.522 (16.411 of 31.433 mW standard cells) | routed power runs | met |
-| static IR drop | at most 3% per rail | 1.83% on the worse rail | sign-off run | met |
+| SLVT share | at most 25% of cells | 10.68% (12,606 of 118,015) | `scripts/slvt_share.py` on the final netlist | met |
+| clock gating | at least 90% of own flops | 99.05% (19,983 of 20,174) | `scripts/clock_gating.py` on the final netlist | met |
+| idle power | at most 15% of full load | 0.093 (2.948 of 31.696 mW standard cells) | routed power runs | met |
+| partial-load power | at most 55% of full load | 0.531 (16.837 of 31.696 mW standard cells) | routed power runs | met |
+| static IR drop | at most 3% per rail | 1.94% on the worse rail | sign-off run | met |
 | DRC, LVS | no class beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | sign-off run | met |
 | latency | residual read to tap write in at most 12 cycles | lane assertion holds in all 12 bench runs | sign-off's bench check | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 4,509 (first pilot RE of the first job to the last estimate beat of the second) | bench `workload` run, `FIGURE chunk_cycles` | met |
 | die area | at most 45,630 um2 | 45,627.8 um2 (260.388 x 175.230 um) | floorplan stage | met |
 | starting utilization | 54% | 54.0% (fixed outline of the RTL freeze) | floorplan stage | met |
-| placed setup | reported at placement | -28.5 ps, TNS -54.9 ps | `make place` | flow only |
+| placed setup | reported at placement | -24.5 ps, TNS -148.9 ps | `make place` | flow only |
 | scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,649 to 2,650 flops | `scripts/scan_shift` | met |
-| hand-off views | views agree with the layout and the sign-off run | written from the final layout; checks against the layout and against the sign-off run: 0 failed | `make handoff`, `make handoff-check-signoff` | met |
-| size | about 50,000 placed cells | 118,965 final (103,074 synthesized) | final stage | estimate, see RTL freeze |
+| hand-off views | views agree with the layout and the sign-off run | written from the final layout; checks against the layout: 0 failed; against the sign-off run: 1 failed (shift mode, typical corner, worst setup 1,298.4 ps on the views against 1,306.1 ps, tolerance 5 ps) | `make handoff`, `make handoff-check-signoff` | open |
+| size | about 50,000 placed cells | 118,015 final (102,164 synthesized) | final stage | estimate, see RTL freeze |
 | SRAMs | eight | six (three lanes) | | see RTL freeze |
 
 ## Eldfell-CE4, the four-lane derivative
@@ -71,7 +73,7 @@ meets the target.
 of a chunk in one job (Eldfell-CE specification, section Four-lane derivative). Its top
 `ce4/eldfell_ce4.sv` sets `LANES = 4` on `eldfell_ce` and holds no logic. It takes the tree's RTL,
 its constraints with the patches in `ce4/`, and the flow's scripts with `ce4/settings.tcl` in
-`build/ce4`. **It is not signed off.** Its whole sign-off run on the layout of the repaired RTL passed 29 checks, the timing audit, slack 39 of 39, drc, lvs, gatesim 24 of 24, mutants and faults 3 of 3 among them, and failed only `record`: the run wrote its 14 figures to `runs/signoff.csv` and failed because `signoff/pending` still listed its first record as pending. The row is removed; the next whole run is expected to pass the record check, and it has not been made.
+`build/ce4`. **It is signed off:** its whole sign-off run at commit 4d75397 gave SIGNOFF PASS with 29 checks passed, slack 39 of 39, drc, lvs, gatesim 24 of 24, mutants and faults 4 of 4 among them. No hand-off views of the derivative were written.
 
 ![Floorplan of the four-lane derivative](runs/floorplan_view_ce4.png)
 
@@ -81,45 +83,51 @@ the eight SRAMs along the south edge (`make ce4-layout-picture`).
 
 | target | requirement | measured (`eldfell_ce4`) | run | status |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed only `record` (a stale pending row) | sign-off run at a1d850c | open: one more whole run |
-| core clock, setup at SS | 889 ps | sign-off +18.9 (18.919) ps; flow +8.4 ps | sign-off run; flow: final stage | met |
-| hold at FF and SS, both modes | 8 ps uncertainty | sign-off +6.2 (6.185) ps; flow +6.3 ps | same | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off run at 4d75397 | met |
+| core clock, setup at SS | 889 ps | sign-off +23.3 (23.319) ps; flow +16.2 ps | sign-off run; flow: final stage | met |
+| hold at FF and SS, both modes | 8 ps uncertainty | sign-off +4.9 (4.917) ps; flow +7.2 ps | same | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 2,446 in one job | bench `workload` run at four lanes | met |
-| loop bench at four lanes | every run passes | 12 of 12 runs | `make ce4-loop-bench` | met |
-| placed setup | within 5% of the period (44.4 ps) | -67.0 ps, TNS -1,303.2 ps | `make ce4-place` | missed (routed timing met) |
-| die area | outline from the first synthesis | 59,051.1 um2 (296.352 x 199.260 um), 53.8% at the floorplan | floorplan stage | fixed |
-| scan | eight chains shift | 8 of 8 chains of 3,324 to 3,325 flops | `scripts/scan_shift` | met |
+| loop bench at four lanes | every run passes | 14 of 14 runs | `make ce4-loop-bench` | met |
+| placed setup | within 5% of the period (44.4 ps) | -19.1 ps, TNS -29.4 ps | `make ce4-place` | met |
+| die area | outline from the first synthesis | 59,051.1 um2 (296.352 x 199.260 um), 53.9% at the floorplan | floorplan stage | fixed |
+| scan | eight chains shift | 8 of 8 chains of 3,325 flops | `scripts/scan_shift` | met |
 | equivalence, reset check | routed netlist equal to the RTL; no unknown control output | equivalent; PASS | `make ce4-own-checks` | met |
-| SLVT share | at most 25% | 7.91% (11,822 of 149,413) | `make ce4-own-checks` | met |
-| clock gating | at least 90% | 99.25% (25,381 of 25,574) | `make ce4-own-checks` | met |
-| routed power ratios | partial at most 0.55, idle at most 0.15 | 0.455 and 0.083 (36.859 mW full load) | `make ce4-own-checks` | met |
-| size | about 50,000 placed cells | 149,413 final, 131,995 synthesized | final stage | estimate |
+| SLVT share | at most 25% | 5.64% (8,463 of 150,156) | `make ce4-own-checks` | met |
+| clock gating | at least 90% | 99.24% (25,381 of 25,576) | `make ce4-own-checks` | met |
+| routed power ratios | partial at most 0.55, idle at most 0.15 | 0.450 and 0.082 (36.351 mW full load) | `make ce4-own-checks` | met |
+| size | about 50,000 placed cells | 150,156 final, 132,833 synthesized | final stage | estimate |
 | SRAMs | eight | eight | | met |
 
 ## Open items
 
-- The four-lane derivative is not signed off: its whole run failed only the record check, because `signoff/pending` still listed a row that no longer applied. The row is removed and one more whole run (about two and a half hours) is needed. `signoff run --only record` cannot stand in for it, since that check needs the figures of the other checks. No release has been made of the repaired RTL.
-- The derivative's placed WNS of -67.0 ps misses the 5% (44.4 ps) that its placement is held to; the
-  routed layout meets timing (flow +8.4 ps), with its worst path inside lane 2 and recovery ending
-  9.0 ps against its 21.5 ps guard. The three-lane placement reads -28.5 ps. No hand-off views of the
-  derivative were written.
+- The three-lane hand-off views were written again from the new layout. Their check against the
+  layout passes, but their check against the sign-off run fails one item: flat timing on the views
+  reads the shift mode's worst setup path at the typical corner (`apb_wdata[24]` to `apb_slverr`, port
+  to port, 1.3 ns of slack) 7.7 ps worse than sign-off, against a tolerance of 5 ps (4.4 ps on release
+  1.2's views). The cause was not traced. No hand-off views of the derivative were written, and no
+  release has been made of the present RTL.
+- Of two banks released in consecutive accesses, the second takes up to 14 cycles, because the loop
+  carries one request at a time. With a synchronizer that takes an extra edge at the refresh but not
+  at the commit level, a single release lasts up to 10 cycles with no word in flight; the documents
+  give both bounds, and the loop bench's pair run reached 8 and 12 cycles with its random model.
 - The loop bench's `restart` run, which holds the two clock-stop repairs, runs with the plain
   synchronizer only. With the random synchronizer model it fails on the repaired RTL (`in-flight`),
   because the model takes an extra edge at the first edge after a stop for an input that settled long
   before, which a synchronizer does not do. The core's clear after an APB reset inside a stop lasts
   the two edges of its reset synchronizer, as many as the taken level's synchronizer needs, so it has
   no margin over such an edge. The loop bench's own core-reset check keeps the older bound of three
-  cycles (the main testbench holds the new one), and the release bound with another request
-  outstanding (14 cycles) is derived, not produced by any run.
+  cycles (the main testbench holds the new one).
 - Mutants of the present draw: in the three-lane run, 29 (the refresh wanted in every cycle) survives
   the locked testbench and is caught by the register file's unit test, planted as the fault
-  `refresh_always_wanted`; 1, 2, 95 and 102 are argued to change no output and were not proved; 11
-  (the load packer's gate held open by the reset term) is new in this draw and was not answered. In
+  `refresh_always_wanted`; 1, 2, 95 and 102 are argued to change no output and were not proved. In
   the derivative's run the survivors are 16 (the second stage of the core's APB reset synchronizer
-  without its clear), 96, 99 (the send rule's condition stuck at 1, which the loop bench's send rule
-  catches as the fault `resend_unchanged`) and 107; 16, 96 and 107 were not answered.
-- Sign-off hold on the three-lane block is +3.1 ps, below release 1.2's +4.9 ps; the flow's hold
-  guard of 6 ps covered it only partly, and it was not traced.
+  without its clear), 96, 98 (a status load in every cycle), 99 (the send rule's condition stuck at
+  1, which the loop bench catches as the fault `resend_unchanged`), 101 (`release_answered` set
+  instead of cleared at the end of a release, argued to change no output since a RELEASE clears it
+  and it is read only while releasing, not proved) and 108; 16, 96, 98 and 108 were not answered. The
+  derivative's control mutant score fell from 85.0% to 75.0% and still passes sign-off's bar.
+- Sign-off hold is +5.9 ps on the three-lane block and +4.9 ps on the derivative (release 1.2:
+  +4.9 ps); the flow's hold guard of 6 ps covers it only partly, and it was not traced.
 - A read in the first two `apb_clk` cycles of an APB reset can return 0, a word the core did not
   hold; the specification states it.
 - Release 1.1's open items stand for the three-lane block: the 6 ps register hold guard only just
@@ -149,14 +157,15 @@ The lanes are set to three because the first synthesis gave 133,306 cells at fou
 from the arithmetic that the specification fixes: one lane is about 29,000 cells, of which the
 transposed smoother is 16,900. Three lanes carry six SRAMs instead of the planned eight.
 
-Since the freeze, `rtl/` has changed three times. The lane's three schedule assertions wait until
+Since the freeze, `rtl/` has changed four times. The lane's three schedule assertions wait until
 the synchronized reset has been seen high, because an arbitrary start state could fire them before
 the first reset; they stand outside synthesis. The status loop of release 1.2 sends the CORE_STATUS
 word whole (it was an ECO patch and is now the tree's RTL). The repairs of commit c06d9f0 end a
 release on a word that answers it, let the core see an APB reset at the pin, and gate the port
-handshakes by the synchronized core reset, each for a failing test named in that commit. Synthesis of
-the present RTL gives 103,074 cells with 21,198 registers, and the floorplan keeps the outline of the
-freeze as numbers and reports 54.0%.
+handshakes by the synchronized core reset, each for a failing test named in that commit. Commit
+deb5d6e ends a bank's release on the answer to its own request, for the loop bench's pair run and
+the register file's pair case. Synthesis of the present RTL gives 102,164 cells with 21,200
+registers, and the floorplan keeps the outline of the freeze as numbers and reports 54.0%.
 
 ## Using the repository
 
@@ -199,4 +208,5 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, and Python 
   sign-off), `runs/mutants_answered.rst` (Mutants answered) and `runs/recovery.rst` (Area and power
   recovery), `runs/exceptions.rst` (Excepted endpoints of release 1.1), `runs/eco_status_loop.rst`
   (Release 1.2: the status loop by ECO), `runs/ce4_first_pass.rst` (Eldfell-CE4: first pass to GDS)
-  and `runs/repairs.rst` (Repairs at a core clock stop and in a core reset)
+  `runs/repairs.rst` (Repairs at a core clock stop and in a core reset) and `runs/release_pair.rst`
+  (Release of two banks in consecutive accesses)
