@@ -104,8 +104,12 @@ the eight SRAMs along the south edge (`make ce4-layout-picture`).
   layout passes, but their check against the sign-off run fails one item: flat timing on the views
   reads the shift mode's worst setup path at the typical corner (`apb_wdata[24]` to `apb_slverr`, port
   to port, 1.3 ns of slack) 7.7 ps worse than sign-off, against a tolerance of 5 ps (4.4 ps on release
-  1.2's views). The cause was not traced. No hand-off views of the derivative were written, and no
-  release has been made of the present RTL.
+  1.2's views). Reported stage by stage on both, the path has the same 32 cells and the same clock
+  latencies, and the views' parasitics (the flow's extraction, written into the hand-off SPEF) carry
+  more capacitance than sign-off's own extraction on its nets (4.74 against 4.08 fF at the AND4
+  output, 1.73 against 1.56 fF at the first hold buffer), which adds up to 7.5 ps of data delay over
+  the path's many hold buffers. The views are the more pessimistic for setup; the check still fails.
+  No hand-off views of the derivative were written, and no release has been made of the present RTL.
 - Of two banks released in consecutive accesses, the second takes up to 14 cycles, because the loop
   carries one request at a time. With a synchronizer that takes an extra edge at the refresh but not
   at the commit level, a single release lasts up to 10 cycles with no word in flight; the documents
