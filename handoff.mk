@@ -12,9 +12,9 @@ HANDOFF_THREADS := 2
 PYTHON_EXE ?= python3
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_SHARED := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
+HANDOFF_SHARED := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_SHARED) $(HANDOFF_LIBS)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).spef $(HANDOFF_SHARED) $(HANDOFF_LIBS)
 
 # Run the hand-off sessions on two threads, without passing that on to the
 # back-end stages that they may rebuild
@@ -24,14 +24,30 @@ $(HANDOFF)/handoff.sig: FORCE
 	$(call sign,$(LAYOUT_COMMON) $(HANDOFF_CONSTRAINTS)/func.sdc $(HANDOFF_CONSTRAINTS)/shift.sdc \
 	  constraints/handoff.sdc $(HANDOFF_SCRIPT),$(TOOL_VERSIONS))
 
+# Parasitics of the final layout, extracted by OpenROAD from its DEF as
+# sign-off's timing extracts it, so that the views time the wires that sign-off
+# times
+$(HANDOFF)/extract.sig: FORCE
+	$(call sign,flow/settings.tcl flow/handoff_extract.tcl,$(shell openroad -version 2>/dev/null | head -1))
+
+$(HANDOFF)/$(TOP).spef: $(HANDOFF_FINAL)/6_final.def $(HANDOFF)/extract.sig
+	@echo "handoff: parasitics"
+	@mkdir -p $(HANDOFF)/logs
+	@HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_SPEF=$@.new \
+	  openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff_extract.tcl \
+	  > $(HANDOFF)/logs/extract.log 2>&1 || { tail -20 $(HANDOFF)/logs/extract.log; exit 1; }
+	@grep -E '^handoff: ' $(HANDOFF)/logs/extract.log
+	@grep -q '^handoff: wrote' $(HANDOFF)/logs/extract.log && test -s $@.new || { echo "handoff: no parasitics written"; exit 1; }
+	@mv $@.new $@
+
 # Typical corner, with the views that are the same at every corner
-$(HANDOFF)/$(TOP)_tt.lib $(HANDOFF_SHARED) &: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/handoff.sig
-	@echo "handoff: typical corner, abstract, netlist, parasitics and constraints"
+$(HANDOFF)/$(TOP)_tt.lib $(HANDOFF_SHARED) &: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/handoff.sig
+	@echo "handoff: typical corner, abstract, netlist and constraints"
 	$(call layout,$(HANDOFF_SCRIPT),$(HANDOFF)/logs/tt.log,HANDOFF_CORNER=tt HANDOFF_SHARED=1 HANDOFF_FINAL=$(HANDOFF_FINAL) \
 	  HANDOFF_OUT=$(HANDOFF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS))
 	@grep -E '^handoff: ' $(HANDOFF)/logs/tt.log
 
-# Slow and fast corners, timed on the typical session's parasitics
+# Slow and fast corners, each in a session of its own
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/$(TOP).spef $(HANDOFF)/handoff.sig
 	@echo "handoff: $* corner"
 	$(call layout,$(HANDOFF_SCRIPT),$(HANDOFF)/logs/$*.log,HANDOFF_CORNER=$* HANDOFF_FINAL=$(HANDOFF_FINAL) \

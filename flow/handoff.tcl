@@ -39,12 +39,8 @@ set_wires
 set block [ord::get_db_block]
 puts "handoff: read $final/6_final.odb at the [string toupper $corner] corner"
 
-# Extract the routed layout in the shared session, and time every corner on its file
-if {$shared} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$top.spef
-  puts "handoff: wrote $top.spef"
-}
+# Time the layout on the hand-off parasitics, which OpenROAD extracted from the
+# final DEF as sign-off extracts it
 read_spef $out/$top.spef
 
 # Read the model constraints behind the built tree
