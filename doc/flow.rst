@@ -589,11 +589,17 @@ Hand-off and sign-off
 
 ``make handoff`` writes and checks the views of the Eldfell-CE integration
 guide (section Views) from the layout in ``HANDOFF_FINAL`` (``build/flow``
-unless you set it). The typical session of ``flow/handoff.tcl`` extracts the
-SPEF and writes its model and the views that hold at every corner. The slow
-and fast sessions write their models on that SPEF. Each session reads its
-corner's libraries alone, because with several corners loaded every model gets
-the slow corner's clock-to-output.
+unless you set it). Its first step, ``flow/handoff_extract.tcl`` in OpenROAD,
+extracts the final DEF as sign-off's timing extracts the layout: with the
+kit's LEFs, the platform's extraction rules and the cut resistances of the
+platform's RC settings. On the layout of commit 777b48b that SPEF equalled
+sign-off's typical-corner SPEF line for line past its header. The
+typical session of ``flow/handoff.tcl`` writes its model on it, and the views
+that hold at every corner; the slow and fast sessions write their models on
+the same SPEF. Each session reads its corner's libraries alone, because with
+several corners loaded every model gets the slow corner's clock-to-output.
+The flow's own stages (``6_final.spef`` among them) keep the router's
+extraction, which reads about 8% more wire capacitance than sign-off's.
 
 ``make signoff`` builds the back end and the views of the three-lane block
 and the derivative's back end, then runs the whole sign-off of both layouts

@@ -35,7 +35,7 @@ File                      Content
 ``eldfell_ce_tt.lib``     timing model at TT, 0.70 V, 25 C
 ``eldfell_ce_ff.lib``     timing model at FF, 0.77 V, 0 C
 ``eldfell_ce.v``          the routed netlist, without taps, decaps and fillers (118,304 instances)
-``eldfell_ce.spef``       parasitics of the routed netlist (the kit has one set of extraction rules)
+``eldfell_ce.spef``       parasitics, extracted as sign-off extracts them (one set for every corner)
 ``eldfell_ce_func.sdc``   constraints of the functional mode
 ``eldfell_ce_shift.sdc``  constraints of scan shift
 ========================  ==========================================================================

@@ -27,6 +27,10 @@ These changes are on the main line and are not yet a release.
 - The three-lane block is laid out anew from the repaired RTL by the ordinary flow, and release 1.2's
   ECO leaves the build. Its scripts stay in ``eco/`` and run at commit 27e8337. The four-lane
   derivative is laid out from the same RTL.
+- The hand-off SPEF is extracted as sign-off extracts the layout, from the final DEF, and the timing
+  models are written on it. On the present layout it carries 153.4 pF of wire capacitance, where the
+  router's own extraction, which release 1.2's SPEF carried, reads 165.9 pF; flat timing on the views
+  now gives sign-off's worst setup and hold at the typical corner within 1.1 ps.
 
 Release 1.2
 -----------

@@ -5,9 +5,37 @@ The hand-off check compares the abstract, the netlist and the three timing
 models of Eldfell-CE with the final DEF, and reads them back in OpenROAD. It
 now also compares them with the figures of a whole sign-off run of the same
 layout, where both state the same thing. This record first gives the run on
-the closing layout, then the first runs on the views of the layout of commit
-47666c2 against its last whole sign-off run, which found the fault of the
-read-back in shift and saw the check fail on planted faults.
+the present layout, then the run on the closing layout of release 1.1, then
+the first runs on the views of the layout of commit 47666c2 against its last
+whole sign-off run, which found the fault of the read-back in shift and saw
+the check fail on planted faults.
+
+Present layout
+--------------
+
+The views' parasitics are extracted as sign-off's timing extracts the layout:
+``flow/handoff_extract.tcl`` reads the final DEF in OpenROAD with the kit's
+LEFs, gives each via the cut resistance of the platform's RC settings, and
+extracts with the platform's rules. ``make signoff SIGNOFF_FLAGS=--record`` at
+commit 777b48b (2026-12-24, 15:39 to 17:53 UTC) wrote the views of the
+three-lane layout, ran the whole sign-off (SIGNOFF PASS, ``build/signoff/eldfell_ce``)
+and then compared the views with it. The hand-off SPEF and sign-off's
+``parasitics/TT.spef`` were compared with ``cmp`` after their first four lines
+(title, design, date, vendor): equal. Both carry 153.4 pF of wire capacitance.
+Every item passed; the slack and latency lines were::
+
+   PASS signoff: build/signoff/eldfell_ce is a run of eldfell_ce, verdict PASS
+   PASS signoff: func tt worst setup 166.5 ps against 167.6, hold 10.9 ps against 10.9, within 5 ps
+   PASS signoff: func tt clk latency at 21197 registers 177.6 187.3 208.2 ps, sign-off 21197 at 177.6 187.3 208.2, within 10 ps
+   PASS signoff: shift tt worst setup 1306.1 ps against 1306.1, hold 10.9 ps against 10.9, within 5 ps
+   PASS signoff: lib tt clk rise insertion 155.7 to 200.2 ps, sign-off 20838 registers 177.6 to 202.9 ps, mean 187.0
+   check: 0 failed
+
+The other items (die and model areas, ports, APB clock latency in both modes,
+the lockup latches' falling edge, and insertion at the slow and fast corners)
+passed as well. The remaining 1.1 ps in functional setup was not traced; the
+read-back times the views' netlist with the views' constraints, where sign-off
+times the layout with the committed ones.
 
 Closing layout
 --------------
@@ -64,12 +92,12 @@ rising arrival at its clock pin, with the SRAMs and clock gates left out. The
 read-back now prints the least, mean and largest latency of each clock in this
 way, and the register counts must match.
 
-Sign-off extracts the layout afresh, while the views carry the extraction of
-the hand-off session, so the two disagree by a few picoseconds. On this
-layout the slacks differ by 3.3 ps (setup) and 1.2 ps (hold), and the
-latencies by 1.4 to 6.5 ps, which is at most 3% of a 210 ps latency. The
-tolerances (5 ps on slack, 10 ps on latency) leave some room for that, and
-are still far below what a rebuilt tree or a changed repair would move.
+On the layout of commit 47666c2 the views carried the router's own
+extraction, and the slacks differed from sign-off's by 3.3 ps (setup) and
+1.2 ps (hold), the latencies by 1.4 to 6.5 ps, at most 3% of a 210 ps latency.
+The views now carry sign-off's extraction (section Present layout). The
+tolerances (5 ps on slack, 10 ps on latency) stay far below what a rebuilt
+tree or a changed repair would move.
 
 A model states one insertion range for each clock (early end to late end, read
 at 20 ps transition). Sign-off's mean register latency must fall inside it, its

@@ -150,8 +150,9 @@ The worst shift path at the typical corner runs from ``apb_wdata[24]`` to
 reads it 7.7 ps worse than sign-off, against 4.4 ps on release 1.2's views.
 Both timers report the same 32 cells and the same clock latencies (reference
 register at 206.5 ps); the data arrival differs by 7.5 ps. The hand-off SPEF,
-the flow's extraction, carries more capacitance on the path's nets than
+the router's extraction, carried more capacitance on the path's nets than
 sign-off's own extraction (4.74 against 4.08 fF at the AND4 output, 1.73
 against 1.56 fF at the first hold buffer), and the path's 18 hold buffers add
-the differences up. The views are the more pessimistic for setup. The item
-stays a failure.
+the differences up. The views are now written on sign-off's extraction of the
+same layout, and the item passes at 1,306.1 against 1,306.1 ps (Hand-off views
+against sign-off, section Present layout).

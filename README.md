@@ -6,18 +6,17 @@ between the two identities in one or two rounds. It is hardened as one flat ASAP
 1.125 GHz core clock, with an APB configuration port, a 512-bit pass-through bus from the FFT to the
 equalizer, and two SRAMs per estimator lane. It is built with three lanes.
 
-**Status: both configurations are signed off on the present RTL: the three-lane block `eldfell_ce` and the four-lane derivative `eldfell_ce4` each give SIGNOFF PASS (29 checks passed).** The RTL carries four repairs of release 1.2: a bank
+**Status: both configurations are signed off on the present RTL: the three-lane block `eldfell_ce` and the four-lane derivative `eldfell_ce4` each give SIGNOFF PASS (29 and 30 checks passed).** The RTL carries four repairs of release 1.2: a bank
 released with the core clock stopped no longer frees while it is stopped, the core sees an APB reset
 made while its clock is stopped, `pilot_ready` and `est_valid` are low in every cycle of the
 synchronized core reset, and a bank's release is no longer held by a RELEASE of the other bank written
 after it (`doc/release_notes.rst`, section After release 1.2; run records Repairs at a core clock stop
 and in a core reset, and Release of two banks in consecutive accesses). Both configurations were laid
-out anew from commit deb5d6e's sources by the ordinary flow. The figures below come from their
-sign-off runs at commit 4d75397, side by side, each with `--record` (`signoff run
-signoff/eldfell_ce.toml -j 4 --record` and `signoff run signoff/eldfell_ce4.toml -j 4 --record`, from
-12:27 UTC on 2026-12-23, ending 14:04 and 14:35), and the project's own checks on the same layouts.
-One own check fails: the three-lane hand-off views read the shift mode's worst setup path 7.7 ps
-apart from sign-off, against a 5 ps tolerance (Open items).
+out anew from commit deb5d6e's sources by the ordinary flow. The figures below come from `make
+signoff SIGNOFF_FLAGS=--record` at commit 777b48b, with no uncommitted change (15:39 to 17:53 UTC
+on 2026-12-24, on layouts that the same checkout had built from the same sources that day): both whole sign-off runs side by side, each with `--record`, the project's own checks on
+both layouts, and the three-lane hand-off views checked against the sign-off run. The target exited
+0, and every own check passed.
 
 Release 1.2 (abf0122) stays the last release. Its layout was release 1.1's with the status loop
 added by an ECO. The ECO's scripts, patches and configuration stay in `eco/` and
@@ -37,7 +36,7 @@ across them and the north-south M9 straps (black) over the whole die. It was dra
 ## Targets and measured results
 
 Unless a row names another run, every figure comes from the three-lane sign-off run at commit
-4d75397 (`signoff/eldfell_ce.toml`, `--record`) or from the own checks on its layout. Timing
+777b48b (`signoff/eldfell_ce.toml`, `--record`, in `make signoff`) or from the own checks on its layout. Timing
 and power rest on the typical-only SRAM view, so they are estimates. "Met" means that the figure
 meets the target.
 
@@ -63,7 +62,7 @@ meets the target.
 | starting utilization | 54% | 54.0% (fixed outline of the RTL freeze) | floorplan stage | met |
 | placed setup | reported at placement | -24.5 ps, TNS -148.9 ps | `make place` | flow only |
 | scan | every chain shifts on the routed netlist | 8 of 8 chains of 2,649 to 2,650 flops | `scripts/scan_shift` | met |
-| hand-off views | views agree with the layout and the sign-off run | written from the final layout; checks against the layout: 0 failed; against the sign-off run: 1 failed (shift mode, typical corner, worst setup 1,298.4 ps on the views against 1,306.1 ps, tolerance 5 ps) | `make handoff`, `make handoff-check-signoff` | open |
+| hand-off views | views agree with the layout and the sign-off run | written from the final layout on parasitics extracted as sign-off extracts them (the same SPEF past its header); checks against the layout: 0 failed; against the sign-off run: 0 failed (typical corner, views against sign-off: worst setup 166.5 against 167.6 ps in func and 1,306.1 against 1,306.1 ps in shift, hold 10.9 against 10.9 ps in both; tolerance 5 ps) | `make handoff`, `make handoff-check-signoff`, both in `make signoff` | met |
 | size | about 50,000 placed cells | 118,015 final (102,164 synthesized) | final stage | estimate, see RTL freeze |
 | SRAMs | eight | six (three lanes) | | see RTL freeze |
 
@@ -73,7 +72,7 @@ meets the target.
 of a chunk in one job (Eldfell-CE specification, section Four-lane derivative). Its top
 `ce4/eldfell_ce4.sv` sets `LANES = 4` on `eldfell_ce` and holds no logic. It takes the tree's RTL,
 its constraints with the patches in `ce4/`, and the flow's scripts with `ce4/settings.tcl` in
-`build/ce4`. **It is signed off:** its whole sign-off run at commit 4d75397 gave SIGNOFF PASS with 29 checks passed, slack 39 of 39, drc, lvs, gatesim 24 of 24, mutants and faults 4 of 4 among them. No hand-off views of the derivative were written.
+`build/ce4`. **It is signed off:** its whole sign-off run at commit 777b48b (in `make signoff`, with `--record`) gave SIGNOFF PASS with 30 checks passed (record 16 of 16 among them), slack 39 of 39, drc, lvs, gatesim 24 of 24, mutants and faults 4 of 4 among them. No hand-off views of the derivative were written.
 
 ![Floorplan of the four-lane derivative](runs/floorplan_view_ce4.png)
 
@@ -83,7 +82,7 @@ the eight SRAMs along the south edge (`make ce4-layout-picture`).
 
 | target | requirement | measured (`eldfell_ce4`) | run | status |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off run at 4d75397 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off run at 777b48b | met |
 | core clock, setup at SS | 889 ps | sign-off +23.3 (23.319) ps; flow +16.2 ps | sign-off run; flow: final stage | met |
 | hold at FF and SS, both modes | 8 ps uncertainty | sign-off +4.9 (4.917) ps; flow +7.2 ps | same | met |
 | four streams, 16 layers, two rounds | at most 7,500 cycles | 2,446 in one job | bench `workload` run at four lanes | met |
@@ -100,16 +99,7 @@ the eight SRAMs along the south edge (`make ce4-layout-picture`).
 
 ## Open items
 
-- The three-lane hand-off views were written again from the new layout. Their check against the
-  layout passes, but their check against the sign-off run fails one item: flat timing on the views
-  reads the shift mode's worst setup path at the typical corner (`apb_wdata[24]` to `apb_slverr`, port
-  to port, 1.3 ns of slack) 7.7 ps worse than sign-off, against a tolerance of 5 ps (4.4 ps on release
-  1.2's views). Reported stage by stage on both, the path has the same 32 cells and the same clock
-  latencies, and the views' parasitics (the flow's extraction, written into the hand-off SPEF) carry
-  more capacitance than sign-off's own extraction on its nets (4.74 against 4.08 fF at the AND4
-  output, 1.73 against 1.56 fF at the first hold buffer), which adds up to 7.5 ps of data delay over
-  the path's many hold buffers. The views are the more pessimistic for setup; the check still fails.
-  No hand-off views of the derivative were written, and no release has been made of the present RTL.
+- No hand-off views of the derivative were written, and no release has been made of the present RTL.
 - Of two banks released in consecutive accesses, the second takes up to 14 cycles, because the loop
   carries one request at a time. With a synchronizer that takes an extra edge at the refresh but not
   at the commit level, a single release lasts up to 10 cycles with no word in flight; the documents
